@@ -1,0 +1,418 @@
+SHG specification
+=================
+
+SHG bins the coincidence events of one angular sector of the PET scanner
+into sinograms, one sinogram per cardiac gate, respiratory gate and dynamic
+frame. It is one flat sky130hd block named ``shg``, clocked at 75 MHz, with
+about 36,000 standard cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. The chip places it with its long north edge against the link
+neighbor, which sends the events and takes the readout stream.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. The port and register tables are in
+:doc:`interface`, and the review of this plan is in :doc:`design_review`.
+
+Data flow
+---------
+
+Events arrive on four lanes of 32-bit words with valid/ready. Each lane has
+its own intake, bin mapper and path into the bank router, so four events can
+be taken in every cycle. The router sends each increment to the queue of its
+bank, and each of the four increment pipelines adds one to a 16-bit bin in
+its macro. Two frame sets of four macros each hold the sinograms: new events
+go to the open set, while the closed set drains, is streamed out on the
+readout bus and is cleared.
+
+=====================  =====  ==============================================
+Unit                   Count  Function
+=====================  =====  ==============================================
+Intake                 4      Two-entry skid buffer at the port, so that
+                              ``laneN_ready`` comes from a flop. Lane 0
+                              splits configuration words from events.
+Configuration          1      Decodes configuration packets, holds the
+                              register map, queues one reply per packet.
+Bin mapper             4      Crystal pair to 12-bit bin index, pipelined.
+Gate and frame         1      Cardiac and respiratory phase, dynamic frame
+selector                      timer and table. Gives the set label.
+Time base              1      ``timebase_clk`` domain counter, Gray coded.
+Bank router            1      Lanes to four bank queues of ``QUEUE_DEPTH``.
+Increment pipeline     4      Read, merge, saturating add, write back.
+Set manager            1      Open and closed set, in-flight counts, flips.
+Streamer               1      Header, 2,048 words, clear, replies.
+=====================  =====  ==============================================
+
+Event words
+-----------
+
+Every lane carries 32-bit words. Bit 31 tells an event from a configuration
+word. Configuration words are only decoded on lane 0; on lanes 1 to 3 they
+are discarded and counted in ``REJECTED``.
+
+=======  ===========  =====================================================
+Bits     Field        Meaning
+=======  ===========  =====================================================
+31       ``kind``     0 for an event, 1 for a configuration word
+30       ``delayed``  0 for a prompt, 1 for a delayed coincidence
+29:24    ``ring_a``   Axial ring of crystal A, 0 to 63
+23:15    ``trans_a``  Transaxial index of crystal A around the ring, 0 to 511
+14:9     ``ring_b``   Axial ring of crystal B
+8:0      ``trans_b``  Transaxial index of crystal B
+=======  ===========  =====================================================
+
+Bin mapping
+-----------
+
+The mapper computes a view, a radial bin and a mashed plane from the crystal
+pair, using the mapping registers. All sums are exact (no wrap) unless a
+modulus is stated.
+
+==========================  ===============================================
+Quantity                    Definition
+==========================  ===============================================
+view ``v``                  ``((trans_a + trans_b) >> 1) - VIEW_BASE``,
+                            modulo 512
+radial bin ``r``            ``(trans_a - trans_b + RADIAL_OFFSET) >>
+                            RADIAL_SHIFT``, as a signed number (arithmetic
+                            shift)
+ring difference ``d``       ``ring_a - ring_b``, signed
+plane ``p``                 ``(ring_a + ring_b) >> PLANE_SHIFT``
+==========================  ===============================================
+
+An event is in range when ``v < 16``, ``0 <= r <= 31``, ``|d| <=
+MAX_RING_DIFF`` and ``p <= 3``. An event out of range is discarded in the
+mapper and counted in ``REJECTED``.
+
+The 12-bit bin index of an event in range is
+``I = {p[1:0], v[3:0], r[4:0], delayed}``, so every set holds a prompt and a
+delayed sinogram of 2,048 bins each, side by side in the same 32-bit word.
+The index is placed in the memory as follows.
+
+==============  =============================================  ============
+Field           Value                                           Bits
+==============  =============================================  ============
+half            ``I[0]``: 0 is bits 15:0, 1 is bits 31:16       1
+bank            ``I[2:1] ^ I[7:6]``, that is ``r[1:0] ^ v[1:0]``  2
+word address    ``I[11:3]``, that is ``{p, v, r[4:2]}``          9
+==============  =============================================  ============
+
+Four neighbouring radial bins of one view therefore go to four different
+banks, and the fold moves the pattern from one view to the next. The
+sinogram-shaped workload puts most counts near the centre of each view, so
+the fold spreads that peak over the banks. For example, crystals
+``trans_a = 300`` and ``trans_b = 290`` with the reset values of the
+registers give ``v = 295 - 0 = 295`` (out of range), while with
+``VIEW_BASE = 288`` they give ``v = 7`` and ``r = 10 + 16 = 26``.
+
+Configuration packets
+---------------------
+
+A configuration packet is two words on lane 0, the command and the data.
+Events may stand between them and are handled as usual.
+
+=======  ============================================================
+Bits     Command word (``C0``)
+=======  ============================================================
+31:30    ``2'b10``
+29:28    ``op``: 0 read, 1 write, 2 start, 3 stop
+27:16    zero
+15:8     register address
+7:0      tag, returned in the reply
+=======  ============================================================
+
+=======  ============================================================
+Bits     Data word (``C1``)
+=======  ============================================================
+31:30    ``2'b11``
+29:0     write data (ignored by read, start and stop)
+=======  ============================================================
+
+A data word with no command word ahead of it is discarded and counted in
+``REJECTED``. A command word that follows a command word replaces it, and the
+first is counted in ``REJECTED`` with no reply. Every complete packet gets
+exactly one reply.
+
+Each packet takes effect when its data word leaves the intake, in lane
+order. Events on lane 0 behind a stop are never counted, and events on lane 0
+behind a start that has taken effect are counted. Events on lanes 1 to 3 in
+the cycles around a start or stop may fall on either side of it.
+
+* A read returns the register's value.
+* A write while acquisition is running is refused (status 1). A write while
+  stopped is held, with lane 0 behind it, until both sets are free, that is
+  until no increment is in flight and the last packet has been sent. It then
+  takes effect, so the mapping never changes under events in flight.
+* A start while running, or a stop while stopped, is refused (status 3).
+  A start is held like a write until both sets are free.
+* A write to a read-only register or to an unused address gives status 2.
+
+The register map is in :doc:`interface`. All writable registers are mapping
+or frame-table registers, so all writes follow the rule above.
+
+Readout stream
+--------------
+
+The readout bus carries two kinds of packet, with ``readout_last`` on the
+last word of each. A word moves when ``readout_valid`` and ``readout_ready``
+are both high. ``readout_valid`` never falls before its word has moved,
+except in a reset.
+
+A frame packet is three header words and 2,048 data words.
+
+=====  ===========================================================
+Word   Contents
+=====  ===========================================================
+H0     ``[31:24] = 8'hF5``, ``[23]`` end of run, ``[22]`` set,
+       ``[21:17]`` frame, ``[16:14]`` respiratory gate,
+       ``[13:10]`` cardiac gate, ``[9:0]`` zero
+H1     ``[15:0]`` sequence number, frame packets since the start
+       (first is 0); ``[31:16]`` zero
+H2     increments of this set that saturated, saturating at
+       ``2^32 - 1``
+D0 to  word ``w`` is ``{bin 2w+1, bin 2w}``, the delayed and the prompt
+D2047  count of sinogram bin ``w = {p, v, r}``; ``readout_last`` on D2047
+=====  ===========================================================
+
+End of run is set in the packet of the set that a stop or the end of the
+frame table closed.
+
+A reply packet is two words.
+
+=====  ===========================================================
+Word   Contents
+=====  ===========================================================
+R0     ``[31:24] = 8'hC5``, ``[23:20]`` status, ``[19:18]`` op,
+       ``[17:16]`` zero, ``[15:8]`` address, ``[7:0]`` tag
+R1     ``[29:0]``: for a read, the value; for a write, the register's
+       value after the packet; otherwise zero. ``[31:30]`` zero.
+       ``readout_last`` is set.
+=====  ===========================================================
+
+Status is 0 for done, 1 for a write refused while running, 2 for a bad
+address or a read-only register, 3 for a start while running or a stop while
+stopped. Replies leave in packet order, and never inside a frame packet: a
+reply that is ready while a frame packet goes out waits for its end. The reply
+queue holds two replies, and lane 0 stalls when it is full.
+
+Acquisition, sets and switches
+------------------------------
+
+Each set is free, open, closed or streaming. After reset both sets are free
+and acquisition is stopped.
+
+* A start opens set 0 with the selector's current label, and clears the
+  frame timer, the sequence number, ``ACCEPTED`` and ``REJECTED``.
+* An event is tagged with the open set, and counted in flight for that set,
+  in the cycle it leaves the intake for the mapper. Words waiting in a skid
+  buffer belong to no set. The count falls when the increment is written,
+  or when the mapper discards the event.
+* Outside a run every lane accepts event words and discards them before
+  tagging. Lane 0 still decodes configuration packets.
+* The label of a set is its cardiac gate, respiratory gate and frame. Any
+  change of the selector's label while running is a switch. If the other set
+  is free, the sets flip at once: the other set opens with the label current
+  at the flip, and the old set closes.
+* If the other set is not free, one flip is held pending, and every lane
+  stalls (no word leaves an intake) until it is free. The flip then takes the
+  label current at that moment. Labels that came and went while the flip was
+  pending send no packet.
+* A stop, or the end of the frame table, closes the open set like a switch
+  and opens none.
+* A closed set starts streaming when none of its increments is in flight and
+  the streamer is idle. Sets stream in the order they closed. The streamer
+  reads each word on port 1 and writes zero to it on port 0 at a later edge.
+  After the last word the set is free.
+* The set's saturation count is cleared when the set opens.
+
+An event taken in the cycle in which a switch is decided may count in either
+set, but it counts exactly once.
+
+Gate and frame selector
+-----------------------
+
+The selector works in time-base ticks of 100 ns, which the core takes from
+the time base (see below). Both triggers are asynchronous and pass through
+two-flop synchronizers, and their rising edges are used.
+
+The cardiac and the respiratory phase follow one rule, each with its own
+gate count ``N`` (``CARDIAC_GATES`` or ``RESP_GATES``, where 0 counts as 1)
+and its own registers ``t`` (ticks since the last trigger, 26 bits,
+saturating), ``avg`` (running average interval, 26 bits, reset 0), ``acc``
+and ``gate``.
+
+* On a trigger edge: if a trigger was seen before, the interval is
+  ``t``, and ``avg`` becomes ``t`` when ``avg`` is 0, else
+  ``avg + ((t - avg) >>> 3)`` (signed, arithmetic shift). Then ``t``,
+  ``acc`` and ``gate`` become 0.
+* On each tick: ``t`` counts up. If ``avg`` is not 0 and ``gate < N - 1``,
+  ``acc + N`` is compared with ``avg``. When it is at least ``avg``,
+  ``acc`` becomes ``acc + N - avg`` and ``gate`` counts up, else ``acc``
+  becomes ``acc + N``.
+
+So ``gate = floor(t * N / avg)``, held at ``N - 1``. The gates run whether
+or not acquisition is running.
+
+The dynamic frame timer runs only while acquisition is running. It counts
+ticks up to ``FRAME_UNIT + 1``, which makes one frame unit, and counts frame
+units up to ``FRAME_LENGTH[frame]``, which ends the frame. A length of 0
+never ends. The frame number then counts up. When it reaches
+``FRAME_COUNT`` (where 0 counts as 1), the frame table has ended, which
+closes the open set like a stop.
+
+Time base
+---------
+
+In the ``timebase_clk`` domain a 32-bit counter counts every edge, starting
+from 0 after ``timebase_rst_n`` is released, and is kept in Gray code. A flag
+that says the count is running is set in the first cycle after the release.
+Both cross to ``clk`` through two-flop synchronizers.
+
+The core compares each sampled count with the one before it.
+
+* A step of exactly one with the flag high is a tick.
+* No change counts toward a watchdog. After 16 core cycles without a change
+  the time base is taken as stopped, because a stopped ``timebase_clk`` can't
+  clear its own flag.
+* Any other change is a restart: it is counted in ``TB_RESTARTS``, and gives
+  no tick. The frame timer and the gates simply see no ticks until the next
+  step of one.
+
+The first sample after a core reset gives no tick and no restart.
+
+Increment pipeline
+------------------
+
+Each bank has a four-stage loop that is never stalled in the middle.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+A      The queue head drives ``addr1`` and ``csb1`` of the macro of its set,
+       which registers them at the end of the cycle.
+R      The macro reads. Data leaves ``dout1`` after the falling edge and is
+       registered at the end of the cycle.
+M      The word address and set are compared with the three older
+       increments whose writes the read could not have seen. The newest
+       match, or the read data, is taken, the selected half gets a
+       saturating add of one, and the result is registered.
+W      The result drives ``din0``, ``addr0``, ``wmask0``, ``csb0`` and
+       ``web0``, which the macro registers at the end of the cycle.
+=====  ======================================================================
+
+The oldest of the three older increments set up its write at the same edge
+as this read. The macro gives no defined result for a read and a write of one
+address at one edge, so that case is always forwarded. An add that finds
+``16'hFFFF`` leaves it and counts one saturated increment for its set.
+
+The router takes up to four pushes per queue in one cycle, in lane order. A
+lane stalls only when its bank's queue has no free entry, counted after this
+cycle's pop and the pushes of lower-numbered lanes in the same cycle. Each
+queue pops one entry per cycle into its pipeline. ``QUEUE_DEPTH`` is 8, and
+6 to 16 are supported.
+
+Resets and test
+---------------
+
+Each clock domain has its own active-low reset. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in its
+domain.
+
+=================  ===========================  =============================
+Reset              Minimum length               What it does alone
+=================  ===========================  =============================
+``rst_n``          low for 4 rising edges of    Clears the whole ``clk``
+                   ``clk``                      domain: registers to their
+                                                reset values, acquisition
+                                                stopped, both sets free,
+                                                replies and packets in
+                                                progress dropped. After the
+                                                release all 512 words of all
+                                                eight macros are zeroed in
+                                                parallel, 512 cycles, before
+                                                any ``laneN_ready`` rises.
+``timebase_rst_n``  low for 2 rising edges of   Clears the time-base count
+                   ``timebase_clk``             and flag. The core sees a
+                                                restart and no ticks until
+                                                the count steps again.
+                                                Acquisition goes on.
+=================  ===========================  =============================
+
+While ``rst_n`` is low and during the clear, every ``laneN_ready`` and
+``readout_valid`` is low, so no port takes a transfer while the logic behind
+it is in reset. The first cycle in which ``laneN_ready`` is high takes a word
+normally.
+
+The scan ports are ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en`` and
+``test_mode``. Chains 0 to 7 hold the ``clk`` flops and chain 8 the
+``timebase_clk`` flops. ``scan_en`` drives the test enable of every clock
+gate. ``test_mode`` bypasses the reset synchronizers and holds every macro's
+chip selects inactive. In functional use both are low.
+
+Clocks
+------
+
+=================  =========  ==============================================
+Clock              Period     Source
+=================  =========  ==============================================
+``clk``            13.333 ns  Chip tree, at the middle of the north edge
+``timebase_clk``   100 ns     Scanner time reference, asynchronous to
+                              ``clk``
+=================  =========  ==============================================
+
+In scan shift both clocks run at 40 ns. The modes are ``func`` and
+``shift``, timed at ``ss_100C_1v60`` and at the fast corner. Setup
+uncertainty is 0.4 ns and hold uncertainty 0.05 ns. The crossings are the
+two triggers, the time count and its flag, and both resets, each through a
+synchronizer.
+
+Budgets
+-------
+
+=========================  ============  ===================================
+Item                       Budget        Derivation
+=========================  ============  ===================================
+Lane input path            7.2 ns base,  13.333 ns less the input delay (4.7
+                           5.0 ns ECO    or 6.9 ns), 0.4 ns uncertainty, the
+                                         flop's setup and 5% derate
+Readout output path        7.2 ns base,  The same sum with the output delay
+                           5.0 ns ECO
+Stage R, falling edge to   about 5.5 ns  Half a period less the macro's read
+read flop                                time with 10% derate, and 0.4 ns
+Stage M                    12.9 ns       A whole cycle less uncertainty
+Clock insertion delay      3.5 ns        At the slow corner, to every
+                                         register and macro clock pin
+Clock skew                 0.6 ns        Across all sinks, macro pins
+                                         included
+Port registers             0.5 ns        From the mean arrival, both corners
+Static IR drop             3% per rail   8 macros at 6 mW plus the logic
+=========================  ============  ===================================
+
+Floorplan
+---------
+
+The outline follows from a starting utilization of 45%, counting standard
+cells and macros over the core area. Eight macros of 683.1 um by 416.54 um
+make 2.28 mm2, and about 0.40 mm2 of cells makes 2.68 mm2, so the core is
+about 5.95 mm2, or 3,450 um by 1,725 um at 2:1. The first synthesis replaces
+the cell estimate, and the outline is fixed at RTL freeze.
+
+=============  ===========  ================================================
+Band           Height       Contents
+=============  ===========  ================================================
+North band     about 450    Intake, configuration, mappers, selector,
+               um           router and queues, set 0 write side, readout
+                            port stage at the middle
+Set 0 row      417 um       Four macros, mirrored about the x axis, port 1
+                            facing south
+Middle         about 300    Stages A, R and M of each bank below its
+channel        um           column, the streamer's read side
+Set 1 row      417 um       Four macros unmirrored, port 1 facing north
+South strip    about 140    Set 1 write side
+               um
+=============  ===========  ================================================
+
+Channels of about 150 um separate the macro columns. The west margin holds
+the trigger synchronizers, the time base and the scan ports. The north edge
+is split into six equal slots, from west to east a free slot, lane 0 to
+lane 3 and the readout bus. The ECO moves the readout bus into the free west
+slot, so no lane pin, ``clk`` or ``rst_n`` moves. The power grid has met1
+rails and met4 straps, since met5 belongs to the chip grid.
