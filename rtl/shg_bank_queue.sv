@@ -33,9 +33,19 @@ module shg_bank_queue #(
 
   // Head of queue
   assign pop_valid = used != '0;
-  assign pop_addr  = entry_addr[head];
-  assign pop_half  = entry_half[head];
-  assign pop_set   = entry_set[head];
+
+  always_comb begin
+    pop_addr = '0;
+    pop_half = 1'b0;
+    pop_set  = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (head == PW'(entry)) begin
+        pop_addr = entry_addr[entry];
+        pop_half = entry_half[entry];
+        pop_set  = entry_set[entry];
+      end
+    end
+  end
 
   // Free entries once this cycle's pop has left
   assign room = 5'(DEPTH) - 5'(used) + 5'(pop_valid);

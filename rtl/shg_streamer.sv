@@ -91,6 +91,8 @@ module shg_streamer (
   logic        queue_pop;
   logic        port_load;
   logic        all_empty;
+  logic [31:0] queue_head_data;
+  logic        queue_head_last;
 
   // Credit for one more word
   assign in_flight = 3'(read_valid) + 3'(capture_valid) + 3'(queue_in_valid) + queue_used;
@@ -269,6 +271,17 @@ module shg_streamer (
     end
   end
 
+  always_comb begin
+    queue_head_data = '0;
+    queue_head_last = 1'b0;
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      if (queue_head == 3'(entry)) begin
+        queue_head_data = queue_data[entry];
+        queue_head_last = queue_last[entry];
+      end
+    end
+  end
+
   // Port flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,8 +290,8 @@ module shg_streamer (
       readout_last  <= 1'b0;
     end else if (port_load) begin
       readout_valid <= queue_used != '0;
-      readout_data  <= queue_data[queue_head];
-      readout_last  <= queue_last[queue_head];
+      readout_data  <= queue_head_data;
+      readout_last  <= queue_head_last;
     end
   end
 
