@@ -172,12 +172,35 @@ module shg_config (
   assign stop  = take_packet && command_op == OpStop && status == StatusDone;
 
 
+  // Register write, one cycle after the take. The gate enables then come
+  // from flops only, and the command address still holds in that cycle.
+  logic        write_pending;
+  logic [23:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= cfg_data[23:0];
+  end
+
+  // The gates are open in reset, so a simulation that starts with the
+  // reset already low still resets these flops at a clock edge.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // Mapping and frame registers
   logic registers_clk;
 
   shg_clock_gate u_registers_gate (
     .clk       (clk),
-    .enable    (write_strobe && addr_register),
+    .enable    (in_reset || (write_pending && addr_register)),
     .scan_en   (scan_en),
     .gated_clk (registers_clk)
   );
@@ -195,15 +218,15 @@ module shg_config (
       frame_unit    <= 16'd9999;
     end else begin
       case (command_addr)
-        AddrCardiacGates: cardiac_gates <= cfg_data[4:0];
-        AddrRespGates:    resp_gates    <= cfg_data[3:0];
-        AddrViewBase:     view_base     <= cfg_data[8:0];
-        AddrRadialOffset: radial_offset <= cfg_data[10:0];
-        AddrRadialShift:  radial_shift  <= cfg_data[1:0];
-        AddrPlaneShift:   plane_shift   <= cfg_data[2:0];
-        AddrMaxRingDiff:  max_ring_diff <= cfg_data[5:0];
-        AddrFrameCount:   frame_count   <= cfg_data[5:0];
-        AddrFrameUnit:    frame_unit    <= cfg_data[15:0];
+        AddrCardiacGates: cardiac_gates <= write_data[4:0];
+        AddrRespGates:    resp_gates    <= write_data[3:0];
+        AddrViewBase:     view_base     <= write_data[8:0];
+        AddrRadialOffset: radial_offset <= write_data[10:0];
+        AddrRadialShift:  radial_shift  <= write_data[1:0];
+        AddrPlaneShift:   plane_shift   <= write_data[2:0];
+        AddrMaxRingDiff:  max_ring_diff <= write_data[5:0];
+        AddrFrameCount:   frame_count   <= write_data[5:0];
+        AddrFrameUnit:    frame_unit    <= write_data[15:0];
         default: begin
         end
       endcase
@@ -218,7 +241,7 @@ module shg_config (
 
     shg_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (write_strobe && addr_table && command_addr[4:0] == 5'(entry)),
+      .enable    (in_reset || (write_pending && addr_table && command_addr[4:0] == 5'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -229,7 +252,7 @@ module shg_config (
       if (!rst_n) begin
         length <= '0;
       end else begin
-        length <= cfg_data[23:0];
+        length <= write_data;
       end
     end
 
