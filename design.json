@@ -1,0 +1,39 @@
+{
+  "top": "shg",
+  "files": [
+    "rtl/shg_sync.sv",
+    "rtl/shg_reset_sync.sv",
+    "rtl/shg_clock_gate.sv",
+    "rtl/shg_sram.sv",
+    "rtl/shg_intake.sv",
+    "rtl/shg_bin_mapper.sv",
+    "rtl/shg_config.sv",
+    "rtl/shg_trigger_phase.sv",
+    "rtl/shg_gate_frame.sv",
+    "rtl/shg_timebase.sv",
+    "rtl/shg_timebase_rx.sv",
+    "rtl/shg_bank_queue.sv",
+    "rtl/shg_bank_router.sv",
+    "rtl/shg_increment.sv",
+    "rtl/shg_set_manager.sv",
+    "rtl/shg_streamer.sv",
+    "rtl/shg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "timebase_clk", "period_ns": 100, "target_ns": 100}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "timebase_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": "bench_increments_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
