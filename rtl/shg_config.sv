@@ -261,7 +261,7 @@ module shg_config (
 
   assign frame_length = frame_table[frame_index];
 
-  // Counters, taking this cycle's counts one cycle later
+  // Saturating counters, taking this cycle's counts one cycle later
   logic [2:0]  accept_delta;
   logic [4:0]  reject_delta;
   logic        restart_delta;
@@ -291,11 +291,9 @@ module shg_config (
         rejected    <= '0;
         tb_restarts <= '0;
       end else begin
-        accepted <= accepted_sum[30] ? '1 : accepted_sum[29:0];
-        rejected <= rejected_sum[30] ? '1 : rejected_sum[29:0];
-        if (restart_delta && tb_restarts != '1) begin
-          tb_restarts <= tb_restarts + 16'd1;
-        end
+        accepted    <= accepted_sum[29:0] | {30{accepted_sum[30]}};
+        rejected    <= rejected_sum[29:0] | {30{rejected_sum[30]}};
+        tb_restarts <= tb_restarts + 16'(restart_delta && tb_restarts != '1);
       end
     end
   end

@@ -77,9 +77,7 @@ module shg_trigger_phase #(
           average <= average == '0 ? ticks : average_moved;
         end
       end else if (tick) begin
-        if (ticks != '1) begin
-          ticks <= ticks + 26'd1;
-        end
+        ticks <= ticks + 26'(ticks != '1);
         if (stepping) begin
           if (reached) begin
             accumulator <= acc_over;
