@@ -1,0 +1,3 @@
+# Functional mode of shg
+set sdc_mode func
+source constraints/shg.sdc
