@@ -1,0 +1,18 @@
+# Tools of each step, for the Makefile at the root
+#
+#   synthesis              gatesyn, with tools/synth.tcl
+#   floorplan, placement   laypnr, with the scripts in flow/
+#   equivalence            eqcheck, with tools/eqcheck_job.yaml
+
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -exit
+REFERENCE_RUN = gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out
+EQUIV_RUN = eqcheck --config
+
+# Settings that only laypnr takes
+PNR_HOOK = tools/laypnr_hook.tcl
+
+# Messages that fail a run: a constraint that names nothing, and an
+# endpoint without a constraint
+SYNTH_FAIL_PATTERN = nothing is named|names nothing|be used here
+PNR_FAIL_PATTERN = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|unconstrained endpoints
