@@ -19,16 +19,26 @@ module shg_trigger_phase #(
 
   localparam int GatesMax = 1 << GATE_WIDTH;
 
-  // Gate count, 0 taken as 1 and held to what the label can carry
+  // Gate count, 0 taken as 1 and held to what the label can carry.
+  // It is registered to keep the clamp out of the step compare.
+  logic [GATE_WIDTH:0] gates_limited;
   logic [GATE_WIDTH:0] gates;
 
   always_comb begin
     if (gate_count == '0) begin
-      gates = (GATE_WIDTH + 1)'(1);
+      gates_limited = (GATE_WIDTH + 1)'(1);
     end else if (32'(gate_count) > GatesMax) begin
-      gates = (GATE_WIDTH + 1)'(GatesMax);
+      gates_limited = (GATE_WIDTH + 1)'(GatesMax);
     end else begin
-      gates = (GATE_WIDTH + 1)'(gate_count);
+      gates_limited = (GATE_WIDTH + 1)'(gate_count);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates <= (GATE_WIDTH + 1)'(1);
+    end else begin
+      gates <= gates_limited;
     end
   end
 
@@ -40,23 +50,24 @@ module shg_trigger_phase #(
 
   assign apply_trigger = (trigger || trigger_pending) && !tick;
 
-  // Average update
-  logic signed [26:0] difference;
-  logic [25:0]        average_moved;
+  // Average update: avg + ((t - avg) >>> 3) equals (7 * avg + t) >> 3,
+  // which is one sum
+  logic [25:0] average_moved;
 
-  assign difference    = $signed({1'b0, ticks}) - $signed({1'b0, average});
-  assign average_moved = 26'($signed({1'b0, average}) + (difference >>> 3));
+  assign average_moved = 26'(({average, 3'b000} - {3'b000, average} + {3'b000, ticks}) >> 3);
 
   // Gate step on a tick
-  logic        stepping;
-  logic [26:0] acc_plus;
-  logic        reached;
-  logic [25:0] acc_over;
+  logic               stepping;
+  logic [25:0]        acc_plus;
+  logic signed [27:0] acc_diff;
+  logic               reached;
+  logic [25:0]        acc_over;
 
   assign stepping = average != '0 && GATE_WIDTH'(gates - 1'b1) > gate;
-  assign acc_plus = {1'b0, accumulator} + 27'(gates);
-  assign reached  = acc_plus >= {1'b0, average};
-  assign acc_over = 26'(acc_plus - {1'b0, average});
+  assign acc_plus = 26'({1'b0, accumulator} + 27'(gates));
+  assign acc_diff = $signed({2'b00, accumulator}) + $signed(28'(gates)) - $signed({2'b00, average});
+  assign reached  = acc_diff >= 28'sd0;
+  assign acc_over = acc_diff[25:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +94,7 @@ module shg_trigger_phase #(
             accumulator <= acc_over;
             gate        <= gate + 1'b1;
           end else begin
-            accumulator <= 26'(acc_plus);
+            accumulator <= acc_plus;
           end
         end
       end
