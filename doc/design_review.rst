@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case that was shown, its severity,
+the fix that went into the plan (or why none did), and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After ``rst_n`` the sets hold random contents (all ones at gate
+       level). The first event reads 0xFFFFFFFF and saturates, and a reset
+       in mid-run carries old counts into the next frames.
+     - high
+     - The set manager zeroes all 512 words of all eight macros in
+       parallel after every release, and no lane is ready until it ends.
+     - Bench ``core_reset`` (reset in mid-frame, next frames exact, a word
+       in the first ready cycle); gate-level runs from all ones
+   * - R2
+     - A stop inside a dynamic frame is neither a gate nor a frame change,
+       so its counts are never sent and join the next run's first frame.
+     - high
+     - A stop and the end of the frame table close the open set like a
+       switch.
+     - Bench ``frames``
+   * - R3
+     - A mapping write one cycle after a stop lands while events of lanes
+       1 to 3 are still in the mapper.
+     - medium
+     - Writes after a stop are held, with lane 0 behind them, until both
+       sets are free.
+     - Bench ``stop_write``
+   * - R4
+     - A time-base reset at a count of 2^25 can be sampled half done and
+       decode as a jump of 6.7 s. A stopped ``timebase_clk`` leaves the
+       flag high.
+     - medium
+     - Only a step of exactly one with the flag high is a tick. Anything
+       else is a restart. A 16-cycle watchdog drops the running state.
+     - Bench ``timebase_reset``
+   * - R5
+     - A 16-bit bin saturates within a second at the centre of a view, and
+       the host can't see it.
+     - medium
+     - The add saturates and the header carries the count of saturated
+       increments of the set.
+     - Bench ``collisions``
+   * - R6
+     - A router that waits for four free entries in every queue gives 2.53
+       increments per cycle at depth 6 and passes at depth 8.
+     - medium
+     - A lane stalls only when its own queue is full after this cycle's
+       pop and pushes. The rate is measured at depths 6, 8 and 16.
+     - ``scripts/queue_depth.sh`` in CI
+   * - R7
+     - With five groups spread over the north edge, the ECO's new order
+       moves all 136 lane pins.
+     - medium
+     - Six slots, the west one free in the base, so the ECO moves only the
+       readout group.
+     - Floorplan check comparing the base and ECO pin positions
+   * - R8
+     - A tree with the port registers 0.55 ns late passes the 0.6 ns skew
+       budget and fails the 0.5 ns port-register window.
+     - medium
+     - The port registers get their own budget of 0.5 ns from the mean
+       arrival at both corners.
+     - Clock report script, failing on either figure
+   * - R9
+     - The locked cell count of 72,000 lets a netlist of 108,000 cells pass.
+     - low
+     - None to the limit, which is a ceiling at twice the estimate. The
+       cell count is held through ``QUEUE_DEPTH`` and recorded by unit.
+     - Cell counts by unit in the run records
+   * - R10
+     - Without a crossing entry a trigger with an input delay is taken as
+       synchronous, and a single-flop sampler passes.
+     - medium
+     - Both triggers, the time count and its flag, and both resets are
+       listed as synchronizers in the sign-off configuration.
+     - Sign-off's crossings check, and a fault that removes one trigger
+       stage
+   * - S1
+     - Lane 0 carries a stop, a held write and then an event. If the event
+       were tagged at the port, it would be in flight behind the write that
+       waits for it, and lane 0 would hang.
+     - high
+     - Events are tagged and counted when they leave the intake for the
+       mapper, so words behind a held write belong to no set.
+     - Bench ``stop_write``
+   * - S2
+     - The prompt/delayed flag had no effect, so delayed events were added
+       to the prompts.
+     - high
+     - The flag is bit 0 of the bin index. Every set holds a prompt and a
+       delayed sinogram, side by side in one word.
+     - Bench ``workload`` and ``config`` (both kinds checked per bin)
+   * - S3
+     - Events that arrive while stopped had no defined outcome: counted in
+       the next run, stalling lane 0, or dropped.
+     - medium
+     - Outside a run every lane takes event words and discards them before
+       tagging. Lane 0 still decodes configuration.
+     - Bench ``stop_write``
+   * - S4
+     - A second label change during a held switch could put events under
+       the first change's header, or send an empty packet.
+     - medium
+     - One pending flip. The new set takes the label current at the flip,
+       and skipped labels send no packet.
+     - Bench ``switches``
