@@ -153,10 +153,8 @@ module shg_set_manager (
       total = {1'b0, saturated_count[s]} + 33'(hits);
       if ((start && s == 0) || (flip && other_set == s[0])) begin
         saturated_next[s] = '0;
-      end else if (total[32]) begin
-        saturated_next[s] = '1;
       end else begin
-        saturated_next[s] = total[31:0];
+        saturated_next[s] = total[31:0] | {32{total[32]}};
       end
     end
   end
