@@ -3,7 +3,9 @@
 // each read on port 1 and cleared on port 0 one edge later. Words pass a
 // read stage, a capture stage and a small queue in front of the port flops,
 // and a word is only issued when the queue has room for everything in flight,
-// so backpressure on readout_ready never drops a word.
+// so backpressure on readout_ready never drops a word. Every packet leaves
+// the bus before the next one starts, so at most one reply is held here and
+// the reply queue's limit of two is what lane 0 sees.
 module shg_streamer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -165,7 +167,7 @@ module shg_streamer (
           end
         end
         default: begin
-          if (!read_valid && !capture_valid) begin
+          if (all_empty) begin
             phase <= IDLE;
           end
         end
