@@ -1,0 +1,154 @@
+# SHG block: synthesis, floorplan and placement
+
+NUM_THREADS ?= 8
+TOP := shg
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+REPORT_DIR := $(FLOW_DIR)/reports
+LOG_DIR := $(FLOW_DIR)/logs
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+CELL_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_LEF := $(CELL_LIBRARY)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_LIBRARY)/lef/sky130_fd_sc_hd.lef
+SRAM_KIT_LEF := $(SRAM_LIBRARY)/lef/$(SRAM).lef
+SRAM_LEF := $(BUILD)/lib/$(SRAM).lef
+SLOW_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_KIT_LIB := $(SRAM_LIBRARY)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# Design
+RTL_DIR := rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILE := constraints/func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Flow settings
+PIN_SLOTS ?= free lane0 lane1 lane2 lane3 readout
+PLACE_DENSITY ?= 0.6
+
+include tools/flow.mk
+
+export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS
+export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY REPORT_DIR
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
+PLACE_DB := $(FLOW_DIR)/3_place.odb
+PLACE_DEF := $(FLOW_DIR)/3_place.def
+
+.PHONY: all synth floorplan place check-floorplan equivalence early cts-trial ci clean
+all: place
+
+# Each stage runs again only when the content of its inputs changes: the
+# stamp file is rewritten only when its checksums differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Fail a run whose log holds one of the tool's failing messages
+define scan_log
+	@if grep -E '$(2)' $(1); then echo "$(1): failing message"; rm -f $(3); exit 1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Run-time copy of the SRAM Liberty without the 0.04 ns slew limit on its
+# address and mask pins
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Run-time copy of the SRAM abstract whose supply bars reach the macro edges
+$(SRAM_LEF): $(SRAM_KIT_LEF) flow/sram_lef.tcl
+	@mkdir -p $(@D)
+	tclsh flow/sram_lef.tcl $< $@
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl tools/flow.mk
+$(SYNTH_DIR)/inputs.sha256: FORCE $(SRAM_LIB) $(SRAM_LEF)
+	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE_CELLS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(SYNTH_DIR)/stages
+	REPORT_DIR=$(SYNTH_DIR) STAGES_DIR=$(SYNTH_DIR)/stages NETLIST=$@ \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	$(call scan_log,$(SYNTH_DIR)/synth.log,$(SYNTH_FAIL_PATTERN),$@)
+	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+
+synth: $(NETLIST)
+
+# Floorplan: outline, macros, pins, grid, blockages and scan flops
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl \
+  flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
+$(FLOW_DIR)/floorplan.sha256: FORCE $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES))
+
+$(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
+	@mkdir -p $(LOG_DIR)
+	FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
+	  $(PNR_RUN) flow/run_floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/2_floorplan.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LOG_DIR)/2_floorplan.log,$(PNR_FAIL_PATTERN),$@)
+	@cat $(REPORT_DIR)/floorplan.txt
+
+floorplan: $(FLOORPLAN_DB)
+
+# Placement: global placement, scan chains, repair of slew and load
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl \
+  flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
+$(FLOW_DIR)/place.sha256: FORCE $(FLOORPLAN_DB)
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
+
+$(PLACE_DB): $(FLOW_DIR)/place.sha256
+	@mkdir -p $(LOG_DIR)
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(FLOORPLAN_DB) \
+	  $(PNR_RUN) flow/run_place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -20 $(LOG_DIR)/3_place.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LOG_DIR)/3_place.log,$(PNR_FAIL_PATTERN),$@)
+	@cat $(REPORT_DIR)/3_place_summary.txt
+
+place: $(PLACE_DB)
+
+# Floorplan and scan targets held on the placed design
+check-floorplan: $(PLACE_DB)
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DEF=$(PLACE_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equivalence
+equivalence: $(PLACE_DB)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(PLACE_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	  $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(REFERENCE_RUN) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e 's|@SRAM_LIB@|$(abspath $(SRAM_LIB))|g' \
+	  -e 's|@THREADS@|$(NUM_THREADS)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml
+
+# Early sign-off of the constraints and taps on the placed design
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Trial clock tree on the placed design
+cts-trial: $(PLACE_DB)
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(PLACE_DB) \
+	  $(PNR_RUN) flow/cts_trial.tcl > $(LOG_DIR)/4_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts_trial.log; exit 1; }
+	@cat $(REPORT_DIR)/4_cts_trial.txt
+
+ci: check-floorplan equivalence early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib

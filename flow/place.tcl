@@ -1,0 +1,18 @@
+# Global placement with scan stitching between two passes
+
+set density $::env(PLACE_DENSITY)
+
+# A first pass gives the flops places to order the chains by
+global_placement -density $density -random_seed 1
+save_stage 3_1_place_first
+
+source flow/scan_stitch.tcl
+save_stage 3_2_scan
+
+# Timing-driven pass, then buffers and sizes for slew, load and fanout,
+# which also gives scan_en its buffer tree, and for setup
+global_placement -incremental -timing_driven -density $density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+save_stage 3_3_place

@@ -1,0 +1,42 @@
+# Design, libraries and constraints for every stage
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $flow_dir $report_dir
+set_thread_count $::env(NUM_THREADS)
+
+proc save_stage {name} {
+  write_db $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+}
+
+# Technology and cells
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(SRAM_LIB)
+
+# Netlist or the previous stage
+if {[info exists ::env(DB_IN)]} {
+  read_db $::env(DB_IN)
+  set_routing_layers -signal met1-met4 -clock met1-met4
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+}
+
+# Constraints
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Wire RC at the slow corner
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+
+# Settings of the tool that runs the flow: extraction rules, and options
+# of the clock tree builder beyond OpenROAD's own
+set tree_options {}
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
