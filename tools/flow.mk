@@ -8,6 +8,7 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 REFERENCE_RUN = gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out
 EQUIV_RUN = eqcheck --config
+EQUIV_JOB = tools/eqcheck_job.yaml
 
 # Settings that only laypnr takes
 PNR_HOOK = tools/laypnr_hook.tcl
