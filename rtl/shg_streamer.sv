@@ -98,7 +98,8 @@ module shg_streamer (
 
   // Credit for one more word
   assign in_flight = 3'(read_valid) + 3'(capture_valid) + 3'(queue_in_valid) + queue_used;
-  assign issue     = in_flight < 3'(QUEUE_WORDS) && (phase == HEADER || phase == DATA || phase == REPLY);
+  // A packet starts on an empty path, so header and reply words always fit
+  assign issue     = phase == HEADER || phase == REPLY || (phase == DATA && in_flight < 3'(QUEUE_WORDS));
   assign all_empty = !read_valid && !capture_valid && !queue_in_valid && queue_used == '0 && !readout_valid;
 
   assign stream_accept = phase == IDLE && stream_request;
@@ -138,11 +139,9 @@ module shg_streamer (
           end
         end
         HEADER: begin
-          if (issue) begin
-            header_count <= header_count + 2'd1;
-            if (header_count == 2'd2) begin
-              phase <= DATA;
-            end
+          header_count <= header_count + 2'd1;
+          if (header_count == 2'd2) begin
+            phase <= DATA;
           end
         end
         DATA: begin
@@ -159,11 +158,9 @@ module shg_streamer (
           end
         end
         REPLY: begin
-          if (issue) begin
-            reply_count <= 1'b1;
-            if (reply_count) begin
-              phase <= REPLY_END;
-            end
+          reply_count <= 1'b1;
+          if (reply_count) begin
+            phase <= REPLY_END;
           end
         end
         default: begin
