@@ -217,19 +217,33 @@ module shg_config (
       frame_count   <= 6'd1;
       frame_unit    <= 16'd9999;
     end else begin
-      case (command_addr)
-        AddrCardiacGates: cardiac_gates <= write_data[4:0];
-        AddrRespGates:    resp_gates    <= write_data[3:0];
-        AddrViewBase:     view_base     <= write_data[8:0];
-        AddrRadialOffset: radial_offset <= write_data[10:0];
-        AddrRadialShift:  radial_shift  <= write_data[1:0];
-        AddrPlaneShift:   plane_shift   <= write_data[2:0];
-        AddrMaxRingDiff:  max_ring_diff <= write_data[5:0];
-        AddrFrameCount:   frame_count   <= write_data[5:0];
-        AddrFrameUnit:    frame_unit    <= write_data[15:0];
-        default: begin
-        end
-      endcase
+      if (command_addr == AddrCardiacGates) begin
+        cardiac_gates <= write_data[4:0];
+      end
+      if (command_addr == AddrRespGates) begin
+        resp_gates <= write_data[3:0];
+      end
+      if (command_addr == AddrViewBase) begin
+        view_base <= write_data[8:0];
+      end
+      if (command_addr == AddrRadialOffset) begin
+        radial_offset <= write_data[10:0];
+      end
+      if (command_addr == AddrRadialShift) begin
+        radial_shift <= write_data[1:0];
+      end
+      if (command_addr == AddrPlaneShift) begin
+        plane_shift <= write_data[2:0];
+      end
+      if (command_addr == AddrMaxRingDiff) begin
+        max_ring_diff <= write_data[5:0];
+      end
+      if (command_addr == AddrFrameCount) begin
+        frame_count <= write_data[5:0];
+      end
+      if (command_addr == AddrFrameUnit) begin
+        frame_unit <= write_data[15:0];
+      end
     end
   end
 
