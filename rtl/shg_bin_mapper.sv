@@ -2,8 +2,8 @@
 // The first stage forms the view, the radial sum and the ring tests from
 // the intake's head word, and the second applies the radial shift, checks
 // the range and registers the result. Events are tagged with the open set
-// when they are taken; an event taken outside a run is dropped at once,
-// and a tagged event out of range leaves as a discard pulse of its set.
+// when they are taken. An event taken outside a run is dropped at once, and
+// a tagged event out of range leaves as a discard pulse of its set.
 module shg_bin_mapper (
   input  logic        clk,
   input  logic        rst_n,

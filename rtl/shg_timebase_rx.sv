@@ -45,7 +45,8 @@ module shg_timebase_rx (
     count_now = prefix[5];
   end
 
-  // Sample pipeline; the valid bits skip the synchronizer's reset value
+  // Sample pipeline. The valid bits skip the samples that still hold the
+  // synchronizer's reset value, so the first real sample gives no restart.
   logic [3:0]  sample_valid;
   logic [31:0] count_cur;
   logic [31:0] count_prev;

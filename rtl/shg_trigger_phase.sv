@@ -50,8 +50,8 @@ module shg_trigger_phase #(
 
   assign apply_trigger = (trigger || trigger_pending) && !tick;
 
-  // Average update: avg + ((t - avg) >>> 3) equals (7 * avg + t) >> 3,
-  // which is one sum
+  // We write avg + ((t - avg) >>> 3) as (7 * avg + t) >> 3, which gives
+  // the same value from one sum instead of two in a row.
   logic [25:0] average_moved;
 
   assign average_moved = 26'(({average, 3'b000} - {3'b000, average} + {3'b000, ticks}) >> 3);
