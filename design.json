@@ -21,19 +21,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "timebase_clk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "timebase_clk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "timebase_rst_n", "active": "low", "sync": false}
+    {
+      "port": "timebase_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "shg_tb",
+    "files": [
+      "model/shg_model.sv",
+      "tb/shg_tb_pkg.sv",
+      "tb/shg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=collisions",
+      "+test=switches",
+      "+test=frames",
+      "+test=stopwrite",
+      "+test=corereset",
+      "+test=tbreset",
+      "+test=bothresets",
+      "+test=backpressure"
+    ]
+  },
   "spec": "doc/plan.rst",
-  "model": null,
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "model": "model/shg_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": null, "sdc": null},
-  "goal": {"figure": "bench_increments_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "bench_increments_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
