@@ -226,6 +226,21 @@ and acquisition is stopped.
 An event taken in the cycle in which a switch is decided may count in either
 set, but it counts exactly once.
 
+A few rules follow from these.
+
+* The end of the frame table stops acquisition exactly as a stop does, so a
+  later stop is refused with status 3.
+* A set is free only once the last word of its packet has moved on the bus,
+  so "both sets free" means that the last packet has been sent.
+* If the frame table ends while a flip is pending, the flip is dropped and
+  the open set closes with end of run set.
+* A flip that was held takes the label current at the flip, even where that
+  equals the closing set's label.
+* If a frame packet and a reply are both ready while the streamer is idle,
+  the frame packet goes first. Every packet leaves the bus before the next one
+  starts.
+* The sequence number counts up after each frame packet and wraps at 16 bits.
+
 Gate and frame selector
 -----------------------
 
