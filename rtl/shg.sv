@@ -1,6 +1,6 @@
 // Sinogram histogrammer of one sector: four event lanes into eight macros
 module shg #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
