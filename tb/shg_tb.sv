@@ -131,6 +131,17 @@ module shg_tb;
   int pending_seen;
   int pending_taken[4];
 
+  // Expect the word presented at the first ready cycle after a core reset to be taken
+  bit [3:0] first_take_armed;
+
+  // Traffic stops at the next cycle when this is set
+  bit traffic_stop;
+
+  // Unknown control outputs after the first reset
+  longint unknown_cycles;
+  longint unknown_first;
+  longint unknown_last;
+
   // Reports
   function automatic void fail(string text);
     error_count++;
@@ -194,7 +205,12 @@ module shg_tb;
     // Unknown control outputs
     if (reset_seen) begin
       if ($isunknown(lane_ready) || $isunknown(readout_valid) || $isunknown(readout_last)) begin
-        fail($sformatf("control output unknown: ready %b valid %b last %b", lane_ready, readout_valid, readout_last));
+        if (unknown_cycles == 0) begin
+          fail($sformatf("control output unknown: ready %b valid %b last %b", lane_ready, readout_valid, readout_last));
+          unknown_first = cycle;
+        end
+        unknown_cycles++;
+        unknown_last = cycle;
       end
       if (readout_valid === 1'b1 && $isunknown(readout_data)) fail("readout_data unknown while valid");
     end
@@ -531,12 +547,6 @@ module shg_tb;
     while (!rst_n) @(posedge clk);
     wait_cycles(CLEAR_CYCLES + 40);
   endtask
-
-  // Expect the word presented at the first ready cycle after a core reset to be taken
-  bit [3:0] first_take_armed;
-
-  // Traffic stops at the next cycle when this is set
-  bit traffic_stop;
 
   task automatic sector_setup(int view_base = 288);
     write_register(ADDR_VIEW_BASE, view_base);
@@ -1222,12 +1232,17 @@ module shg_tb;
   endtask
 
   task automatic finish_run();
+    if (unknown_cycles > 0) begin
+      $display("XCHECK control outputs unknown in %0d cycles, from cycle %0d to %0d", unknown_cycles, unknown_first, unknown_last);
+    end else begin
+      $display("XCHECK control outputs known in every cycle after reset");
+    end
     $display("SUMMARY test %s seed %0d: %0d cycles, %0d frame packets, %0d replies, taken %0d %0d %0d %0d, %0d switches, %0d held flips, %0d ambiguous events",
              test_name, seed, cycle, frames_seen, replies_seen, lane_taken[0], lane_taken[1], lane_taken[2], lane_taken[3],
              model.switches, model.held_flips, model.ambiguous_events);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
-    $finish;
+    $finish(0);
   endtask
 
   // Watchdog
@@ -1271,6 +1286,7 @@ module shg_tb;
     pending_seen = -1;
     first_take_armed = 0;
     traffic_stop = 0;
+    unknown_cycles = 0;
     tag = 0;
     traffic_gap_percent = 0;
     traffic_outside_percent = 0;
