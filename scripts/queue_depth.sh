@@ -1,0 +1,63 @@
+#!/bin/bash
+# Sustained rate of the workload run at each supported queue depth
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+depths=${DEPTHS:-"6 8 16"}
+min_rate=${MIN_RATE:-3.00}
+threads=${THREADS:-4}
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+build=build/tb/queue_depth
+mkdir -p "$build"
+
+# Design files, with the top replaced by a copy per depth
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+if ! grep -Eq "parameter int QUEUE_DEPTH = [0-9]+" rtl/shg.sv; then
+  echo "queue_depth: no QUEUE_DEPTH default found in rtl/shg.sv"
+  exit 1
+fi
+
+status=0
+for depth in $depths; do
+  dir=$build/depth_$depth
+  rm -rf "$dir"
+  mkdir -p "$dir"
+
+  # Only the parameter's default changes, because the bench overrides no parameter
+  sed -E "s/(parameter int QUEUE_DEPTH = )[0-9]+/\1$depth/" rtl/shg.sv > "$dir/shg.sv"
+  changed=$(diff rtl/shg.sv "$dir/shg.sv" | grep -c '^>' || true)
+  if ! grep -q "parameter int QUEUE_DEPTH = $depth\b" "$dir/shg.sv" || [ "$changed" -gt 1 ]; then
+    echo "queue_depth: depth $depth not set in the copy of rtl/shg.sv"
+    exit 1
+  fi
+  files=""
+  for file in $rtl; do
+    if [ "$file" = rtl/shg.sv ]; then files="$files $dir/shg.sv"; else files="$files $file"; fi
+  done
+
+  if ! verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD \
+      -DFUNCTIONAL -DUNIT_DELAY= -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      --top-module shg_tb -Mdir "$dir/obj" \
+      model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $files model/shg_model.sv tb/shg_tb_pkg.sv tb/shg_tb.sv \
+      > "$dir/build.log" 2>&1; then
+    echo "queue_depth: build failed at depth $depth, see $dir/build.log"
+    exit 1
+  fi
+  "$dir/obj/Vshg_tb" +test=workload +seed=1 +period_ns=13.333 > "$dir/workload.log" 2>&1 || true
+
+  rate=$(awk '$1 == "FIGURE" && $2 == "increments_per_cycle" {print $3}' "$dir/workload.log")
+  last=$(grep -E '^(BENCH|- )' "$dir/workload.log" | grep '^BENCH' | tail -1)
+  if [ -z "$rate" ] || [ "$last" != "BENCH PASS" ]; then
+    echo "depth $depth: workload run failed (${last:-no result}), see $dir/workload.log"
+    status=1
+    continue
+  fi
+  if awk -v rate="$rate" -v min="$min_rate" 'BEGIN {exit !(rate + 0 >= min + 0)}'; then
+    echo "depth $depth: $rate increments per cycle"
+  else
+    echo "depth $depth: $rate increments per cycle, below $min_rate"
+    status=1
+  fi
+done
+exit $status
