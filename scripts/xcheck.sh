@@ -1,0 +1,47 @@
+#!/bin/bash
+# Four-state run: no control output of shg is unknown after reset
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+# The four-state simulator's command comes from tools/, and takes a file list and a top
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  echo "xcheck: FOUR_STATE_SIM is not set"
+  exit 1
+fi
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+build=build/tb/xcheck
+mkdir -p "$build"
+
+# Design files from design.json, or a netlist list given in XCHECK_DESIGN
+if [ -n "${XCHECK_DESIGN:-}" ]; then
+  design=$(cat "$XCHECK_DESIGN")
+else
+  design=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+fi
+{
+  echo "+define+FUNCTIONAL"
+  echo "+define+UNIT_DELAY="
+  echo "-v $cells/primitives.v"
+  echo "-v $cells/sky130_fd_sc_hd.v"
+  echo "model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo "$design"
+  echo "model/shg_model.sv"
+  echo "tb/shg_tb_pkg.sv"
+  echo "tb/shg_tb.sv"
+} > "$build/files.f"
+
+# The core reset run resets the core three more times in mid-traffic
+log=$build/corereset.log
+$FOUR_STATE_SIM -f "$build/files.f" --top shg_tb +test=corereset +seed=1 > "$log" 2>&1 || true
+grep '^XCHECK' "$log" || true
+if ! grep -q '^XCHECK control outputs known in every cycle after reset' "$log"; then
+  echo "xcheck: FAIL, see $log"
+  exit 1
+fi
+if [ "$(grep '^BENCH' "$log" | tail -1)" != "BENCH PASS" ]; then
+  echo "xcheck: FAIL, the bench failed in four states, see $log"
+  exit 1
+fi
+echo "xcheck: PASS"
