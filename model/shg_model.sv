@@ -396,7 +396,10 @@ package shg_model_pkg;
         end
       end
       if (may_discard && fate_first != fate_last) begin
-        error($sformatf("model: event at cycle %0d may be discarded or fall in packet %0d or %0d", item.cycle, fate_first, fate_last));
+        string nearby;
+        nearby = "";
+        for (int i = first; i <= last; i++) nearby = $sformatf("%s %0d:%0d", nearby, boundaries[i].cycle, boundaries[i].fate);
+        error($sformatf("model: event at cycle %0d may be discarded or fall in packet %0d or %0d (boundaries%s)", item.cycle, fate_first, fate_last, nearby));
       end
       if (may_discard && fate_first != FATE_DISCARD) fate_first = FATE_DISCARD;
       clear_between = 0;

@@ -91,10 +91,22 @@ module shg_tb;
   int error_count;
   string first_error;
   bit reset_seen;
+  int resets_seen;
+  int reset_edges;
   longint release_cycle;
   bit [3:0] ready_after_clear;
   longint lane_taken[4];
   longint lane_stalled[4];
+
+  // Frame packets kept for the probe measurement
+  class frame_record;
+    bit [31:0] words[$];
+  endclass
+  frame_record recent_frames[$];
+
+  // Lane 0 handshake cycles while probing
+  bit probing;
+  longint probe_cycles[$];
 
   // Readout
   int readout_percent;
@@ -189,6 +201,8 @@ module shg_tb;
     packet_words.delete();
     stall_at_word = -1;
     reset_seen = 1;
+    resets_seen++;
+    reset_edges = 0;
     release_cycle = -1;
     tick_due.delete();
     trigger_due.delete();
@@ -215,8 +229,10 @@ module shg_tb;
       if (readout_valid === 1'b1 && $isunknown(readout_data)) fail("readout_data unknown while valid");
     end
 
-    // Core reset and clear
-    if (!rst_n) begin
+    // Core reset and clear. A random start state can hold the reset synchronizer low
+    // already, so the first reset is judged only once a clock edge has passed.
+    if (!rst_n) reset_edges++;
+    if (!rst_n && (resets_seen > 1 || reset_edges > 1)) begin
       if (lane_ready !== 4'b0000 || readout_valid !== 1'b0) begin
         fail($sformatf("port active in reset: ready %b valid %b", lane_ready, readout_valid));
       end
@@ -254,6 +270,7 @@ module shg_tb;
           void'(feeds[lane].gaps.pop_front());
         end
         lane_taken[lane]++;
+        if (probing && lane == 0) probe_cycles.push_back(cycle);
         if (!lane_data[lane][31] && cycle >= rate_from && cycle < rate_to) begin
           model.map_event(lane_data[lane], in_range, bin);
           if (in_range && model.running) rate_events++;
@@ -375,6 +392,13 @@ module shg_tb;
       end
       if (!last) return;
       frames_seen++;
+      begin
+        frame_record record;
+        record = new();
+        record.words = packet_words;
+        recent_frames.push_back(record);
+        if (recent_frames.size() > 4) void'(recent_frames.pop_front());
+      end
       text = model.check_frame(packet_words, cycle);
       if (verbose) $display("cycle %0d: %s", cycle, model.last_summary);
       if (text != "") fail($sformatf("frame packet %0d: %s", frames_seen - 1, text));
@@ -434,7 +458,7 @@ module shg_tb;
       if (model.ticks_to_change() >= ticks
           && next_trigger_edge[0] - timebase_edges >= ticks
           && next_trigger_edge[1] - timebase_edges >= ticks
-          && cycle - model.last_label_change > model.window + 8) break;
+          && cycle - model.last_label_change > 2 * model.window + 8) break;
       @(posedge clk);
     end
     if (cycle >= deadline) fail("label never quiet");
@@ -1027,8 +1051,7 @@ module shg_tb;
     longint edges_base;
     watchdog_cycles = 140000;
 
-    // A time-base reset leaves the tick count known to a tick or two
-    model.window = 2 * WINDOW;
+
     sector_setup();
     write_register(ADDR_FRAME_UNIT, 39);
     write_register(ADDR_FRAME_COUNT, 2);
@@ -1053,6 +1076,21 @@ module shg_tb;
       read_register(ADDR_TB_RESTARTS);
       wait_readout();
     end
+
+    // End of a frame to the cycle, without and with a time-base reset inside it
+    begin
+      longint plain;
+      longint after_reset;
+      probe_frame_end(0, plain);
+      probe_frame_end(1, after_reset);
+      $display("TIMEBASE frame end against the model: %0d cycles, %0d cycles after a time-base reset", plain, after_reset);
+      if (after_reset - plain > 3 || plain - after_reset > 3) begin
+        fail($sformatf("frame end after a time-base reset moved %0d cycles against the model", after_reset - plain));
+      end
+    end
+    write_register(ADDR_FRAME_LENGTH, 8);
+    write_register(ADDR_FRAME_LENGTH + 1, 8);
+    wait_readout();
 
     // Stopped time base inside a frame, with the status read while it is stopped
     quiet_config(OP_START);
@@ -1100,10 +1138,53 @@ module shg_tb;
     wait_readout();
   endtask
 
+  // Cycle of the end of frame 0, found from one probe event per cycle on lane 0
+  task automatic probe_frame_end(bit with_reset, output longint offset);
+    int probes;
+    longint model_end;
+    int first_later;
+    probes = 240;
+    write_register(ADDR_FRAME_UNIT, 39);
+    write_register(ADDR_FRAME_COUNT, 2);
+    write_register(ADDR_FRAME_LENGTH, 6);
+    write_register(ADDR_FRAME_LENGTH + 1, 3);
+    wait_readout();
+    quiet_config(OP_START);
+    // The reset falls well after an edge, so the core has seen the last count before it
+    if (with_reset) begin
+      wait_cycles(random.range(100, 600));
+      @(posedge timebase_clk);
+      timebase_reset(60.0 + period_ns * random.range(0, 99) / 100.0);
+      model.timebase_restarts(1, 3);
+    end
+    while (model.ticks_to_change() > 16) @(posedge clk);
+    probe_cycles.delete();
+    probing = 1;
+    for (int k = 0; k < probes; k++) feeds[0].push(event_for_index(model, random, 2 * k));
+    wait_lanes();
+    probing = 0;
+    model_end = model.last_label_change;
+    while (model.running) @(posedge clk);
+    wait_readout();
+
+    // The first probe that counted in frame 1 marks the switch
+    first_later = -1;
+    for (int k = probes - 1; k >= 0; k--) begin
+      bit [31:0] word;
+      word = recent_frames[recent_frames.size() - 1].words[3 + k];
+      if (word[15:0] == 1) first_later = k;
+    end
+    if (first_later < 0 || probe_cycles.size() != probes) begin
+      fail("probe events never reached frame 1");
+      offset = 0;
+      return;
+    end
+    offset = probe_cycles[first_later] - model_end;
+  endtask
+
   // Both resets together, from random states and in each cycle of a time-base transfer
   task automatic test_both_resets();
     watchdog_cycles = 150000;
-    model.window = 2 * WINDOW;
     for (int round = 0; round < 8; round++) begin
       int choice;
       sector_setup(288);
@@ -1116,7 +1197,10 @@ module shg_tb;
         quiet_config(OP_START);
         traffic_gap_percent = random.range(0, 40);
         traffic(random.range(200, 3500));
-        if (choice == 2) send_config(OP_STOP, 0);
+        if (choice == 2) begin
+          wait_quiet(40);
+          send_config(OP_STOP, 0);
+        end
       end
       traffic_stop = 0;
       fork
@@ -1269,6 +1353,8 @@ module shg_tb;
     cycle = 0;
     error_count = 0;
     reset_seen = 0;
+    resets_seen = 0;
+    reset_edges = 0;
     release_cycle = -1;
     readout_percent = 100;
     readout_hold = 0;
@@ -1285,6 +1371,7 @@ module shg_tb;
     rate_events = 0;
     pending_seen = -1;
     first_take_armed = 0;
+    probing = 0;
     traffic_stop = 0;
     unknown_cycles = 0;
     tag = 0;
