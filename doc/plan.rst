@@ -276,10 +276,14 @@ closes the open set like a stop.
 Time base
 ---------
 
-In the ``timebase_clk`` domain a 32-bit counter counts every edge, starting
-from 0 after ``timebase_rst_n`` is released, and is kept in Gray code. A flag
-that says the count is running is set in the first cycle after the release.
-Both cross to ``clk`` through two-flop synchronizers.
+In the ``timebase_clk`` domain a 32-bit counter counts every edge and is
+handed out in Gray code, together with a flag that says the count is
+running. The reset synchronizer releases the domain at the second
+``timebase_clk`` edge after ``timebase_rst_n`` rises. At the third edge the
+flag rises while the count still reads 0, and from the fourth edge on the
+count steps by one at every edge. The flag is thus stable before the first
+step, so the first step after a reset is a tick. Both cross to ``clk``
+through two-flop synchronizers.
 
 The core compares each sampled count with the one before it.
 

@@ -124,7 +124,7 @@ module shg_tb;
 
   // Time base
   bit timebase_enable;
-  bit [1:0] timebase_sync;
+  bit [2:0] timebase_sync;
   longint timebase_edges;
   longint tick_due[$];
   longint trigger_due[$];
@@ -185,11 +185,11 @@ module shg_tb;
   // Time-base domain as the bench sees it, to know which edges give ticks
   always @(posedge timebase_clk or negedge timebase_rst_n) begin
     if (!timebase_rst_n) begin
-      timebase_sync <= 2'b00;
+      timebase_sync <= 3'b000;
     end else begin
       timebase_edges++;
-      if (timebase_sync[1]) tick_due.push_back(cycle + TICK_DELAY);
-      timebase_sync <= {timebase_sync[0], 1'b1};
+      if (timebase_sync[2]) tick_due.push_back(cycle + TICK_DELAY);
+      timebase_sync <= {timebase_sync[1:0], 1'b1};
     end
   end
 
