@@ -290,7 +290,7 @@ module shg_streamer (
     end else if (port_load) begin
       readout_valid <= queue_used != '0;
       readout_data  <= queue_head_data;
-      readout_last  <= queue_head_last;
+      readout_last  <= queue_used != '0 && queue_head_last;
     end
   end
 
