@@ -200,7 +200,8 @@ Each set is free, open, closed or streaming. After reset both sets are free
 and acquisition is stopped.
 
 * A start opens set 0 with the selector's current label, and clears the
-  frame timer, the sequence number, ``ACCEPTED`` and ``REJECTED``.
+  frame timer, the sequence number and the counters ``ACCEPTED``,
+  ``REJECTED`` and ``TB_RESTARTS``.
 * An event is tagged with the open set, and counted in flight for that set,
   in the cycle it leaves the intake for the mapper. Words waiting in a skid
   buffer belong to no set. The count falls when the increment is written,
@@ -249,7 +250,9 @@ the time base (see below). Both triggers are asynchronous and pass through
 two-flop synchronizers, and their rising edges are used.
 
 The cardiac and the respiratory phase follow one rule, each with its own
-gate count ``N`` (``CARDIAC_GATES`` or ``RESP_GATES``, where 0 counts as 1)
+gate count ``N`` (``CARDIAC_GATES`` or ``RESP_GATES``, where 0 counts as 1,
+and a value above 16 or 8, the most that the header can carry, counts as 16
+or 8)
 and its own registers ``t`` (ticks since the last trigger, 26 bits,
 saturating), ``avg`` (running average interval, 26 bits, reset 0), ``acc``
 and ``gate``.
@@ -270,7 +273,7 @@ The dynamic frame timer runs only while acquisition is running. It counts
 ticks up to ``FRAME_UNIT + 1``, which makes one frame unit, and counts frame
 units up to ``FRAME_LENGTH[frame]``, which ends the frame. A length of 0
 never ends. The frame number then counts up. When it reaches
-``FRAME_COUNT`` (where 0 counts as 1), the frame table has ended, which
+``FRAME_COUNT`` (where 0 counts as 1, and a value above 32 as 32), the frame table has ended, which
 closes the open set like a stop.
 
 Time base
