@@ -45,28 +45,28 @@ acquisition is stopped and both sets are free (see :doc:`plan`). The
 counters saturate at their top value and are cleared by reset and by a
 start.
 
-=============  ============  =====  ===========  ================  ===========================================
-Address        Name          Width  Access       Reset value       Meaning
-=============  ============  =====  ===========  ================  ===========================================
-0x00           STATUS        4      read         0                 [0] running, [1] time base running,
-                                                                   [2] flip pending, [3] clear in progress
-0x01           CARDIAC_GATES 5      read/write   8                 Cardiac gates N, 0 counts as 1, over 16 as 16
-0x02           RESP_GATES    4      read/write   1                 Respiratory gates N, 0 counts as 1, over 8 as 8
-0x03           VIEW_BASE     9      read/write   0                 First view of the sector
-0x04           RADIAL_OFFSET 11     read/write   16                Signed, added to ``trans_a - trans_b``
-0x05           RADIAL_SHIFT  2      read/write   0                 Radial mashing shift
-0x06           PLANE_SHIFT   3      read/write   5                 Plane shift of ``ring_a + ring_b``
-0x07           MAX_RING_DIFF 6      read/write   63                Largest ring difference taken
-0x08           FRAME_COUNT   6      read/write   1                 Frames in the table, 0 counts as 1, over 32 as 32
-0x09           FRAME_UNIT    16     read/write   9999              Ticks per frame unit, less one
-0x10           REJECTED      30     read         0                 Words discarded: out of range, stray
-                                                                   configuration words
-0x11           ACCEPTED      30     read         0                 Events tagged to a set
-0x12           TB_RESTARTS   16     read         0                 Time-base restarts seen
-0x13           RR_AVERAGE    26     read         0                 Cardiac running average, ticks
-0x20 to 0x3F   FRAME_LENGTH  24     read/write   0                 Length of frame ``address - 0x20`` in
-                                                                   frame units, 0 never ends
-=============  ============  =====  ===========  ================  ===========================================
+============= ============== ====== =========== ============ ===============================================
+Address       Name           Width  Access      Default      Meaning
+============= ============== ====== =========== ============ ===============================================
+0x00          STATUS         4      read        0            [0] running, [1] time base running,
+                                                             [2] flip pending, [3] clear in progress
+0x01          CARDIAC_GATES  5      read/write  8            Cardiac gates N, 0 counts as 1, over 16 as 16
+0x02          RESP_GATES     4      read/write  1            Respiratory gates N, 0 counts as 1, over 8 as 8
+0x03          VIEW_BASE      9      read/write  0            First view of the sector
+0x04          RADIAL_OFFSET  11     read/write  16           Signed, added to ``trans_a - trans_b``
+0x05          RADIAL_SHIFT   2      read/write  0            Radial mashing shift
+0x06          PLANE_SHIFT    3      read/write  5            Plane shift of ``ring_a + ring_b``
+0x07          MAX_RING_DIFF  6      read/write  63           Largest ring difference taken
+0x08          FRAME_COUNT    6      read/write  1            Frames in the table, 0 counts as 1, over 32 as 32
+0x09          FRAME_UNIT     16     read/write  9999         Ticks per frame unit, less one
+0x10          REJECTED       30     read        0            Words discarded: out of range, stray
+                                                             configuration words
+0x11          ACCEPTED       30     read        0            Events tagged to a set
+0x12          TB_RESTARTS    16     read        0            Time-base restarts seen
+0x13          RR_AVERAGE     26     read        0            Cardiac running average, ticks
+0x20 to 0x3F  FRAME_LENGTH   24     read/write  0            Length of frame ``address - 0x20`` in
+                                                             frame units, 0 never ends
+============= ============== ====== =========== ============ ===============================================
 
 A read of an unused address returns status 2 and a value of 0.
 

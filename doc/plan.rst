@@ -87,13 +87,13 @@ The 12-bit bin index of an event in range is
 delayed sinogram of 2,048 bins each, side by side in the same 32-bit word.
 The index is placed in the memory as follows.
 
-==============  =============================================  ============
-Field           Value                                           Bits
-==============  =============================================  ============
-half            ``I[0]``: 0 is bits 15:0, 1 is bits 31:16       1
-bank            ``I[2:1] ^ I[7:6]``, that is ``r[1:0] ^ v[1:0]``  2
-word address    ``I[11:3]``, that is ``{p, v, r[4:2]}``          9
-==============  =============================================  ============
+==============  ====  ==================================================
+Field           Bits  Value
+==============  ====  ==================================================
+half            1     ``I[0]``: 0 is bits 15:0, 1 is bits 31:16
+bank            2     ``I[2:1] ^ I[7:6]``, that is ``r[1:0] ^ v[1:0]``
+word address    9     ``I[11:3]``, that is ``{p, v, r[4:2]}``
+==============  ====  ==================================================
 
 Four neighbouring radial bins of one view therefore go to four different
 banks, and the fold moves the pattern from one view to the next. The
@@ -338,25 +338,25 @@ Each clock domain has its own active-low reset. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its
 domain.
 
-=================  ===========================  =============================
-Reset              Minimum length               What it does alone
-=================  ===========================  =============================
-``rst_n``          low for 4 rising edges of    Clears the whole ``clk``
-                   ``clk``                      domain: registers to their
-                                                reset values, acquisition
-                                                stopped, both sets free,
-                                                replies and packets in
-                                                progress dropped. After the
-                                                release all 512 words of all
-                                                eight macros are zeroed in
-                                                parallel, 512 cycles, before
-                                                any ``laneN_ready`` rises.
-``timebase_rst_n``  low for 2 rising edges of   Clears the time-base count
-                   ``timebase_clk``             and flag. The core sees a
-                                                restart and no ticks until
-                                                the count steps again.
-                                                Acquisition goes on.
-=================  ===========================  =============================
+==================  ===========================  =============================
+Reset               Minimum length               What it does alone
+==================  ===========================  =============================
+``rst_n``           low for 4 rising edges of    Clears the whole ``clk``
+                    ``clk``                      domain: registers to their
+                                                 reset values, acquisition
+                                                 stopped, both sets free,
+                                                 replies and packets in
+                                                 progress dropped. After the
+                                                 release all 512 words of all
+                                                 eight macros are zeroed in
+                                                 parallel, 512 cycles, before
+                                                 any ``laneN_ready`` rises.
+``timebase_rst_n``  low for 2 rising edges of    Clears the time-base count
+                    ``timebase_clk``             and flag. The core sees a
+                                                 restart and no ticks until
+                                                 the count steps again.
+                                                 Acquisition goes on.
+==================  ===========================  =============================
 
 While ``rst_n`` is low and during the clear, every ``laneN_ready`` and
 ``readout_valid`` is low, so no port takes a transfer while the logic behind
