@@ -22,7 +22,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - The set manager zeroes all 512 words of all eight macros in
        parallel after every release, and no lane is ready until it ends.
-     - Bench ``core_reset`` (reset in mid-frame, next frames exact, a word
+     - Bench ``corereset`` (reset in mid-frame, next frames exact, a word
        in the first ready cycle); gate-level runs from all ones
    * - R2
      - A stop inside a dynamic frame is neither a gate nor a frame change,
@@ -37,7 +37,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Writes after a stop are held, with lane 0 behind them, until both
        sets are free.
-     - Bench ``stop_write``
+     - Bench ``stopwrite``
    * - R4
      - A time-base reset at a count of 2^25 can be sampled half done and
        decode as a jump of 6.7 s. A stopped ``timebase_clk`` leaves the
@@ -45,7 +45,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Only a step of exactly one with the flag high is a tick. Anything
        else is a restart. A 16-cycle watchdog drops the running state.
-     - Bench ``timebase_reset``
+     - Bench ``tbreset``
    * - R5
      - A 16-bit bin saturates within a second at the centre of a view, and
        the host can't see it.
@@ -95,7 +95,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Events are tagged and counted when they leave the intake for the
        mapper, so words behind a held write belong to no set.
-     - Bench ``stop_write``
+     - Bench ``stopwrite``
    * - S2
      - The prompt/delayed flag had no effect, so delayed events were added
        to the prompts.
@@ -109,7 +109,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Outside a run every lane takes event words and discards them before
        tagging. Lane 0 still decodes configuration.
-     - Bench ``stop_write``
+     - Bench ``stopwrite``
    * - S4
      - A second label change during a held switch could put events under
        the first change's header, or send an empty packet.
