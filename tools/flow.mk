@@ -3,12 +3,18 @@
 #   synthesis              gatesyn, with tools/synth.tcl
 #   floorplan, placement   laypnr, with the scripts in flow/
 #   equivalence            eqcheck, with tools/eqcheck_job.yaml
+#   scan shift simulation  Poppy, on the final netlist
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 REFERENCE_RUN = gatesyn ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out
 EQUIV_RUN = eqcheck --config
 EQUIV_JOB = tools/eqcheck_job.yaml
+
+# Gate-level simulation with the kit's functional models: flops get a unit
+# delay on Q, so that a clock arriving a few gates later never takes the new
+# value of the flop ahead of it
+GATE_SIM_RUN = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 # Settings that only laypnr takes
 PNR_HOOK = tools/laypnr_hook.tcl
