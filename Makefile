@@ -11,14 +11,19 @@ LOG_DIR := $(FLOW_DIR)/logs
 
 # Kit
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 CELL_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 TECH_LEF := $(CELL_LIBRARY)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_LIBRARY)/lef/sky130_fd_sc_hd.lef
 SRAM_KIT_LEF := $(SRAM_LIBRARY)/lef/$(SRAM).lef
+CELL_GDS := $(CELL_LIBRARY)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_LIBRARY)/gds/$(SRAM).gds
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 SRAM_LEF := $(BUILD)/lib/$(SRAM).lef
 SLOW_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_KIT_LIB := $(SRAM_LIBRARY)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -35,19 +40,26 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # Flow settings
 PIN_SLOTS ?= free lane0 lane1 lane2 lane3 readout
 PLACE_DENSITY ?= 0.6
+SETUP_MARGIN ?= 0.2
+HOLD_MARGIN ?= 0.1
 
 include tools/flow.mk
 
-export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS
-export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY REPORT_DIR
+export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS
+export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN REPORT_DIR
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
 PLACE_DB := $(FLOW_DIR)/3_place.odb
 PLACE_DEF := $(FLOW_DIR)/3_place.def
+CTS_DB := $(FLOW_DIR)/4_cts.odb
+ROUTE_DB := $(FLOW_DIR)/5_route.odb
+FINAL_DB := $(FLOW_DIR)/6_final.odb
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place check-floorplan equivalence early cts-trial ci clean
-all: place
+.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture signoff signoff-quick check-floorplan equivalence early cts-trial ci clean
+all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
 # stamp file is rewritten only when its checksums differ.
@@ -121,6 +133,62 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha256
 
 place: $(PLACE_DB)
 
+# Clock tree: trees of clk and timebase_clk, repair of setup and hold
+CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl flow/report.tcl \
+  tools/flow.mk $(PNR_HOOK)
+$(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
+	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(CTS_DB): $(FLOW_DIR)/cts.sha256
+	@mkdir -p $(LOG_DIR)
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(PLACE_DB) \
+	  $(PNR_RUN) flow/run_cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LOG_DIR)/4_cts.log,$(PNR_FAIL_PATTERN),$@)
+	@cat $(REPORT_DIR)/4_cts_summary.txt
+
+cts: $(CTS_DB)
+
+# Routing: global route, antenna repair, detailed route
+ROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/run_route.tcl flow/route.tcl flow/report.tcl \
+  tools/flow.mk $(PNR_HOOK)
+$(FLOW_DIR)/route.sha256: FORCE $(CTS_DB)
+	$(call stamp,$(ROUTE_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(ROUTE_DB): $(FLOW_DIR)/route.sha256
+	@mkdir -p $(LOG_DIR)
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(CTS_DB) \
+	  $(PNR_RUN) flow/run_route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -20 $(LOG_DIR)/5_route.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LOG_DIR)/5_route.log,$(PNR_FAIL_PATTERN),$@)
+	@cat $(REPORT_DIR)/5_route_summary.txt
+
+route: $(ROUTE_DB)
+
+# Final checks, netlist and DEF
+FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/report.tcl \
+  tools/flow.mk $(PNR_HOOK)
+$(FLOW_DIR)/final.sha256: FORCE $(ROUTE_DB)
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(FINAL_DB): $(FLOW_DIR)/final.sha256
+	@mkdir -p $(LOG_DIR)
+	FLOW_DIR=$(FLOW_DIR) DB_IN=$(ROUTE_DB) \
+	  $(PNR_RUN) flow/run_finish.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -20 $(LOG_DIR)/6_final.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LOG_DIR)/6_final.log,$(PNR_FAIL_PATTERN),$@)
+	@cat $(REPORT_DIR)/6_final_summary.txt
+
+# GDS: the final DEF merged with the cells' layouts
+$(FLOW_DIR)/gds.sha256: FORCE $(FINAL_DB)
+	$(call stamp,$(FINAL_DEF) flow/merge_gds.py,)
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.sha256
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(GDS_TECH) \
+	  -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+	  -rd cell_gds="$(CELL_GDS) $(SRAM_GDS)" > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOG_DIR)/6_gds.log
+
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
 # Floorplan and scan targets held on the placed design
 check-floorplan: $(PLACE_DB)
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_floorplan.def openroad -no_init -exit scripts/check_floorplan.tcl
@@ -149,6 +217,54 @@ cts-trial: $(PLACE_DB)
 	@cat $(REPORT_DIR)/4_cts_trial.txt
 
 ci: check-floorplan equivalence early
+
+# Own checks of the final layout
+CELL_MODELS := $(CELL_LIBRARY)/verilog/primitives.v $(CELL_LIBRARY)/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := model/sram/$(SRAM).v
+SCAN_DIR := $(BUILD)/scan
+CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+  SRAM_LIB=$(SRAM_LIB) RC_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane
+
+scan-flush: $(FINAL_DB)
+	@mkdir -p $(SCAN_DIR)
+	$(GATE_SIM_RUN) $(CELL_MODELS) $(SRAM_MODEL) $(FLOW_DIR)/6_final.v scripts/scan_flush.sv --top shg_scan_flush \
+	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(REPORT_DIR)/scan_chains.txt) > $(SCAN_DIR)/scan_flush.log 2>&1 \
+	  || { grep -v warning $(SCAN_DIR)/scan_flush.log | tail -20; exit 1; }
+	@grep -E '^chain|^scan flush' $(SCAN_DIR)/scan_flush.log
+
+clock-report: $(FINAL_DB)
+	$(CHECK_ENV) CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
+	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(REPORT_DIR)/clock_report.txt; exit $$status
+
+check-final: $(FINAL_DB)
+	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Feed points of the IR drop analysis, from the final met4 straps
+POWER_SOURCES := signoff/shg_power_sources.toml
+power-sources: $(FINAL_DB)
+	$(CHECK_ENV) SOURCES_DEF=$(FINAL_DEF) SOURCES_FILE=$(POWER_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
+
+# Layout picture of the routed block
+picture: $(FINAL_DB)
+	$(CHECK_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+
+# Sign-off: the whole run, then the project's own checks. Between layouts,
+# signoff-quick times the layout and checks its limits alone.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+QUICK_OUT := $(BUILD)/signoff-quick
+OWN_CHECKS := clock-report scan-flush check-floorplan check-final
+signoff: $(FINAL_GDS) power-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	for script in scripts/xcheck.sh scripts/queue_depth.sh; do \
+	  if [ -f $$script ]; then sh $$script || status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-quick: $(FINAL_GDS) power-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(QUICK_OUT)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib

@@ -102,12 +102,18 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n time
 # The reset synchronizers settle the release, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n timebase_rst_n}]
 
-if {$sdc_mode eq "func"} {
+if {$sdc_mode eq "func" && [info exists ::test_pins_free] && $::test_pins_free} {
+  # The layout flow leaves scan enable and test mode free in functional mode,
+  # so that its hold repair also covers the shift paths.
   set_input_delay 0.0 -clock clk [get_ports {scan_en test_mode}]
   # Scan enable and test mode are static in functional operation.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
   # They change only while the clocks are stopped, so no hold check applies.
   set_false_path -hold -from [get_ports {scan_en test_mode}]
+} elseif {$sdc_mode eq "func"} {
+  # Functional operation holds scan enable and test mode low, so the reset
+  # synchronizers and the macro selects are in their functional paths.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Time base crossing

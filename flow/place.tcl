@@ -9,10 +9,12 @@ save_stage 3_1_place_first
 source flow/scan_stitch.tcl
 save_stage 3_2_scan
 
-# Timing-driven pass, then buffers and sizes for slew, load and fanout,
-# which also gives scan_en its buffer tree, and for setup
+# Timing-driven pass, then a buffer at each port, so that no long wire hangs
+# on a pin, and buffers and sizes for slew, load and fanout, which also give
+# scan_en its buffer tree, and for setup
 global_placement -incremental -timing_driven -density $density
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
 save_stage 3_3_place

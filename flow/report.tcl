@@ -1,6 +1,10 @@
 # Timing and size of a stage
 
-estimate_parasitics -placement
+if {[info exists ::routed] && $::routed} {
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/$::env(STAGE)_setup.rpt
@@ -21,6 +25,8 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER" || [regexp {__(decap|fill)_\d+$} [$master getName]]} {
+    continue
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
     set tap_area [expr {$tap_area + $area}]
@@ -38,9 +44,15 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 set summary [open $report_dir/$::env(STAGE)_summary.txt w]
-puts $summary "wns_ns [format %.3f [worst_slack -max]]"
-puts $summary "tns_ns [format %.3f [total_negative_slack -max]]"
-puts $summary "hold_wns_ns [format %.3f [worst_slack -min]]"
+foreach corner {slow fast} {
+  puts $summary "${corner}_wns_ns [format %.3f [worst_slack -max -corner $corner]]"
+  puts $summary "${corner}_tns_ns [format %.3f [total_negative_slack -max -corner $corner]]"
+  puts $summary "${corner}_hold_wns_ns [format %.3f [worst_slack -min -corner $corner]]"
+  puts $summary "${corner}_hold_tns_ns [format %.3f [total_negative_slack -min -corner $corner]]"
+}
+if {[info exists ::router_violations]} {
+  puts $summary "router_violations $::router_violations"
+}
 puts $summary "cells $cells"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "taps $taps"

@@ -14,8 +14,14 @@ proc save_stage {name} {
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(SLOW_LIB)
-read_liberty $::env(SRAM_LIB)
+
+# Slow and fast corners. The SRAM has a typical view only, so both corners
+# read it, and the constraints derate it.
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
 
 # Netlist or the previous stage
 if {[info exists ::env(DB_IN)]} {
@@ -26,11 +32,13 @@ if {[info exists ::env(DB_IN)]} {
   link_design $::env(TOP)
 }
 
-# Constraints
+# Constraints, with scan enable and test mode free, so that repair sees the
+# shift paths in functional mode too
+set ::test_pins_free 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Wire RC at the slow corner
+# Wire RC for the estimates, the same at both corners
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 

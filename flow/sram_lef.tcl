@@ -1,5 +1,5 @@
 # Run-time copy of the SRAM LEF with its met4 supply bars drawn out to the
-# macro's south and north edges.
+# macro's south and north edges, and a gate area on each input pin.
 #
 # The kit's abstract fences the ends of the bars with met4 obstructions,
 # where the layout holds no met4, so the block grid could reach the supply
@@ -38,8 +38,9 @@ foreach line $lines {
     set pin ""
   }
 }
-# The obstructions give way by the met4 spacing on each side of a bar's end
-set spacing 0.3
+# The obstructions give way by the met4 spacing on each side of a bar's end.
+# The router merges them into one wide shape, which asks 0.4 um, not 0.3.
+set spacing 0.4
 set gaps {}
 foreach bar $bars {
   lassign $bar x1 y1 x2 y2
@@ -73,7 +74,12 @@ proc cut {rect gap} {
   return $pieces
 }
 
-# Copy, with longer bars and obstructions cut back
+# The kit's abstract gives no antenna values, so the router would see no
+# gate behind an input pin and leave long nets into the macro unprotected.
+# Each input gets the gate area of a small cell.
+set gate_area 0.06
+
+# Copy, with longer bars, obstructions cut back and gate areas
 set output {}
 set pin ""
 set layer ""
@@ -113,6 +119,9 @@ foreach line $lines {
     set pin ""
   }
   lappend output $line
+  if {$pin ne "" && [regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent]} {
+    lappend output "${indent}ANTENNAGATEAREA $gate_area ;"
+  }
 }
 
 set file [open $target w]

@@ -1,7 +1,7 @@
 # Floorplan and scan targets of a floorplan or placed DEF
 #
 # Run in OpenROAD with CHECK_DEF set to the layout and CHECK_STAGE set to
-# floorplan or place; the kit's LEF files come from the Makefile. Every
+# floorplan, place or final; the kit's LEF files come from the Makefile. Every
 # failure is listed, and the run exits 1 if there is one.
 
 set failures {}
@@ -129,7 +129,8 @@ foreach blockage [$block getBlockages] {
 if {$soft < 6} {
   fail "$soft soft blockages, not one for each of the six macro channels"
 }
-if {$strip != 1} {
+# The strip serves global placement alone and is gone after it
+if {$strip != 1 && $stage ne "final"} {
   fail "no low-density strip along the north edge"
 }
 
@@ -250,7 +251,11 @@ foreach script [glob flow/*.tcl] {
 # Scan chains, once stitched: nine chains from scan_in to scan_out through
 # SCD, every scan flop in one chain, chains 0 to 7 of even length, and no
 # chain ending on a synchronizer's first stage
-if {$stage eq "place"} {
+if {$stage in {place final}} {
+  # Cells that repair and the tree may put on a chain
+  set buffer_pattern {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$}
+  set inverter_pattern {__(inv|clkinv|clkinvlp|bufinv)_\d+$}
+
   # The scan flops that a net reaches on its SCD pins, through the buffers
   # and inverters that repair put on the way, each with its inversion
   proc chain_loads {net inverted depth} {
@@ -263,9 +268,9 @@ if {$stage eq "place"} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list $inst $inverted]
-      } elseif {$depth < 8 && [regexp {__(buf|clkbuf|dlygate\w*)_\d+$} $master]} {
+      } elseif {$depth < 8 && [regexp $::buffer_pattern $master]} {
         lappend found {*}[chain_loads [[$inst findITerm X] getNet] $inverted [expr {$depth + 1}]]
-      } elseif {$depth < 8 && [regexp {__(inv|clkinv)_\d+$} $master]} {
+      } elseif {$depth < 8 && [regexp $::inverter_pattern $master]} {
         lappend found {*}[chain_loads [[$inst findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]]
       }
     }
@@ -283,9 +288,9 @@ if {$stage eq "place"} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(buf|clkbuf|dlygate\w*)_\d+$} $master]} {
+      if {[regexp $::buffer_pattern $master]} {
         set result [reaches_port [[$inst findITerm X] getNet] $port $inverted [expr {$depth + 1}]]
-      } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+      } elseif {[regexp $::inverter_pattern $master]} {
         set result [reaches_port [[$inst findITerm Y] getNet] $port [expr {!$inverted}] [expr {$depth + 1}]]
       } else {
         continue
