@@ -1,0 +1,190 @@
+# Clock tree figures of a layout at each corner and mode, held to their targets
+#
+# openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_DEF naming the
+# layout and the kit's files set as in the Makefile. Each corner is timed in
+# an openroad session of its own, which this script starts on itself with
+# CLOCK_CORNER set. A routed layout is extracted with the corner's rules, a
+# placed one is estimated. Exits 1 if a figure is over its target or a
+# session gives no figures.
+
+set corners {
+  ss_100C_1v60 {SLOW_LIB max}
+  ff_n40C_1v95 {FAST_LIB min}
+}
+set modes {func constraints/func.sdc shift constraints/shift.sdc}
+
+# Targets in ns; CLOCK_TARGETS overrides them as "insertion skew port"
+set targets {3.5 0.6 0.5}
+if {[info exists ::env(CLOCK_TARGETS)]} {
+  set targets $::env(CLOCK_TARGETS)
+}
+lassign $targets insertion_target skew_target port_target
+
+foreach variable {CLOCK_DEF TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES_DIR} {
+  if {![info exists ::env($variable)]} {
+    puts "FAIL $variable is not set"
+    exit 1
+  }
+}
+if {![file exists $::env(CLOCK_DEF)]} {
+  puts "FAIL no layout $::env(CLOCK_DEF)"
+  exit 1
+}
+
+# Driver: one session a corner, then the table
+if {![info exists ::env(CLOCK_CORNER)]} {
+  set failures 0
+  set rows {}
+  foreach {corner setting} $corners {
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec openroad -no_init -exit [info script] 2>@1} output]} {
+      puts $output
+      puts "FAIL the session of $corner ended in an error"
+      incr failures
+      continue
+    }
+    set found 0
+    foreach line [split $output \n] {
+      if {[regexp {^FIGURES (.*)$} $line -> figures]} {
+        lappend rows $figures
+        incr found
+      } elseif {[string match "farthest port register*" $line]} {
+        puts "$corner: $line"
+      }
+    }
+    if {$found != [llength $modes] / 2} {
+      puts $output
+      puts "FAIL the session of $corner gave $found of [expr {[llength $modes] / 2}] modes"
+      incr failures
+    }
+  }
+  unset ::env(CLOCK_CORNER)
+
+  puts [format "%-14s %-6s %7s %6s %8s %8s %10s %10s %8s" corner mode sinks macro insertion skew port_regs port_mean port_off]
+  foreach row $rows {
+    dict with row {
+      puts [format "%-14s %-6s %7d %6d %8.3f %8.3f %10d %10.3f %8.3f" \
+        $corner $mode $sinks $macro_pins $insertion $skew $port_registers $mean $port_offset]
+      if {$insertion > $insertion_target} {
+        puts "FAIL $corner $mode: insertion delay $insertion ns is over $insertion_target ns"
+        incr failures
+      }
+      if {$skew > $skew_target} {
+        puts "FAIL $corner $mode: skew $skew ns is over $skew_target ns"
+        incr failures
+      }
+      if {$port_offset > $port_target} {
+        puts "FAIL $corner $mode: a port register lies $port_offset ns from the mean, over $port_target ns"
+        incr failures
+      }
+    }
+  }
+  if {$failures > 0} {
+    puts "clock_report: $failures failures on $::env(CLOCK_DEF)"
+    exit 1
+  }
+  puts "clock_report: $::env(CLOCK_DEF) meets $insertion_target ns insertion, $skew_target ns skew and $port_target ns at the port registers"
+  exit 0
+}
+
+# Session of one corner
+set corner $::env(CLOCK_CORNER)
+lassign [dict get $corners $corner] library rc
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env($library)
+read_liberty $::env(SRAM_LIB)
+read_def $::env(CLOCK_DEF)
+set block [ord::get_db_block]
+
+# Parasitics: extracted where the layout is routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built 1
+read_sdc [dict get $modes func]
+if {$routed} {
+  set rules $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+} else {
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met4
+  estimate_parasitics -placement
+}
+
+# Late rising arrival of clk at a pin
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+foreach {mode sdc} $modes {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  # Sinks of clk: register clock pins, and the macros' clk0 and clk1
+  set registers {}
+  set macro_pins {}
+  set register_of {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+      lappend macro_pins $pin
+    } else {
+      lappend registers $pin
+      dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]] {
+    if {[get_property $pin is_clock] && [lsearch -exact $macro_pins $pin] < 0} {
+      lappend macro_pins $pin
+    }
+  }
+  if {[llength $registers] == 0 || [llength $macro_pins] != 16} {
+    puts "FAIL $corner $mode: [llength $registers] registers and [llength $macro_pins] macro clock pins on clk"
+    exit 1
+  }
+
+  set register_times [lmap pin $registers {arrival $pin}]
+  set all_times [concat $register_times [lmap pin $macro_pins {arrival $pin}]]
+  set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  set insertion [tcl::mathfunc::max {*}$all_times]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
+
+  # Port registers: the first registers behind the lane and readout_ready
+  # inputs, and the last ahead of the lane ready and readout outputs
+  set port_cells {}
+  foreach pin [get_fanout -from [get_ports {lane*_data[*] lane*_valid readout_ready}] -endpoints_only -flat] {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [get_fanin -to [get_ports {lane*_ready readout_data[*] readout_valid readout_last}] -startpoints_only -flat] {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  set port_offset 0.0
+  set port_count 0
+  set worst ""
+  foreach name [lsort -unique $port_cells] {
+    if {[dict exists $register_of $name]} {
+      set pin [dict get $register_of $name]
+      set offset [expr {abs([arrival $pin] - $mean)}]
+      incr port_count
+      if {$offset > $port_offset} {
+        set port_offset $offset
+        set worst [get_full_name $pin]
+      }
+    }
+  }
+  if {$port_count == 0} {
+    puts "FAIL $corner $mode: no port registers found"
+    exit 1
+  }
+
+  puts "farthest port register in $mode: $worst"
+  puts "FIGURES [list corner $corner mode $mode sinks [llength $all_times] macro_pins [llength $macro_pins] \
+    insertion [format %.3f $insertion] skew [format %.3f $skew] port_registers $port_count \
+    mean [format %.3f $mean] port_offset [format %.3f $port_offset]]"
+}
