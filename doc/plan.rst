@@ -235,6 +235,9 @@ A few rules follow from these.
   so "both sets free" means that the last packet has been sent.
 * If the frame table ends while a flip is pending, the flip is dropped and
   the open set closes with end of run set.
+* A stop that meets the end of the frame table in one cycle closes the set
+  once, and the stop gets status 0. The end of the frame table never closes
+  a later run, because it is only seen while acquisition runs.
 * A flip that was held takes the label current at the flip, even where that
   equals the closing set's label.
 * If a frame packet and a reply are both ready while the streamer is idle,
