@@ -171,7 +171,6 @@ module shg_config (
   assign start = take_packet && command_op == OpStart && status == StatusDone;
   assign stop  = take_packet && command_op == OpStop && status == StatusDone;
 
-
   // Register write, one cycle after the take. The gate enables then come
   // from flops only, and the command address still holds in that cycle.
   logic        write_pending;
