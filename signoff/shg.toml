@@ -1,10 +1,13 @@
-include = ["signoff/shg.limits.toml"]
+include = ["signoff/shg.limits.toml", "signoff/shg_power_sources.toml"]
 design = "design.json"
+
+[vars]
+flow = "build/flow"
 
 [files]
 synth = "build/synth/shg.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
