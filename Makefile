@@ -15,8 +15,12 @@ FLOW_HOME ?= /opt/orfs/flow
 CELL_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-TECH_LEF := $(CELL_LIBRARY)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(CELL_LIBRARY)/lef/sky130_fd_sc_hd.lef
+# The abstracts that sign-off reads: the cell LEF there gives output pins
+# the diffusion areas that the kit's copy lacks on a few cells, and the
+# antenna checks of the flow and of sign-off then agree.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+TECH_LEF := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 SRAM_KIT_LEF := $(SRAM_LIBRARY)/lef/$(SRAM).lef
 CELL_GDS := $(CELL_LIBRARY)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_LIBRARY)/gds/$(SRAM).gds
@@ -27,6 +31,7 @@ FAST_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_KIT_LIB := $(SRAM_LIBRARY)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # Design
@@ -89,7 +94,7 @@ $(SRAM_LEF): $(SRAM_KIT_LEF) flow/sram_lef.tcl
 	tclsh flow/sram_lef.tcl $< $@
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl tools/flow.mk
+SYNTH_INPUTS = $(KIT_FILES) $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) tools/synth.tcl tools/flow.mk
 $(SYNTH_DIR)/inputs.sha256: FORCE $(SRAM_LIB) $(SRAM_LEF)
 	$(call stamp,$(SYNTH_INPUTS),$(DONT_USE_CELLS))
 
@@ -103,7 +108,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(NETLIST)
 
 # Floorplan: outline, macros, pins, grid, blockages and scan flops
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
+FLOORPLAN_INPUTS = $(KIT_FILES) $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl \
   flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/floorplan.sha256: FORCE $(NETLIST)
@@ -119,7 +124,7 @@ $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOORPLAN_DB)
 
 # Placement: global placement, scan chains, repair of slew and load
-PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl \
+PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl \
   flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/place.sha256: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
@@ -134,7 +139,7 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha256
 place: $(PLACE_DB)
 
 # Clock tree: trees of clk and timebase_clk, repair of setup and hold
-CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl flow/report.tcl \
+CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
 	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -149,7 +154,7 @@ $(CTS_DB): $(FLOW_DIR)/cts.sha256
 cts: $(CTS_DB)
 
 # Routing: global route, antenna repair, detailed route
-ROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/run_route.tcl flow/route.tcl flow/report.tcl \
+ROUTE_INPUTS = $(KIT_FILES) $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/run_route.tcl flow/route.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/route.sha256: FORCE $(CTS_DB)
 	$(call stamp,$(ROUTE_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -164,7 +169,7 @@ $(ROUTE_DB): $(FLOW_DIR)/route.sha256
 route: $(ROUTE_DB)
 
 # Final checks, netlist and DEF
-FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/report.tcl \
+FINAL_INPUTS = $(KIT_FILES) $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/final.sha256: FORCE $(ROUTE_DB)
 	$(call stamp,$(FINAL_INPUTS),)

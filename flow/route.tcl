@@ -46,8 +46,10 @@ unset_dont_touch [get_nets $sync_nets]
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 
-# Fill ahead of the detailed route, so that no filler meets a wire
-filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+# Fill ahead of the detailed route, so that no filler meets a wire. Decap
+# cells are left out: the nitride poly cut of a decap_12 beside an and2_0
+# left a notch that broke npc.2.
+filler_placement {sky130_fd_sc_hd__fill_*}
 global_connect
 check_placement
 save_stage 5_2_repair
