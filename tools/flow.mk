@@ -4,6 +4,7 @@
 #   floorplan, placement   laypnr, with the scripts in flow/
 #   equivalence            eqcheck, with tools/eqcheck_job.yaml
 #   scan shift simulation  Poppy, on the final netlist
+#   four-state reset check Poppy, on the RTL (scripts/xcheck.sh)
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
@@ -23,3 +24,6 @@ PNR_HOOK = tools/laypnr_hook.tcl
 # endpoint without a constraint
 SYNTH_FAIL_PATTERN = nothing is named|names nothing|be used here
 PNR_FAIL_PATTERN = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|unconstrained endpoints
+
+# Four-state simulation of the reset check: a file list and a top
+FOUR_STATE_SIM = poppy sim
