@@ -63,7 +63,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture signoff signoff-quick check-floorplan equivalence early cts-trial ci clean
+.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture signoff signoff-quick check-floorplan equivalence early cts-trial ci test model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -264,12 +264,26 @@ signoff: $(FINAL_GDS) power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	for script in scripts/xcheck.sh scripts/queue_depth.sh; do \
-	  if [ -f $$script ]; then sh $$script || status=1; fi; \
+	  if [ -f $$script ]; then FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash $$script || status=1; fi; \
 	done; \
 	exit $$status
 
 signoff-quick: $(FINAL_GDS) power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(QUICK_OUT)
+
+# Checks of every landing: the function checks of sign-off, the sustained
+# rate at each queue depth, the four-state reset check, and the flow through
+# global placement with its floorplan check, equivalence and early sign-off
+FUNCTION_OUT := $(BUILD)/signoff-function
+test:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
+	THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
+	$(MAKE) --no-print-directory ci
+
+# Model checks of the set handover and the bank loop, outside CI
+model:
+	$(MAKE) -C model/murphi
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib
