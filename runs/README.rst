@@ -1,0 +1,45 @@
+Runs
+====
+
+Every run of the flow that decided something has a line here, and a short
+record beside this file. The flow runs from a clean build on 8 threads; a
+run from synthesis to the merged GDS takes about a minute. From run 7 on,
+every stage loads the slow (``ss_100C_1v60``) and the fast
+(``ff_n40C_1v95``) corner, and the routed runs are extracted with
+sky130A's rules. Setup slack is the slow corner's, hold slack the worse of
+the two, which is always the fast one. Area is the standard-cell area
+without taps, fill and macros. Figures that involve the SRAM timing rest
+on its typical-only view and are estimates.
+
+=====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
+Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC     Area (um2)  Change
+=====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
+1      placement   placement_       +0.401    0      n/a        n/a       n/a     n/a         first run on the full RTL
+2      placement   placement_       +0.188    0      n/a        n/a       n/a     n/a         cells grouped by module
+3      placement   placement_       -2.482    -2.48  n/a        n/a       n/a     n/a         new RTL
+4      placement   placement_       +1.170    0      n/a        n/a       n/a     n/a         setup repair after placement
+5      placement   placement_       +0.986    0      n/a        n/a       n/a     n/a         SRAM supply bars to the edges
+6      placement   placement_       +0.859    0      +0.497     n/a       n/a     154,062     clean rebuild, trial tree
+7      route       route-closing_   +0.817    0      +0.167     0         55      227,488     first route
+8      route       route-closing_   +0.850    0      +0.167     0         350     226,241     wider cut, straps pulled back
+9      GDS         route-closing_   +1.109    0      +0.166     0         0       227,540     supply pins made again
+10     GDS         signoff-1_       +1.097    0      +0.166     0         0       226,151     port buffers, macro nets
+                                                                                                        below met4
+11     GDS         signoff-1_       +1.121    0      +0.167     0         0       n/a         test pins held in sign-off
+12     GDS         signoff-1_       +1.000    0      +0.166     0         0       n/a         bare synchronizer wires
+13     GDS         signoff-1_       +1.015    0      +0.166     0         0       228,394     fill cells only
+14     GDS         signoff-1_       +1.361    0      +0.167     0         0       226,223     sign-off's cell abstracts
+=====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
+
+Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
+is the synthesized one. Runs 7 and 8 estimate slack from the placement,
+since their routes did not close. The area of runs 11 and 12 was not kept.
+DRC counts the router's violations; the kit's KLayout deck ran in the whole
+sign-offs of runs 9 and 14 only.
+
+The synthesis size at each queue depth is recorded in
+:doc:`synthesis-size`.
+
+.. _placement: placement.rst
+.. _route-closing: route-closing.rst
+.. _signoff-1: signoff-1.rst
