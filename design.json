@@ -65,7 +65,9 @@
       "+test=corereset",
       "+test=tbreset",
       "+test=bothresets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=handover",
+      "+test=bankloop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -131,6 +131,7 @@ package shg_model_pkg;
     int unsigned count[BINS];
     int unsigned ambiguous_next[BINS];
     int unsigned ambiguous_none[BINS];
+    int unsigned ambiguous_three[BINS];
     int unsigned events;
 
     function new(int index, int sequence_number);
@@ -145,6 +146,7 @@ package shg_model_pkg;
         count[i] = 0;
         ambiguous_next[i] = 0;
         ambiguous_none[i] = 0;
+        ambiguous_three[i] = 0;
       end
     endfunction
 
@@ -210,6 +212,7 @@ package shg_model_pkg;
     shg_gate cardiac;
     shg_gate respiratory;
     int unsigned unit_ticks;
+    longint timer_from;
     int unsigned units;
     int unsigned frame;
     int last_label;
@@ -395,13 +398,6 @@ package shg_model_pkg;
           fate_last = epoch_fate(i);
         end
       end
-      if (may_discard && fate_first != fate_last) begin
-        string nearby;
-        nearby = "";
-        for (int i = first; i <= last; i++) nearby = $sformatf("%s %0d:%0d", nearby, boundaries[i].cycle, boundaries[i].fate);
-        error($sformatf("model: event at cycle %0d may be discarded or fall in packet %0d or %0d (boundaries%s)", item.cycle, fate_first, fate_last, nearby));
-      end
-      if (may_discard && fate_first != FATE_DISCARD) fate_first = FATE_DISCARD;
       clear_between = 0;
       clear_after = 0;
       for (int i = first + 1; i < boundaries.size(); i++) begin
@@ -422,6 +418,19 @@ package shg_model_pkg;
         if (!clear_between) rejected_low++;
         return;
       end
+
+      // A set that was open for a few cycles only: this packet, the next or none
+      if (may_discard && fate_first != fate_last) begin
+        if (fate_last != fate_first + 1) begin
+          error($sformatf("model: event at cycle %0d may be discarded or fall in packet %0d or %0d", item.cycle, fate_first, fate_last));
+        end
+        ambiguous_events++;
+        accepted_high++;
+        if (!item.in_range) rejected_high++;
+        else packets[fate_first].ambiguous_three[item.bin]++;
+        return;
+      end
+      if (may_discard && fate_first != FATE_DISCARD) fate_first = FATE_DISCARD;
 
       if (fate_first == fate_last) begin
         if (fate_first == FATE_DISCARD) return;
@@ -738,6 +747,9 @@ package shg_model_pkg;
       running = 1;
       next_sequence = 0;
       unit_ticks = 0;
+      // A tick that the model takes up to one cycle after the start still meets
+      // the RTL's clear of the frame timer, so it does not count
+      timer_from = cycle + 2;
       units = 0;
       frame = 0;
       accepted_low = 0;
@@ -810,7 +822,7 @@ package shg_model_pkg;
     function void tick(longint cycle);
       cardiac.tick(cardiac_gates);
       respiratory.tick(resp_gates);
-      if (running) begin
+      if (running && cycle >= timer_from) begin
         unit_ticks++;
         if (unit_ticks == frame_unit + 1) begin
           unit_ticks = 0;
@@ -932,7 +944,8 @@ package shg_model_pkg;
           bin = 2 * word + half;
           actual = half ? words[3 + word][31:16] : words[3 + word][15:0];
           low = packet.count[bin] + carry_low[bin];
-          high = packet.count[bin] + carry_high[bin] + packet.ambiguous_next[bin] + packet.ambiguous_none[bin];
+          high = packet.count[bin] + carry_high[bin] + packet.ambiguous_next[bin] + packet.ambiguous_none[bin]
+               + packet.ambiguous_three[bin];
           if (actual < ((low > 65535) ? 65535 : low) || actual > ((high > 65535) ? 65535 : high)) begin
             if (mismatches < 4 && text == "") begin
               text = $sformatf("packet %0d bin %0d (word %0d) is %0d, expected %0d", packet.sequence_number, bin, word, actual, low);
@@ -949,14 +962,14 @@ package shg_model_pkg;
             longint taken_low;
             longint taken_high;
             extra = longint'(actual) - longint'(packet.count[bin]);
-            taken_low = extra - carry_high[bin] - packet.ambiguous_none[bin];
+            taken_low = extra - carry_high[bin] - packet.ambiguous_none[bin] - packet.ambiguous_three[bin];
             taken_high = extra - carry_low[bin];
             if (taken_low < 0) taken_low = 0;
             if (taken_low > packet.ambiguous_next[bin]) taken_low = packet.ambiguous_next[bin];
             if (taken_high > packet.ambiguous_next[bin]) taken_high = packet.ambiguous_next[bin];
             if (taken_high < taken_low) taken_high = taken_low;
             carry_low[bin] = packet.ambiguous_next[bin] - taken_high;
-            carry_high[bin] = packet.ambiguous_next[bin] - taken_low;
+            carry_high[bin] = packet.ambiguous_next[bin] - taken_low + packet.ambiguous_three[bin];
           end
         end
       end

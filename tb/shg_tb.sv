@@ -4,7 +4,11 @@ module shg_tb;
   import shg_model_pkg::*;
   import shg_tb_pkg::*;
 
-  localparam int TICK_DELAY = 3;
+  // Cycles from a time-base edge or a trigger edge to the model, chosen so that
+  // the model sees a tick, a trigger and a lane 0 word one edge before the RTL
+  // acts on them. A tick takes two more synchronizer stages than a trigger.
+  localparam int TICK_DELAY = 5;
+  localparam int TRIGGER_DELAY = 3;
   localparam int WINDOW = 32;
   localparam int CLEAR_CYCLES = 512;
 
@@ -72,10 +76,18 @@ module shg_tb;
   class lane_feed;
     bit [31:0] words[$];
     int gaps[$];
+    longint not_before[$];
 
-    function void push(bit [31:0] word, int gap = 0);
+    function void push(bit [31:0] word, int gap = 0, longint earliest = 0);
       words.push_back(word);
       gaps.push_back(gap);
+      not_before.push_back(earliest);
+    endfunction
+
+    function void pop();
+      void'(words.pop_front());
+      void'(gaps.pop_front());
+      void'(not_before.pop_front());
     endfunction
 
     function int size();
@@ -121,6 +133,8 @@ module shg_tb;
   int frames_seen;
   int replies_seen;
   int replies_inside_frames;
+  bit [31:0] reply_heads[$];
+  int reply_frames[$];
 
   // Time base
   bit timebase_enable;
@@ -266,8 +280,10 @@ module shg_tb;
         bit in_range;
         int bin;
         if (flush_request[lane] == 0 && feeds[lane].size() > 0) begin
-          void'(feeds[lane].words.pop_front());
-          void'(feeds[lane].gaps.pop_front());
+          if (feeds[lane].not_before[0] > 0 && feeds[lane].not_before[0] != cycle) begin
+            fail($sformatf("lane %0d took a timed word at cycle %0d, not at %0d", lane, cycle, feeds[lane].not_before[0]));
+          end
+          feeds[lane].pop();
         end
         lane_taken[lane]++;
         if (probing && lane == 0) probe_cycles.push_back(cycle);
@@ -350,13 +366,14 @@ module shg_tb;
       if (flush_request[lane]) begin
         feeds[lane].words.delete();
         feeds[lane].gaps.delete();
+        feeds[lane].not_before.delete();
         flush_request[lane] = 0;
         valid_next[lane] = 0;
       end
       if (!valid_next[lane] && feeds[lane].size() > 0) begin
         if (feeds[lane].gaps[0] > 0) begin
           feeds[lane].gaps[0]--;
-        end else begin
+        end else if (feeds[lane].not_before[0] <= cycle + 1) begin
           valid_next[lane] = 1;
           lane_data[lane] <= feeds[lane].words[0];
         end
@@ -411,6 +428,8 @@ module shg_tb;
       end
       if (!last) return;
       replies_seen++;
+      reply_heads.push_back(packet_words[0]);
+      reply_frames.push_back(frames_seen);
       text = model.check_reply(packet_words[0], packet_words[1]);
       if (text != "") fail(text);
       packet_words.delete();
@@ -506,7 +525,7 @@ module shg_tb;
     int pick;
     pick = random.range(0, 99);
     if (pick < traffic_outside_percent) return outside_event(model, random);
-    if (lane != 0 && pick < traffic_outside_percent + traffic_stray_percent) return {1'b1, random.next() & 31'h7FFF_FFFF};
+    if (lane != 0 && pick < traffic_outside_percent + traffic_stray_percent) return config_like(random, random.chance(30));
     return sinogram_event(model, random);
   endfunction
 
@@ -536,7 +555,7 @@ module shg_tb;
     #(timebase_half_ns);
     if (respiratory) respiratory_trigger = 1;
     else cardiac_trigger = 1;
-    trigger_due.push_back(cycle + TICK_DELAY);
+    trigger_due.push_back(cycle + TRIGGER_DELAY);
     trigger_kind.push_back(respiratory);
     next_trigger_edge[respiratory] = 64'h7FFF_FFFF_FFFF;
     #(4 * timebase_half_ns);
@@ -644,8 +663,8 @@ module shg_tb;
     feeds[0].push(outside_event(model, random), 2);
     feeds[0].push(data_word(0));
     for (int lane = 1; lane < 4; lane++) begin
-      for (int i = 0; i < 3; i++) feeds[lane].push({2'b10, random.next() & 30'h3FFF_FFFF}, random.range(0, 2));
-      feeds[lane].push({2'b11, random.next() & 30'h3FFF_FFFF});
+      for (int i = 0; i < 3; i++) feeds[lane].push(config_like(random, 0), random.range(0, 2));
+      feeds[lane].push(config_like(random, 1));
       feeds[lane].push(sinogram_event(model, random));
       feeds[lane].push(outside_event(model, random));
     end
@@ -895,6 +914,23 @@ module shg_tb;
     int lengths[4] = '{9, 8, 12, 10};
     watchdog_cycles = 90000;
     sector_setup();
+
+    // More respiratory gates while the gate is held at its last one. The next
+    // step comes from the accumulator as it was when the gate was reached.
+    write_register(ADDR_RESP_GATES, 2);
+    wait_readout();
+    fork
+      heartbeat(1, '{20, 300});
+    join_none
+    while (model.respiratory.avg == 0 || model.respiratory.gate != 1) @(posedge clk);
+    wait_cycles(300);
+    write_register(ADDR_RESP_GATES, 4);
+    quiet_config(OP_START);
+    while (model.respiratory.gate != 3) traffic(1);
+    traffic(600);
+    wait_lanes();
+    quiet_config(OP_STOP);
+    wait_readout();
     write_register(ADDR_FRAME_UNIT, 39);
     write_register(ADDR_FRAME_COUNT, 4);
     foreach (lengths[i]) write_register(ADDR_FRAME_LENGTH + i, lengths[i]);
@@ -940,6 +976,19 @@ module shg_tb;
     wait_lanes();
     quiet_config(OP_STOP);
     wait_readout();
+
+    // Frame units longer than 127 ticks, then frames longer than 127 units of one tick
+    for (int pass = 0; pass < 2; pass++) begin
+      write_register(ADDR_FRAME_UNIT, (pass == 0) ? 139 : 0);
+      write_register(ADDR_FRAME_COUNT, 2);
+      write_register(ADDR_FRAME_LENGTH, (pass == 0) ? 2 : 150);
+      write_register(ADDR_FRAME_LENGTH + 1, (pass == 0) ? 1 : 131);
+      wait_readout();
+      quiet_config(OP_START);
+      while (model.running) traffic(1);
+      wait_lanes();
+      wait_readout();
+    end
   endtask
 
   // Stop, then a mapping write with events behind it on lane 0
@@ -995,7 +1044,7 @@ module shg_tb;
         flush_lanes();
         feeds[0].push(command_word(OP_READ, ADDR_REJECTED, 8'hA0));
         feeds[0].push(data_word(0));
-        for (int lane = 1; lane < 4; lane++) feeds[lane].push({2'b10, random.next() & 30'h3FFF_FFFF});
+        for (int lane = 1; lane < 4; lane++) feeds[lane].push(config_like(random, lane == 2));
         wait (!rst_n);
         first_take_armed = 4'b1111;
       end
@@ -1315,6 +1364,242 @@ module shg_tb;
     readout_percent = 100;
   endtask
 
+  // Model cycles and exact timing for the replays below
+  task automatic settle();
+    @(posedge clk);
+    #1;
+  endtask
+
+  // Model cycle of the tick that ends the current frame, known from the time-base edge on
+  task automatic wait_frame_end(output longint due);
+    settle();
+    while (!(model.running && model.ticks_to_change() == 1 && tick_due.size() > 0)) settle();
+    due = tick_due[0];
+  endtask
+
+  // Trigger edge that the model takes at the given cycle, so the RTL acts one edge later
+  task automatic trigger_at(bit respiratory, longint model_cycle);
+    if (cycle > model_cycle - TRIGGER_DELAY) begin
+      fail($sformatf("trigger for cycle %0d set too late", model_cycle));
+    end
+    while (cycle < model_cycle - TRIGGER_DELAY) settle();
+    if (respiratory) respiratory_trigger = 1;
+    else cardiac_trigger = 1;
+    trigger_due.push_back(cycle + TRIGGER_DELAY);
+    trigger_kind.push_back(respiratory);
+    #(4 * timebase_half_ns);
+    if (respiratory) respiratory_trigger = 0;
+    else cardiac_trigger = 0;
+  endtask
+
+  // Status of the reply with this tag, -1 if none came
+  function automatic int reply_status(int reply_tag, output int frames_before);
+    frames_before = -1;
+    for (int i = reply_heads.size() - 1; i >= 0; i--) begin
+      if (reply_heads[i][7:0] == reply_tag[7:0]) begin
+        frames_before = reply_frames[i];
+        return reply_heads[i][23:20];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Lane 0 carries a stop whose data word is taken the given number of cycles
+  // after the model's tick that ends the frame table, with traffic on lanes 1 to 3
+  task automatic stop_at_table_end(int offset, bit start_behind, output int stop_tag);
+    longint due;
+    stop_tag = tag;
+    feeds[0].push(command_word(OP_STOP, 0, tag));
+    tag = (tag + 1) % 256;
+    traffic_stop = 0;
+    fork
+      begin
+        while (!traffic_stop) traffic(1, 4'b1110);
+      end
+      begin
+        wait_frame_end(due);
+        feeds[0].push(data_word(0), 0, due + offset);
+        if (start_behind) start_run();
+        while (model.running) settle();
+        wait_cycles(model.window);
+        traffic_stop = 1;
+      end
+    join
+  endtask
+
+  // Murphi set handover counterexamples, replayed at the ports
+  task automatic test_handover();
+    int stop_tag;
+    int write_tag;
+    int status;
+    int frames_before;
+    int frames_start;
+    watchdog_cycles = 120000;
+    sector_setup();
+    write_register(ADDR_FRAME_UNIT, 39);
+    write_register(ADDR_FRAME_COUNT, 1);
+    write_register(ADDR_FRAME_LENGTH, 8);
+    wait_readout();
+    traffic_gap_percent = 20;
+
+    // Counterexample 1: the end of the frame table meets a stop. The data word
+    // taken at the tick's own model cycle reaches the set manager in the same
+    // cycle as the end, one cycle earlier the stop comes first, one cycle later
+    // the end does and the stop is refused.
+    for (int offset = -1; offset <= 1; offset++) begin
+      frames_start = frames_seen;
+      quiet_config(OP_START);
+      stop_at_table_end(offset, 0, stop_tag);
+      wait_lanes();
+      wait_readout();
+      status = reply_status(stop_tag, frames_before);
+      $display("HANDOVER stop %0d cycles from the end of the frame table: status %0d, %0d packets", offset, status, frames_seen - frames_start);
+      if (status != ((offset <= 0) ? 0 : 3)) fail($sformatf("stop %0d cycles from the end of the table has status %0d", offset, status));
+      if (frames_seen - frames_start != 1) fail($sformatf("stop at the end of the table gave %0d packets", frames_seen - frames_start));
+    end
+
+    // Counterexample 2: start, stop at the end of the table and start again. The
+    // second run must stay open until its own stop.
+    frames_start = frames_seen;
+    quiet_config(OP_START);
+    stop_at_table_end(0, 1, stop_tag);
+    while (!model.running) traffic(1);
+    traffic(600);
+    if (!model.running || frames_seen - frames_start != 1) fail("the second run did not stay open after the first packet");
+    wait_lanes();
+    quiet_config(OP_STOP);
+    wait_readout();
+    if (frames_seen - frames_start != 2) fail($sformatf("start, stop and start gave %0d packets", frames_seen - frames_start));
+
+    // Counterexample 3: a label change, a stop while the first set streams and
+    // a held write with a start and events behind it. The last word of the
+    // second packet is held back, and lane 0 must wait for it.
+    write_register(ADDR_FRAME_COUNT, 2);
+    write_register(ADDR_FRAME_LENGTH, 2);
+    write_register(ADDR_FRAME_LENGTH + 1, 30);
+    wait_readout();
+    for (int round = 0; round < 2; round++) begin
+      int switches_before;
+      frames_start = frames_seen;
+      quiet_config(OP_START);
+      switches_before = model.switches;
+      while (model.switches == switches_before) begin
+        if (round == 1) traffic(1);
+        else settle();
+      end
+      traffic(200, 4'b1110);
+      write_tag = (tag + 1) % 256;
+      stop_run();
+      write_register(ADDR_VIEW_BASE, 292 - 4 * round);
+      start_run();
+      for (int i = 0; i < 20; i++) feeds[0].push(sinogram_event(model, random));
+      fork
+        traffic(600, 4'b1110);
+        begin
+          while (frames_seen < frames_start + 1) settle();
+          stall_at_word = FRAME_WORDS - 1;
+          wait_cycles(2400);
+          stall_at_word = -1;
+        end
+      join
+      wait_lanes();
+      status = reply_status(write_tag, frames_before);
+      if (status != 0 || frames_before != frames_start + 2) begin
+        fail($sformatf("held write has status %0d after %0d of 2 packets", status, frames_before - frames_start));
+      end
+      traffic(300);
+      wait_lanes();
+      quiet_config(OP_STOP);
+      wait_readout();
+    end
+
+    // Counterexample 4: a trigger changes the label one cycle before the end of
+    // the table, so both sets close and stream in that order. In the same
+    // cycle as the end, and one cycle after it, the label change is too late.
+    write_register(ADDR_CARDIAC_GATES, 2);
+    write_register(ADDR_FRAME_COUNT, 1);
+    write_register(ADDR_FRAME_LENGTH, 6);
+    wait_readout();
+    fork
+      heartbeat(0, '{20, 200});
+    join_none
+    while (model.cardiac.avg == 0) settle();
+    for (int offset = -1; offset <= 1; offset++) begin
+      longint due;
+      while (model.cardiac.gate != 1) settle();
+      frames_start = frames_seen;
+      quiet_config(OP_START);
+      traffic_stop = 0;
+      fork
+        begin
+          while (!traffic_stop) traffic(1);
+        end
+        begin
+          wait_frame_end(due);
+          trigger_at(0, due + offset);
+          while (model.running) settle();
+          wait_cycles(model.window);
+          traffic_stop = 1;
+        end
+      join
+      wait_lanes();
+      wait_readout();
+      $display("HANDOVER trigger %0d cycles from the end of the frame table: %0d packets", offset, frames_seen - frames_start);
+      if (frames_seen - frames_start != ((offset < 0) ? 2 : 1)) begin
+        fail($sformatf("trigger %0d cycles from the end of the table gave %0d packets", offset, frames_seen - frames_start));
+      end
+    end
+  endtask
+
+  // Increments to one word of one bank at exact cycles, after earlier counts on
+  // both halves, so that a wrong forward changes a count
+  task automatic bank_case(int bank, int offsets[$], int halves[$]);
+    int index;
+    longint base;
+    index = index_in_bank(random, bank) & ~1;
+    wait_lanes();
+    base = cycle + 4;
+    feeds[0].push(event_for_index(model, random, index), 0, base);
+    feeds[0].push(event_for_index(model, random, index | 1), 0, base + 2);
+    foreach (offsets[i]) feeds[0].push(event_for_index(model, random, index | halves[i]), 0, base + 12 + offsets[i]);
+    wait_lanes();
+  endtask
+
+  // Murphi bank loop cases on every bank and set. Lane 0 alone feeds the
+  // banks, so a word taken at cycle t reaches stage A at t + 3.
+  task automatic test_bank_loop();
+    longint due;
+    watchdog_cycles = 60000;
+    sector_setup();
+    write_register(ADDR_FRAME_UNIT, 39);
+    write_register(ADDR_FRAME_COUNT, 4);
+    for (int frame = 0; frame < 4; frame++) write_register(ADDR_FRAME_LENGTH + frame, 8);
+    wait_readout();
+    quiet_config(OP_START);
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        // One word in cycles 1 and 2 to 5, cycle 4 meeting the first write at one edge
+        for (int distance = 1; distance <= 4; distance++) bank_case(bank, '{0, distance}, '{0, 0});
+        // One word in cycles 1, 2 and 3, then halves 0, 1 and 0
+        bank_case(bank, '{0, 1, 2}, '{0, 0, 0});
+        bank_case(bank, '{0, 1, 2}, '{0, 1, 0});
+      end
+
+      // Word 0, the first that the streamer reads, gets five counts in this
+      // set, its last in the cycle before the switch and one more in the new
+      // set in the next cycle. That last increment is the set's last in
+      // flight, so it is in stage W when the set may start to stream.
+      for (int i = 0; i < 5; i++) feeds[i % 4].push(event_for_index(model, random, 0));
+      wait_lanes();
+      wait_frame_end(due);
+      feeds[0].push(event_for_index(model, random, 0), 0, due);
+      feeds[0].push(event_for_index(model, random, 0), 0, due + 1);
+      wait_lanes();
+      wait_cycles(model.window + 8);
+    end
+    wait_readout();
+  endtask
+
   task automatic finish_run();
     if (unknown_cycles > 0) begin
       $display("XCHECK control outputs unknown in %0d cycles, from cycle %0d to %0d", unknown_cycles, unknown_first, unknown_last);
@@ -1415,6 +1700,8 @@ module shg_tb;
       "tbreset": test_timebase_reset();
       "bothresets": test_both_resets();
       "backpressure": test_backpressure();
+      "handover": test_handover();
+      "bankloop": test_bank_loop();
       default: known = 0;
     endcase
     if (!known) fail($sformatf("no test named %s", test_name));

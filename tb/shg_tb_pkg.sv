@@ -155,6 +155,14 @@ package shg_tb_pkg;
     return {1'b0, random.next() & 31'h7FFF_FFFF};
   endfunction
 
+  // Configuration word with random fields, command or data
+  function automatic bit [31:0] config_like(shg_random random, bit data);
+    bit [31:0] word;
+    word = random.next();
+    word[31:30] = data ? 2'b11 : 2'b10;
+    return word;
+  endfunction
+
   // A bin index in the given bank
   function automatic int index_in_bank(shg_random random, int bank);
     int index;
