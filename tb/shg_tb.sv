@@ -762,7 +762,7 @@ module shg_tb;
   task automatic test_collisions();
     int index;
     int lanes;
-    watchdog_cycles = 160000;
+    watchdog_cycles = 240000;
     sector_setup();
     quiet_config(OP_START);
 
@@ -826,28 +826,62 @@ module shg_tb;
       end
     end
 
-    // One bin past 65,535
-    index = random.range(0, 2047) * 2;
-    begin
-      bit [31:0] prompt_word;
-      bit [31:0] delayed_word;
-      int sent;
-      prompt_word = event_for_index(model, random, index);
-      delayed_word = event_for_index(model, random, index + 1);
-      sent = 0;
-      while (sent < 65535 + 300) begin
+    // One bin in every bank past 65,535, in set 0 and then in set 1. Before
+    // the second, bank 0's queue is kept full across the switch while lane 3
+    // goes to the other banks and so takes the new set's tag. Lane 0 sends
+    // only half its events to bank 0, because a lane that always wins the
+    // queue's last entry would hold lane 1's words in its skid buffer for
+    // longer than the model's window.
+    for (int round = 0; round < 2; round++) begin
+      int targets[4];
+      int sent[4];
+      int total;
+      if (round == 1) begin
+        quiet_config(OP_STOP);
+        wait_readout();
+        write_register(ADDR_FRAME_UNIT, 39);
+        write_register(ADDR_FRAME_COUNT, 2);
+        write_register(ADDR_FRAME_LENGTH, 1);
+        write_register(ADDR_FRAME_LENGTH + 1, 0);
+        wait_readout();
+        quiet_config(OP_START);
+        while (model.ticks_to_change() > 8) @(posedge clk);
+        repeat (200) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            while (feeds[lane].size() < 2) begin
+              int bank;
+              bank = (lane == 1 || (lane == 0 && random.chance(50))) ? 0 : random.range(1, 3);
+              feeds[lane].push(event_for_index(model, random, index_in_bank(random, bank)));
+            end
+          end
+          @(posedge clk);
+        end
+        wait_lanes();
+        wait_cycles(model.window + 8);
+      end
+      foreach (targets[bank]) begin
+        targets[bank] = index_in_bank(random, bank) & ~1;
+        sent[bank] = 0;
+      end
+      total = 0;
+      while (total < 4 * (65535 + 300)) begin
         for (int lane = 0; lane < 4; lane++) begin
-          while (feeds[lane].size() < 2 && sent < 65535 + 300) begin
-            feeds[lane].push(prompt_word);
-            sent++;
-            if (sent % 97 == 0) feeds[lane].push(delayed_word);
+          while (feeds[lane].size() < 2 && sent[lane] < 65535 + 300) begin
+            feeds[lane].push(event_for_index(model, random, targets[lane]));
+            sent[lane]++;
+            total++;
+            if (sent[lane] % 97 == 0) feeds[lane].push(event_for_index(model, random, targets[lane] + 1));
           end
         end
         @(posedge clk);
       end
+      index = targets[0];
+      wait_lanes();
     end
-    wait_lanes();
     quiet_config(OP_STOP);
+    wait_readout();
+    write_register(ADDR_FRAME_COUNT, 1);
+    write_register(ADDR_FRAME_LENGTH, 0);
     wait_readout();
 
     // The next run starts from a cleared set and a cleared saturation count
@@ -1185,6 +1219,16 @@ module shg_tb;
     read_register(ADDR_TB_RESTARTS);
     read_register(ADDR_STATUS);
     wait_readout();
+
+    // Test mode bypasses both reset synchronizers, and the time base runs on
+    #(period_ns * 0.3);
+    test_mode = 1;
+    wait_cycles(100);
+    read_register(ADDR_STATUS);
+    wait_readout();
+    #(period_ns * 0.3);
+    test_mode = 0;
+    wait_cycles(100);
   endtask
 
   // Cycle of the end of frame 0, found from one probe event per cycle on lane 0
