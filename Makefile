@@ -257,11 +257,12 @@ picture: $(FINAL_DB)
 # Sign-off: the whole run, then the project's own checks. Between layouts,
 # signoff-quick times the layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_ARGS ?=
 QUICK_OUT := $(BUILD)/signoff-quick
 OWN_CHECKS := clock-report scan-flush check-floorplan check-final
 signoff: $(FINAL_GDS) power-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	for script in scripts/xcheck.sh scripts/queue_depth.sh; do \
 	  if [ -f $$script ]; then FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash $$script || status=1; fi; \

@@ -37,6 +37,22 @@ since their routes did not close. The area of runs 11 and 12 was not kept.
 DRC counts the router's violations; the kit's KLayout deck ran in the whole
 sign-offs of runs 9 and 14 only.
 
+Whole sign-offs
+---------------
+
+=====  ======  ==============  ============================================  ========  ========
+Run    Layout  Verdict         Failed                                        Time      Memory
+=====  ======  ==============  ============================================  ========  ========
+S1     9       SIGNOFF FAIL    bench, coverage, mutants, gatesim,            23:52     8.0 GB
+                               crossings, antenna, drc, electrical, record
+S2     14      SIGNOFF FAIL    only the pending rows that nothing failed     24:02     8.6 GB
+                               under any more
+S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            about 26  8.6 GB
+=====  ======  ==============  ============================================  ========  ========
+
+Time is the wall time of ``signoff run`` on 8 threads, memory the largest
+process. The records are :doc:`signoff-1` and :doc:`signoff-excerpts`.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.
 

@@ -1,0 +1,15 @@
+name,figure,value
+shg,bench_increments_per_cycle,3.78
+shg,cell_area_um2,226223
+shg,core_area_um2,5.4485e+06
+shg,die_area_um2,5.55416e+06
+shg,excepted_endpoints,3596
+shg,exceptions,8
+shg,hold_slack_ns,0.06194
+shg,max_delays_ns,53.333
+shg,period_ns,13.333
+shg,power_mw,103.754
+shg,setup_slack_ns,1.22331
+shg,synth_cells,16444
+shg,timed_endpoints,21248
+shg,wire_length_um,1.77759e+06
