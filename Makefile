@@ -1,4 +1,4 @@
-# SHG block: synthesis, floorplan and placement
+# SHG block: synthesis to GDS, and sign-off
 
 NUM_THREADS ?= 8
 TOP := shg

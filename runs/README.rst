@@ -47,7 +47,7 @@ S1     9       SIGNOFF FAIL    bench, coverage, mutants, gatesim,            23:
                                crossings, antenna, drc, electrical, record
 S2     14      SIGNOFF FAIL    only the pending rows that nothing failed     24:02     8.6 GB
                                under any more
-S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            about 26  8.6 GB
+S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            23:00     8.6 GB
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads, memory the largest

@@ -3,8 +3,13 @@ Sign-off excerpts
 
 Lines from the third whole sign-off, which ``make signoff
 SIGNOFF_ARGS=--record`` ran on the layout of run 14. It ended in SIGNOFF
-PASS and wrote ``runs/signoff.csv``. The run took 25 minutes on 8 threads
-(the kit's DRC deck alone 11 minutes), with at most 8.6 GB in one process.
+PASS and wrote ``runs/signoff.csv``. The sign-off took 23 minutes on 8
+threads (the kit's DRC deck alone 11 minutes), with at most 8.6 GB in one
+process. The project's own checks followed and passed: the clock report,
+the scan shift of all nine chains, the floorplan check on the floorplan,
+placed and final layouts, the four-state reset check, and the sustained
+rate at queue depths 6, 8 and 16 (3.48, 3.59 and 3.78 increments per
+cycle). The whole of ``make signoff`` took 31.5 minutes.
 
 Verdict
 -------
