@@ -415,29 +415,55 @@ Floorplan
 ---------
 
 The outline follows from a starting utilization of 45%, counting standard
-cells and macros over the core area. Eight macros of 683.1 um by 416.54 um
-make 2.28 mm2, and about 0.40 mm2 of cells makes 2.68 mm2, so the core is
-about 5.95 mm2, or 3,450 um by 1,725 um at 2:1. The first synthesis replaces
-the cell estimate, and the outline is fixed at RTL freeze.
+cells and macros over the core area. The plan's estimate of about 0.40 mm2
+of cells gave a core of about 5.95 mm2. The first synthesis replaced it:
+175,520 um2 of cells with scan flops, and 2,276,308 um2 for the eight
+macros of 683.1 um by 416.54 um, make 2.452 mm2, so the core is
+2.452 / 0.45 = 5.449 mm2. At 2:1 that is 3,301 um by 1,651 um, which the
+floorplan rounds to whole sites and rows.
+
+================  ======================  ====================================
+Item              Size                    Derivation
+================  ======================  ====================================
+Core              3,300.04 um by          7,174 sites of 0.46 um, 607 rows of
+                  1,651.04 um             2.72 um
+Die               3,320.28 um by          Core with about 10 um on each side
+                  1,672.80 um             for the pins and the grid's ends
+Macro columns     683.1 um, 150 um        Four columns and three channels
+                  channels                centred, 58.8 um left at each end
+Free height       817.96 um               Core less two macro rows, shared
+                                          140 : 300 : 450 as planned
+================  ======================  ====================================
+
+From north to south the core holds the following.
 
 =============  ===========  ================================================
 Band           Height       Contents
 =============  ===========  ================================================
-North band     about 450    Intake, configuration, mappers, selector,
-               um           router and queues, set 0 write side, readout
-                            port stage at the middle
-Set 0 row      417 um       Four macros, mirrored about the x axis, port 1
+North band     413.6 um     Intake, configuration, mappers, selector,
+                            router and queues, set 0 write side, readout
+                            port stage
+Set 0 row      416.54 um    Four macros, mirrored about the x axis, port 1
                             facing south
-Middle         about 300    Stages A, R and M of each bank below its
-channel        um           column, the streamer's read side
-Set 1 row      417 um       Four macros unmirrored, port 1 facing north
-South strip    about 140    Set 1 write side
-               um
+Middle         275.7 um     Stages A, R and M of each bank below its
+channel                     column, the streamer's read side
+Set 1 row      416.54 um    Four macros unmirrored, port 1 facing north
+South strip    128.7 um     Set 1 write side
 =============  ===========  ================================================
 
-Channels of about 150 um separate the macro columns. The west margin holds
-the trigger synchronizers, the time base and the scan ports. The north edge
-is split into six equal slots, from west to east a free slot, lane 0 to
-lane 3 and the readout bus. The ECO moves the readout bus into the free west
-slot, so no lane pin, ``clk`` or ``rst_n`` moves. The power grid has met1
-rails and met4 straps, since met5 belongs to the chip grid.
+Bank ``b`` of both sets sits in column ``b`` from the west, so each column
+holds one whole bank and its pipeline. The ends of the rows hold the
+trigger synchronizers, the time base and the scan ports at the west. The
+north edge is split into six equal slots of 553.4 um, from west to east a
+free slot, lane 0 to lane 3 and the readout bus, each bus with its bits in
+ascending order on met2. ``clk`` and ``rst_n`` stand at the middle of the
+north edge, between the slots of lane 1 and lane 2. The ECO moves the
+readout bus into the free west slot, so no lane pin, ``clk`` or ``rst_n``
+moves. The west edge carries the triggers, the time base and the scan ports
+on met3.
+
+The power grid has met1 rails and met4 straps, since met5 belongs to the
+chip grid. The block's supply pins are its met4 straps, and each macro's
+supply bars join the straps inside the block. The static drop is analysed
+with feed points every 180 um along the met4 straps, where the chip's met5
+straps will cross them, and with 6 mW for each macro.
