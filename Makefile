@@ -288,3 +288,5 @@ model:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib
+
+include eco/eco.mk
