@@ -1,0 +1,349 @@
+SHG verification
+================
+
+SHG is verified at its ports. A self-checking testbench drives the four
+lanes, the triggers, the time base and both resets of ``shg``, takes every
+word from the readout bus, and hands each lane word, tick, trigger and
+readout word to a reference model. The model is written from the *SHG
+specification* and the *SHG interface*, not from the RTL. It predicts
+every bin of every frame packet, the three header words, and both words of
+every reply. The bench itself checks the handshakes: no port is ready or
+valid in reset or during the clear, ``readout_valid`` never falls and the
+readout word never changes before it has moved, ``readout_last`` marks the
+last word of each packet, and no control output is unknown after the first
+reset. Every run has its own watchdog.
+
+Sign-off builds the bench in Verilator and runs it once for each of the
+twelve ``+test`` arguments below. The same bench runs in the team's
+four-state simulator, where all twelve runs pass as well, with no control
+output unknown after reset.
+
+How the model scores a run
+--------------------------
+
+Where the specification leaves an outcome free, the model keeps a range.
+An event taken within 32 cycles of a start, a stop or a switch may count
+in either set, or in none where a start or stop is involved. It must count
+exactly once in total, so a count that falls out of one packet must turn up
+in the next. Counters read during traffic are held to a range in the same
+way. Everything else is exact. Events on lane 0 and configuration packets
+are ordered by their position on the lane, because the specification orders
+them.
+
+The window is counted from the cycle in which a word is taken at the port,
+while the RTL tags an event as it leaves the intake. Lanes that meet at one
+bank are pushed in lane order, so a lower lane that always has a word for
+that bank keeps a higher lane's words in its skid buffer for as long as it
+goes on. Tests that fill a queue near a switch therefore let every lane
+through now and then.
+
+The bench delays the model's view of the clock crossings so that a tick, a
+trigger edge and a word taken on lane 0 all reach the model one edge before
+the RTL acts on them. A tick reaches the model five cycles after its
+time-base edge and a trigger three cycles after it is set, since the time
+count passes two more flop stages than a trigger. The ``tbreset`` run
+measures this to the cycle: the first lane 0 event that counts in the next
+frame is taken one cycle after the model's frame-end tick, with and without
+a time-base reset in the frame. This alignment is what lets the ``handover``
+and ``bankloop`` runs place a word in an exact cycle. A tick reaches the
+frame timer one edge before its label change reaches the sets, so the model
+does not count a tick that it takes in the cycle of a start or the next. Lane words can be given
+the cycle at which they must be taken, and the bench fails a run in which
+such a word is taken in any other cycle.
+
+Runs
+----
+
+The review items are those of the *Design review*. The interface cases are
+the rows of the table "Where requests meet" in the *SHG interface*. Times
+are Verilator's wall time for each run in the last sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 24 10
+
+   * - Run
+     - What it covers
+     - Review
+     - Interface cases
+     - Time
+   * - ``workload``
+     - Sinogram-shaped events on all four lanes for 27,000 cycles. The rate
+       is measured over 24,000 cycles and printed as a figure, 3.78
+       increments per cycle.
+     - R6, S2
+     - Two lanes to one bank with a full queue
+     - 0.31 s
+   * - ``config``
+     - Reset values and widths of every register, reads and writes of
+       read-only and unused addresses, malformed packets, stray
+       configuration words on lanes 1 to 3, refused packets, the counters
+       that a start clears, an empty frame, and three other mappings with a
+       wrapping view base and a negative offset.
+     - S2, S3
+     - Events while stopped
+     - 0.15 s
+   * - ``collisions``
+     - Two to four lanes to one bin in one cycle, one word one to four
+       cycles apart, every lane on one bank with its queue full, and one bin
+       in every bank driven past 65,535 in each set, with the header's
+       saturation count. Between the two sets, bank 0's queue stays full
+       across the switch.
+     - R5
+     - Two or more lanes to one bin, increments to one word back to back,
+       two lanes to one bank with a full queue
+     - 1.53 s
+   * - ``switches``
+     - Cardiac and respiratory gating from trigger trains, ``RR_AVERAGE``,
+       and a held flip while the readout stalls near the end of a packet,
+       with a second label change during the hold.
+     - S4
+     - A switch in the cycle of a take, a switch while the other set is
+       closed or streaming
+     - 0.77 s
+   * - ``frames``
+     - A respiratory gate count raised while the gate is held at its last
+       value, a whole frame table and a refused stop after it, a stop inside
+       frame 1 with a new run behind it, a frame of length 0, frame units of
+       140 ticks and frames of 150 units.
+     - R2
+     - A stop followed by a mapping write
+     - 0.51 s
+   * - ``stopwrite``
+     - A stop, then a mapping write with events behind it on lane 0, then a
+       start, with traffic on lanes 1 to 3 throughout. Then a plain write.
+     - R3, S1, S3
+     - A stop followed by a mapping write, words on lane 0 behind a held
+       write, events while stopped
+     - 0.18 s
+   * - ``corereset``
+     - ``rst_n`` at its minimum length in mid-frame and while a packet
+       streams, a word on every lane in the first ready cycle, and the next
+       frames checked exactly.
+     - R1
+     - ``rst_n`` in mid-traffic, first cycle after ``rst_n`` clears
+     - 0.27 s
+   * - ``tbreset``
+     - ``timebase_rst_n`` at its minimum length in eight phases of the core
+       clock, the frame end measured to the cycle with and without a reset,
+       a stopped ``timebase_clk`` with ``STATUS`` read meanwhile, the
+       time base held in reset while the gates run, and a ``STATUS`` read
+       with ``test_mode`` high.
+     - R4
+     - ``timebase_rst_n`` in mid-traffic, first tick after it,
+       ``timebase_clk`` stops
+     - 0.88 s
+   * - ``bothresets``
+     - Both resets together at their minimum lengths, from a running, a
+       stopped and a stopping state, in each of eight core cycles of a
+       time-base period.
+     - R1, R4
+     - Both resets together
+     - 0.44 s
+   * - ``backpressure``
+     - Readout ready at 40 to 80%, replies during frame packets, a full
+       reply queue that stalls lane 0 alone, and random stalls with replies.
+     - none
+     - A reply while a frame packet goes out
+     - 0.33 s
+   * - ``handover``
+     - The four set handover counterexamples of the Murphi models (below).
+     - R2, S1
+     - A stop followed by a mapping write, a switch while the other set is
+       closed or streaming
+     - 0.57 s
+   * - ``bankloop``
+     - The five bank loop cases of the Murphi models on every bank and in
+       both sets (below).
+     - none
+     - Increments to one word back to back, the streamer's clear and its
+       read, the increment pipeline and the streamer
+     - 0.10 s
+
+All twelve runs take 6.0 s together. The limit is 40 s.
+
+Murphi models and their replays
+-------------------------------
+
+The *Murphi models* document describes two models: the set handover between
+intake, set manager and streamer, and one bank's increment loop. Its section
+"Counterexamples" lists four traces of the set handover model and five cases
+of the bank loop. Each is replayed at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counterexample
+     - Bench case
+   * - End of the frame table meets STOP
+     - ``handover``: the data word of a stop reaches the set manager one
+       cycle before, in and one cycle after the cycle in which the end of
+       the frame table does. The replies have status 0, 0 and 3, and each
+       run sends one packet.
+   * - End strobe closes the next run
+     - ``handover``: start, a stop in the cycle of the end of the table and
+       a start right behind it. The second run must still be open 600
+       cycles after the first packet, and closes only at its own stop.
+   * - Clear done before stream done
+     - ``handover``: start, a frame change that closes set 0 (once empty,
+       once with events), a stop while set 0 streams, then a mapping write,
+       a start and events on lane 0. The last word of the second packet is
+       held back for a few hundred cycles. The write's reply must follow both
+       packets, and lane 0 must take no word behind the held write
+       meanwhile.
+   * - Next set streamed too early
+     - ``handover``: a cardiac trigger changes the label one cycle before
+       the end of the table, so both sets close and stream in that order
+       with their own counts. The same trigger in the cycle of the end, and
+       one cycle later, must give one packet.
+   * - One bin in cycles 1 and 4
+     - ``bankloop``: one word at distances 1 to 4, the distance of 3 being
+       the read that meets the first write at one edge.
+   * - One bin in cycles 1, 2 and 3
+     - ``bankloop``: three increments to one bin in consecutive cycles.
+   * - Half 0, half 1, half 0 of one word
+     - ``bankloop``: the same in consecutive cycles.
+   * - One word of set 0 at a switch, set 1 in the next cycle
+     - ``bankloop``: word 0 at each of the three frame switches, in the
+       model's switch cycle and the one after.
+   * - Last increment of the closed set in stage W as streaming may begin
+     - ``bankloop``: that last increment to word 0 is the closing set's last
+       in flight, and word 0 is the first that the streamer reads.
+
+Every bank loop case first gives both halves of its word a count, so that a
+forward from the wrong stage, half or set changes a count and is seen. Lane
+0 carries these events alone, so the cycle at which a word is taken fixes the
+cycle at which it reaches stage A, three cycles later.
+
+Queue depth and four-state checks
+---------------------------------
+
+The queue depth script (``scripts/queue_depth.sh``) builds the bench with
+``QUEUE_DEPTH`` at 6, 8 and 16 and runs ``workload`` at each. It fails below
+3.0 increments per cycle, the specification's sustained rate. At commit
+4c18c95 it gave the following.
+
+======  =========================
+Depth   Increments per cycle
+======  =========================
+6       3.48
+8       3.59
+16      3.78
+======  =========================
+
+The four-state check (``scripts/xcheck.sh``) runs ``corereset`` in the
+four-state simulator, with core resets in mid-frame and while a packet
+streams. It fails if a lane ready, ``readout_valid`` or ``readout_last`` is
+unknown in any cycle after the first reset, or if the bench fails. It
+passes at commit 4c18c95.
+
+Coverage and mutants
+--------------------
+
+The figures below come from sign-off's function checks at commit
+4c18c95, with the default mutant seed.
+
+=======================================  ============  ============
+Figure                                   Result        Sign-off bar
+=======================================  ============  ============
+RTL lines reached                        100%          90%
+RTL branches reached                     100%          90%
+Mutants caught, drawn over all modules   28 of 30      26 of 30
+Mutants caught in control logic          19 of 20      14 of 20
+=======================================  ============  ============
+
+With ``--seed 2``, at commit 6ae2f14, four mutants survived. Three of them
+are caught by the ``collisions`` and ``tbreset`` cases added since, each
+seen to fail on that draw's mutated RTL. The survivors of both draws that
+remain are listed below, each with the reason why no run shows it. The
+first three change no output under any input that the specification
+allows, and the last needs far more time than the bench has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - Queue of bank 0: ``push[0]`` stuck at 1 as the condition that writes
+       an entry's set (default seed)
+     - Without a push the write lands in the tail slot. That slot is free,
+       or, in a full queue, it is the head, which pops in the same cycle
+       because a queue pops in every cycle in which it holds an entry.
+   * - Increment pipeline of bank 1: ``m_valid`` without its reset (default
+       seed)
+     - ``m_valid`` takes ``r_valid``, which the reset holds at 0, at every
+       edge. With ``rst_n`` low for at least four ``clk`` edges, as
+       specified, it is 0 before the release either way.
+   * - Streamer: ``stream_set == s`` stuck at 1 in the port 1 read enables
+       (default seed)
+     - The streamer then also reads the open set's macro, but only in
+       cycles in which the pipeline does not read that macro. The pipeline
+       uses port 1's data only in the cycle after its own read, so nothing
+       reaches an output.
+   * - Respiratory phase: bit 18 of the accumulator stuck at 0 (seed 2)
+     - The bit is set only with a respiratory average above 2^18 ticks
+       (26 ms). Two such intervals and the steps after them take about four
+       million core cycles, far beyond the 40 s that all runs may take.
+
+These mutants, survivors of earlier sign-off runs, are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Test that catches it
+   * - Respiratory phase: the step condition stuck at 1 for the
+       accumulator
+     - ``frames``: two respiratory gates, the gate held at 1 for 40 ticks,
+       then four gates. The next steps come about 20 ticks early.
+   * - Frame timer: bit 7 of the tick count, in the tick count and in the
+       unit count
+     - ``frames``: frame units of 140 ticks, and frames of 150 and 131
+       units of one tick. The frames never end.
+   * - Intake of lane 2: a stray configuration word never leaves the skid
+       buffer
+     - ``config``: stray words on lanes 1 to 3. Lane 2 stalls.
+   * - Intake of lane 1: the hold inverted in the stray condition
+     - ``config``: the same. Lane 1 stalls.
+   * - Set manager: one bank's saturation term inverted in the count of
+       saturated increments (seed 2)
+     - ``collisions``: a bin in every bank saturates in each set. H2 is
+       wrong.
+   * - Queue of bank 0: the write enable of entry 8's set stuck at 1 (seed
+       2)
+     - ``collisions``: bank 0's queue is full across a switch while lane 3
+       carries the new set's tag. The old set never drains.
+   * - Time base: its reset synchronizer held in reset under ``test_mode``
+       (seed 2)
+     - ``tbreset``: ``STATUS`` read with ``test_mode`` high shows the time
+       base stopped.
+
+The intake survivors had a cause in the bench. The stray words were built
+34 bits wide and cut to 32, which cleared bit 31, so lanes 1 to 3 only ever
+received events. They are now configuration words.
+
+What is not verified
+--------------------
+
+* Gate-level runs, from random and all-ones starts, are sign-off's own
+  check on the netlists and are not part of this record.
+* The bench runs the RTL at the default ``QUEUE_DEPTH`` of 16. Depths 6 and
+  8 run only the workload, in the queue depth script.
+* ``scan_en`` stays low in every run, and ``test_mode`` rises only for one
+  ``STATUS`` read in ``tbreset``, with no traffic, so the macros' chip
+  selects in test mode are not checked. Scan is covered by the scan shift
+  simulation on the final netlist, not here.
+* No counter is run to its top value except a 16-bit bin. ``ACCEPTED``,
+  ``REJECTED``, ``TB_RESTARTS``, the header's saturation count, the 16-bit
+  sequence number, the 26-bit tick count since a trigger and the 32-bit
+  time count would need minutes to hours of traffic.
+* The exact cycle in which events on lanes 1 to 3 fall around a start, a
+  stop or a switch is not checked, because the specification leaves it
+  free. Only the total is.
+* A held flip whose label returns to that of the open set, which the
+  specification says still flips, is not driven on purpose.
+* The synchronizers' settling is not modelled. The crossings are checked by
+  structure in sign-off.
