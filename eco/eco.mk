@@ -1,0 +1,77 @@
+# ECO of the routed block: the readout bus moves to the west slot of the north
+# edge, and the lane and readout budgets tighten to 6.9 ns
+
+ECO_DIR := $(BUILD)/eco
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+ECO_LOG_DIR := $(ECO_DIR)/logs
+ECO_THREADS ?= 6
+ECO_PIN_SLOTS := readout lane0 lane1 lane2 lane3 free
+ECO_DB := $(ECO_DIR)/6_eco.odb
+ECO_DEF := $(ECO_DIR)/6_eco.def
+ECO_GDS := $(ECO_DIR)/6_eco.gds
+ECO_LEF := $(ECO_DIR)/shg_eco.lef
+BASE_LEF := $(ECO_DIR)/base.lef
+ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
+SIGNOFF_LOCK := /var/cache/shg-build/.signoff-lock
+
+.PHONY: eco eco-views eco-check eco-signoff eco-signoff-quick eco-picture
+
+# Routed ECO database on the base's final database
+ECO_INPUTS = $(KIT_FILES) $(FINAL_DB) eco/eco.tcl eco/pins.tcl eco/func.sdc constraints/shg.sdc flow/setup.tcl \
+  flow/report.tcl tools/flow.mk $(PNR_HOOK)
+$(ECO_DIR)/eco.sha256: FORCE $(FINAL_DB)
+	$(call stamp,$(ECO_INPUTS),$(ECO_PIN_SLOTS))
+
+$(ECO_DB): $(ECO_DIR)/eco.sha256
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
+	FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORT_DIR) DB_IN=$(FINAL_DB) SDC_FILE=eco/func.sdc \
+	  PIN_SLOTS="$(ECO_PIN_SLOTS)" NUM_THREADS=$(ECO_THREADS) \
+	  $(PNR_RUN) eco/eco.tcl > $(ECO_LOG_DIR)/6_eco.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/6_eco.log; rm -f $@; exit 1; }
+	$(call scan_log,$(ECO_LOG_DIR)/6_eco.log,$(PNR_FAIL_PATTERN),$@)
+	@grep -E '^(pins moved|port cells|diodes|router violations)' $(ECO_LOG_DIR)/6_eco.log
+	@cat $(ECO_REPORT_DIR)/6_eco_summary.txt
+
+# GDS by the base's merge, pins copied to the drawing datatype
+$(ECO_GDS): $(ECO_DB) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_DEF) -rd gds_file=$@ -rd tech_file=$(GDS_TECH) \
+	  -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+	  -rd cell_gds="$(CELL_GDS) $(SRAM_GDS)" > $(ECO_LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LOG_DIR)/6_gds.log
+
+eco: $(ECO_GDS)
+
+# Abstracts of both pin placements
+$(ECO_LEF): $(ECO_DB) eco/abstract.tcl
+	ABSTRACT_DB=$(ECO_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/abstract_eco.log; rm -f $@; exit 1; }
+
+$(BASE_LEF): $(FINAL_DB) eco/abstract.tcl
+	@mkdir -p $(ECO_LOG_DIR)
+	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract_base.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/abstract_base.log; rm -f $@; exit 1; }
+
+eco-views: $(ECO_LEF) $(BASE_LEF)
+
+# Lane, clk and rst_n pins equal in both abstracts, readout in its slot. The
+# port cells that the ECO moved must be the ones that the frozen check excepts.
+eco-check: eco-views
+	tclsh scripts/check_pins.tcl $(BASE_LEF) $(ECO_LEF)
+	@status=0; for cell in $$(cat $(ECO_REPORT_DIR)/6_eco_port_cells.txt); do \
+	  grep -q "\"$$cell\"" $(ECO_SIGNOFF_CONFIG) || { echo "FAIL $$cell moved, but $(ECO_SIGNOFF_CONFIG) does not except it"; status=1; }; \
+	done; \
+	[ -s $(ECO_REPORT_DIR)/6_eco_port_cells.txt ] || { echo "FAIL no port cells in $(ECO_REPORT_DIR)/6_eco_port_cells.txt"; status=1; }; \
+	exit $$status
+
+# Sign-off of the ECO, one whole run on the machine at a time
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+ECO_QUICK_OUT := $(BUILD)/signoff/eco-quick
+eco-signoff: eco eco-check $(FINAL_GDS)
+	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT)
+
+eco-signoff-quick: eco $(FINAL_GDS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only slack,electrical,frozen,goals --out $(ECO_QUICK_OUT)
+
+# Layout picture of the ECO
+eco-picture: $(ECO_DB)
+	$(CHECK_ENV) PICTURE_DEF=$(ECO_DEF) PICTURE_FILE=doc/layout_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
