@@ -1,0 +1,91 @@
+# ECO revision of shg: the readout bus in the west slot of the north edge and
+# the link neighbor's final port budgets. Follows signoff/shg.toml.
+include = ["signoff/shg_eco.limits.toml", "signoff/shg.limits.toml", "signoff/shg_power_sources.toml"]
+name = "shg_eco"
+design = "design.json"
+
+[vars]
+eco = "build/eco"
+
+[files]
+synth = "build/synth/shg.v"
+def = "$eco/6_eco.def"
+gds = "$eco/6_eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/shift.sdc"]
+
+# Scan ports are timed in shift only; the lanes and readout keep their
+# functional budgets there too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+input_ns = [0.0, 6.9]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["readout*"]
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 6.9]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_set*_bank*.u_macro/addr0*", "u_set*_bank*.u_macro/addr1*", "u_set*_bank*.u_macro/wmask0*"]
+reason = "the macro's Liberty limits these pins to 0.04 ns, which no cell of the kit can drive; the SDC's 1.5 ns limit binds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cardiac_trigger", "respiratory_trigger"]
+reason = "asynchronous trigger pins, each through a two-flop synchronizer before its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.count_gray*", "u_timebase.running_flag"]
+reason = "Gray-coded time count and its running flag, each bit through a two-flop synchronizer; a sample is used only on a step of one"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "timebase_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are added by the layout flow after synthesis"
+
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["logic", "clock_tree", "outline", "ports", "pins", "placement"]
+except = [
+  "readout*",
+  "output3875", "output3876", "output3877", "output3878", "output3879", "output3880", "output3881",
+  "output3882", "output3883", "output3884", "output3885", "output3886", "output3887", "output3888",
+  "output3889", "output3890", "output3891", "output3892", "output3893", "output3894", "output3895",
+  "output3896", "output3897", "output3898", "output3899", "output3900", "output3901", "output3902",
+  "output3903", "output3904", "output3905", "output3906", "output3907", "output3908",
+  "rebuffer3558"
+]
+reason = "the readout bus moves to the west slot of the north edge, and the buffer at each of its 35 ports moves with its pin"
+
+# Disturbance of the ECO
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_resized + cells_moved"
+max = 2000
