@@ -244,6 +244,8 @@ A few rules follow from these.
   the frame packet goes first. Every packet leaves the bus before the next one
   starts.
 * The sequence number counts up after each frame packet and wraps at 16 bits.
+* A label change in the cycle in which the frame table ends sends no packet
+  for the new label.
 
 Gate and frame selector
 -----------------------
@@ -270,12 +272,14 @@ and ``gate``.
   becomes ``acc + N``.
 
 So ``gate = floor(t * N / avg)``, held at ``N - 1``. The gates run whether
-or not acquisition is running.
+or not acquisition is running. A trigger edge that meets a tick is applied
+one cycle later, so the tick counts in the interval that the trigger ends.
 
 The dynamic frame timer runs only while acquisition is running. It counts
 ticks up to ``FRAME_UNIT + 1``, which makes one frame unit, and counts frame
 units up to ``FRAME_LENGTH[frame]``, which ends the frame. A length of 0
-never ends. The frame number then counts up. When it reaches
+never ends. A tick in the cycle of a start does not count, because the start
+clears the timer. The frame number then counts up. When it reaches
 ``FRAME_COUNT`` (where 0 counts as 1, and a value above 32 as 32), the frame table has ended, which
 closes the open set like a stop.
 
@@ -331,7 +335,9 @@ address at one edge, so that case is always forwarded. An add that finds
 The router takes up to four pushes per queue in one cycle, in lane order. A
 lane stalls only when its bank's queue has no free entry, counted after this
 cycle's pop and the pushes of lower-numbered lanes in the same cycle. Each
-queue pops one entry per cycle into its pipeline. ``QUEUE_DEPTH`` is 8, and
+queue pops one entry per cycle into its pipeline. The lane order is a fixed
+priority, so a lane can wait for as long as lower lanes keep its bank's
+queue full. Its word then waits in the intake and belongs to no set. ``QUEUE_DEPTH`` is 8, and
 6 to 16 are supported.
 
 Resets and test
@@ -370,7 +376,8 @@ The scan ports are ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en`` and
 ``test_mode``. Chains 0 to 7 hold the ``clk`` flops and chain 8 the
 ``timebase_clk`` flops. ``scan_en`` drives the test enable of every clock
 gate. ``test_mode`` bypasses the reset synchronizers and holds every macro's
-chip selects inactive. In functional use both are low.
+chip selects inactive. Register reads still work with it high. In
+functional use both are low.
 
 Clocks
 ------
