@@ -60,3 +60,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are added by the layout flow after synthesis"
+
+[[fault]]
+patch = "tests/faults/trigger_single_stage.patch"
+build = "make final"
+fails = "crossings"
