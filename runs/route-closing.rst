@@ -7,7 +7,7 @@ global route went through without trouble: global routing ended with no
 overflow, and the busiest gcell (1118, 662 um, in the middle channel) stood
 at 117 % of what detailed routing can fill, on 1.5 % of the die. The
 detailed route, however, stopped with 55 violations, all on met4, and
-laypnr's ``check_antennas`` then found 689 nets over their ratio, because
+the flow's ``check_antennas`` then found 689 nets over their ratio, because
 the router's own antenna cure runs only on a closed route.
 
 The violations were of two kinds::
