@@ -28,6 +28,7 @@ GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 SRAM_LEF := $(BUILD)/lib/$(SRAM).lef
 SLOW_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(CELL_LIBRARY)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_KIT_LIB := $(SRAM_LIBRARY)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD)/lib/$(SRAM)_TT_1p8V_25C.lib
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -63,7 +64,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture signoff signoff-quick check-floorplan equivalence early cts-trial ci test model clean
+.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -251,8 +252,31 @@ power-sources: $(FINAL_DB)
 
 # Layout picture of the routed block
 picture: $(FINAL_DB)
-	$(CHECK_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
+	@rm -f doc/layout.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def_file=$(FINAL_DEF) -rd png_file=doc/layout.png \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@test -s doc/layout.png
+
+# Hand-off views: GDS, abstract, netlist, and Liberty and SPEF at three
+# corners, each corner in a session of its own, then the SDC of each mode
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = $(CHECK_ENV) TYPICAL_LIB=$(TYPICAL_LIB) VIEWS_DIR=$(VIEWS_DIR) DB_IN=$(FINAL_DB)
+views: $(FINAL_GDS)
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  $(VIEW_ENV) VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
+	done
+	@if grep -E '$(PNR_FAIL_PATTERN)' $(VIEWS_DIR)/logs/*.log; then echo "views: failing message"; exit 1; fi
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	@ls -l $(VIEWS_DIR)
 
 # Sign-off: the whole run, then the project's own checks. Between layouts,
 # signoff-quick times the layout and checks its limits alone.
