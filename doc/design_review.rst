@@ -66,14 +66,15 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Six slots, the west one free in the base, so the ECO moves only the
        readout group.
-     - Floorplan check comparing the base and ECO pin positions
+     - ``make eco-check`` (``scripts/check_pins.tcl``), comparing the base
+       and ECO abstracts
    * - R8
      - A tree with the port registers 0.55 ns late passes the 0.6 ns skew
        budget and fails the 0.5 ns port-register window.
      - medium
      - The port registers get their own budget of 0.5 ns from the mean
        arrival at both corners.
-     - Clock report script, failing on either figure
+     - ``scripts/clock_report.tcl``, failing on either figure
    * - R9
      - The locked cell count of 72,000 lets a netlist of 108,000 cells pass.
      - low
@@ -86,8 +87,9 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - Both triggers, the time count and its flag, and both resets are
        listed as synchronizers in the sign-off configuration.
-     - Sign-off's crossings check, and a fault that removes one trigger
-       stage
+     - Sign-off's crossings check, and its fault
+       ``tests/faults/trigger_single_stage.patch``, which leaves the cardiac
+       trigger one flop and must fail it
    * - S1
      - Lane 0 carries a stop, a held write and then an event. If the event
        were tagged at the port, it would be in flight behind the write that
