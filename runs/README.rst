@@ -29,10 +29,16 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 12     GDS         signoff-1_       +1.000    0      +0.166     0         0       n/a         bare synchronizer wires
 13     GDS         signoff-1_       +1.015    0      +0.166     0         0       228,394     fill cells only
 14     GDS         signoff-1_       +1.361    0      +0.167     0         0       226,223     sign-off's cell abstracts
+15     clock tree  clock-tree_      n/a       n/a    n/a        n/a       n/a     n/a         own trunk with eight taps
+16     route       clock-tree_      +1.236    0      +0.167     1         0       221,203     extracted clock wire RC
+17     route       clock-tree_      +1.582    0      +0.167     2         0       226,869     clock nets on met3 and met4
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
-is the synthesized one. Runs 7 and 8 estimate slack from the placement,
+is the synthesized one. Runs 15 to 17 start from run 14's placement and
+change only the clock tree. None of them was kept, so the layout of run 14
+is still the block's. Their overflow is the global router's last figure,
+which reads 2 on run 14's layout as well. Runs 7 and 8 estimate slack from the placement,
 since their routes did not close. The area of runs 11 and 12 was not kept.
 DRC counts the router's violations; the kit's KLayout deck ran in the whole
 sign-offs of runs 9 and 14 only.
@@ -59,3 +65,4 @@ The synthesis size at each queue depth is recorded in
 .. _placement: placement.rst
 .. _route-closing: route-closing.rst
 .. _signoff-1: signoff-1.rst
+.. _clock-tree: clock-tree.rst
