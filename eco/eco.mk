@@ -10,7 +10,6 @@ ECO_DB := $(ECO_DIR)/6_eco.odb
 ECO_DEF := $(ECO_DIR)/6_eco.def
 ECO_GDS := $(ECO_DIR)/6_eco.gds
 ECO_LEF := $(ECO_DIR)/shg_eco.lef
-BASE_LEF := $(ECO_DIR)/base.lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := /var/cache/shg-build/.signoff-lock
 
@@ -40,21 +39,17 @@ $(ECO_GDS): $(ECO_DB) flow/merge_gds.py
 
 eco: $(ECO_GDS)
 
-# Abstracts of both pin placements
+# Abstract of the ECO, written as the base's hand-off abstract is
 $(ECO_LEF): $(ECO_DB) eco/abstract.tcl
-	ABSTRACT_DB=$(ECO_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract_eco.log 2>&1 \
-	  || { tail -20 $(ECO_LOG_DIR)/abstract_eco.log; rm -f $@; exit 1; }
+	ABSTRACT_DB=$(ECO_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/abstract.log; rm -f $@; exit 1; }
 
-$(BASE_LEF): $(FINAL_DB) eco/abstract.tcl
-	@mkdir -p $(ECO_LOG_DIR)
-	ABSTRACT_DB=$(FINAL_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract_base.log 2>&1 \
-	  || { tail -20 $(ECO_LOG_DIR)/abstract_base.log; rm -f $@; exit 1; }
-
-eco-views: $(ECO_LEF) $(BASE_LEF)
+eco-views: $(ECO_LEF)
 
 # Lane, clk and rst_n pins equal in both abstracts, readout in its slot. The
 # port cells that the ECO moved must be the ones that the frozen check excepts.
-eco-check: eco-views
+BASE_LEF = $(VIEWS_DIR)/$(TOP).lef
+eco-check: eco-views views
 	tclsh scripts/check_pins.tcl $(BASE_LEF) $(ECO_LEF)
 	@status=0; for cell in $$(cat $(ECO_REPORT_DIR)/6_eco_port_cells.txt); do \
 	  grep -q "\"$$cell\"" $(ECO_SIGNOFF_CONFIG) || { echo "FAIL $$cell moved, but $(ECO_SIGNOFF_CONFIG) does not except it"; status=1; }; \
@@ -73,5 +68,8 @@ eco-signoff-quick: eco $(FINAL_GDS)
 
 # Layout picture of the ECO
 eco-picture: $(ECO_DB)
-	$(CHECK_ENV) PICTURE_DEF=$(ECO_DEF) PICTURE_FILE=doc/layout_eco.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
+	@rm -f doc/layout_eco.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_DEF) -rd png_file=doc/layout_eco.png \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+	  > $(ECO_LOG_DIR)/picture.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }
+	@test -s doc/layout_eco.png
