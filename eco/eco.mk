@@ -13,7 +13,7 @@ ECO_LEF := $(ECO_DIR)/shg_eco.lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := /var/cache/shg-build/.signoff-lock
 
-.PHONY: eco eco-views eco-check eco-signoff eco-signoff-quick eco-picture
+.PHONY: eco eco-views eco-check eco-clock-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
 
 # Routed ECO database on the base's final database
 ECO_INPUTS = $(KIT_FILES) $(FINAL_DB) eco/eco.tcl eco/pins.tcl eco/func.sdc constraints/shg.sdc flow/setup.tcl \
@@ -46,10 +46,21 @@ $(ECO_LEF): $(ECO_DB) eco/abstract.tcl
 
 eco-views: $(ECO_LEF)
 
+# Own checks of the ECO layout, as of the base: clock figures and scan shift
+eco-clock-report: $(ECO_DB)
+	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(ECO_REPORT_DIR)/clock_report.txt 2>&1; \
+	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(ECO_REPORT_DIR)/clock_report.txt; exit $$status
+
+eco-scan-flush: $(ECO_DB)
+	$(GATE_SIM_RUN) $(CELL_MODELS) $(SRAM_MODEL) $(ECO_DIR)/6_eco.v scripts/scan_flush.sv --top shg_scan_flush \
+	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(REPORT_DIR)/scan_chains.txt) > $(ECO_LOG_DIR)/scan_flush.log 2>&1 \
+	  || { grep -v warning $(ECO_LOG_DIR)/scan_flush.log | tail -20; exit 1; }
+	@grep -E '^chain|^scan flush' $(ECO_LOG_DIR)/scan_flush.log
+
 # Lane, clk and rst_n pins equal in both abstracts, readout in its slot. The
 # port cells that the ECO moved must be the ones that the frozen check excepts.
 BASE_LEF = $(VIEWS_DIR)/$(TOP).lef
-eco-check: eco-views views
+eco-check: eco-views views eco-clock-report eco-scan-flush
 	tclsh scripts/check_pins.tcl $(BASE_LEF) $(ECO_LEF)
 	@status=0; for cell in $$(cat $(ECO_REPORT_DIR)/6_eco_port_cells.txt); do \
 	  grep -q "\"$$cell\"" $(ECO_SIGNOFF_CONFIG) || { echo "FAIL $$cell moved, but $(ECO_SIGNOFF_CONFIG) does not except it"; status=1; }; \
