@@ -11,7 +11,7 @@ ECO_DEF := $(ECO_DIR)/6_eco.def
 ECO_GDS := $(ECO_DIR)/6_eco.gds
 ECO_LEF := $(ECO_DIR)/shg_eco.lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
-SIGNOFF_LOCK := /var/cache/shg-build/.signoff-lock
+SIGNOFF_LOCK := $(abspath $(BUILD))/.signoff-lock
 
 .PHONY: eco eco-views eco-check eco-clock-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
 

@@ -1,4 +1,4 @@
-# ECO of the routed block: readout bus to the west slot, tighter port budgets
+# ECO of the routed block, moving the readout bus to the west slot under tighter port budgets
 
 source flow/setup.tcl
 set block [ord::get_db_block]

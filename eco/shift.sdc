@@ -1,4 +1,4 @@
-# Scan shift mode of shg after the ECO: tighter lane and readout budgets
+# Scan shift mode of shg in the ECO revision, with the link neighbor's final budgets
 set sdc_mode shift
 set lane_delay 6.9
 set readout_delay 6.9
