@@ -54,10 +54,12 @@ S1     9       SIGNOFF FAIL    bench, coverage, mutants, gatesim,            23:
 S2     14      SIGNOFF FAIL    only the pending rows that nothing failed     24:02     8.6 GB
                                under any more
 S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            23:00     8.6 GB
+S4     14      SIGNOFF PASS    none; the crossings fault is caught           29:54     8.6 GB
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads, memory the largest
-process. The records are :doc:`signoff-1` and :doc:`signoff-excerpts`.
+process. The records are :doc:`signoff-1`, :doc:`signoff-2` and
+:doc:`signoff-excerpts`.
 
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.

@@ -1,30 +1,33 @@
 Sign-off excerpts
 =================
 
-Lines from the third whole sign-off, which ``make signoff
-SIGNOFF_ARGS=--record`` ran on the layout of run 14. It ended in SIGNOFF
-PASS and wrote ``runs/signoff.csv``. The sign-off took 23 minutes on 8
-threads (the kit's DRC deck alone 11 minutes), with at most 8.6 GB in one
-process. The project's own checks followed and passed: the clock report,
-the scan shift of all nine chains, the floorplan check on the floorplan,
-placed and final layouts, the four-state reset check, and the sustained
-rate at queue depths 6, 8 and 16 (3.48, 3.59 and 3.78 increments per
-cycle). The whole of ``make signoff`` took 31.5 minutes.
+Lines from the fourth whole sign-off, which ``make signoff
+SIGNOFF_ARGS=--record`` ran on the layout of run 14 after the crossings
+fault and the hand-off views were added. It ended in SIGNOFF PASS and
+wrote ``runs/signoff.csv``, whose figures did not move. The sign-off took
+30 minutes on 8 threads, and the kit's DRC deck ended last, at 28
+minutes. The project's own checks followed and passed: the
+clock report, the scan shift of all nine chains, the floorplan check on
+the floorplan, placed and final layouts, the four-state reset check, and
+the sustained rate at queue depths 6, 8 and 16 (3.48, 3.59 and 3.78
+increments per cycle). The whole of ``make signoff`` took 40.6 minutes,
+with at most 8.6 GB in one process.
 
 Verdict
 -------
 
 ::
 
-   PASS  crossings    5 of 5 items passed, 137 s
-   PASS  antenna      1 of 1 items passed, 237 s
-   PASS  electrical   19 of 19 items passed, 336 s
-   PASS  slack        45 of 45 items passed, 336 s
-   PASS  clocks       16 of 16 items passed, 535 s
-   PASS  ir           2 of 2 items passed, 669 s
-   PASS  lvs          10 of 10 items passed, 697 s
-   PASS  drc          3 of 3 items passed, 1375 s
-   SIGNOFF PASS shg: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  crossings    5 of 5 items passed, 150 s
+   PASS  antenna      1 of 1 items passed, 308 s
+   PASS  electrical   19 of 19 items passed, 543 s
+   PASS  slack        45 of 45 items passed, 544 s
+   PASS  clocks       16 of 16 items passed, 707 s
+   PASS  ir           2 of 2 items passed, 930 s
+   PASS  lvs          10 of 10 items passed, 994 s
+   PASS  drc          3 of 3 items passed, 1659 s
+   PASS  faults       1 of 1 items passed, 134 s
+   SIGNOFF PASS shg: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 Timing
 ------
@@ -89,5 +92,7 @@ Left out or estimated
 Sign-off notes that density was not checked, that the router's checker
 skips some LEF58_ENCLOSURE rules, that nets with a non-default rule were
 held to the plain spacing, and that the SRAM is a black box in LVS. The
-mutant run left three survivors in the bank queue, the increment pipeline
-and the streamer, which belong to the bench.
+faults check copied the project without 405 built files of over 1 MB,
+which its build makes again. The mutant run left three survivors in the
+bank queue, the increment pipeline and the streamer, which belong to the
+bench.
