@@ -95,4 +95,29 @@ each) and chain 8 the 67 ``timebase_clk`` flops. Shift runs both clocks at
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views``.
+``make views`` writes the hand-off views of the base revision into
+``build/views``, and ``make eco-views`` those of the ECO into
+``build/eco``. Each timing model is written in a session of its own with
+only its corner loaded, from the functional constraints without the
+driving cell, so every view carries its own corner. Arcs through the SRAM
+rest on its typical-only timing view and are estimates.
+
+=======================================  =====================================================
+File                                     Contents
+=======================================  =====================================================
+``shg.gds``                              Merged layout, pin shapes on the drawing datatype
+``shg.lef``                              Abstract: signal pins, obstructions from nwell to
+                                         met4, ``VPWR`` and ``VGND`` as met4 strap pins
+``shg.v``                                Final netlist without fill, decap and tap cells
+``shg_ss_100C_1v60.lib`` and the         Timing models of the slow, typical and fast corners
+``tt_025C_1v80`` and ``ff_n40C_1v95``
+models
+``shg_ss_100C_1v60.spef`` and the        Parasitics extracted with sky130A's maximum, nominal
+typical and fast ones                    and minimum rules
+``shg_func.sdc``, ``shg_shift.sdc``      Constraints of each mode, port delays resolved
+                                         against the built tree
+=======================================  =====================================================
+
+As a check of the models, the clock-to-output of ``readout_valid`` at its
+smallest load reads 6.24 ns at the slow corner, 3.33 ns at the typical one
+and 2.13 ns at the fast one.
