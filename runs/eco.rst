@@ -14,7 +14,7 @@ The base under the new budgets
 
 Timed with the ECO constraints, the base layout already missed setup by
 0.33 ns at the slow corner, on the path from ``readout_ready`` into the
-streamer's reply queue count. The readout outputs kept 2.84 ns and the lanes
+streamer's ``queue_used`` count. The readout outputs kept 2.84 ns and the lanes
 at least 1.80 ns, so the tighter lane budget needed no repair::
 
    Startpoint: readout_ready (input port clocked by clk)
@@ -24,8 +24,8 @@ at least 1.80 ns, so the tighter lane budget needed no repair::
     -0.330   slack (VIOLATED)
 
 With the pins moved, and before any repair, the global routes of the
-readout nets gave a worst slack of -2.63 ns and a TNS of -23.2 ns over 34
-endpoints. Each readout output now runs about 2.5 mm from the port stage in
+readout nets gave a worst slack of -2.63 ns and a TNS of -23.2 ns. Each readout
+output now runs about 2.5 mm from the port stage in
 the middle of the block to the west end, and ``readout_ready`` about 3 mm
 into the streamer. These figures come from the router's own estimates.
 
