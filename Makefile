@@ -278,7 +278,8 @@ views: $(FINAL_GDS)
 	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	@ls -l $(VIEWS_DIR)
 
-# Sign-off: the whole run, then the project's own checks. Between layouts,
+# Sign-off: the whole run, the project's own checks, then the ECO with its
+# own sign-off and pin check. Between layouts,
 # signoff-quick times the layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_ARGS ?=
@@ -291,6 +292,7 @@ signoff: $(FINAL_GDS) power-sources
 	for script in scripts/xcheck.sh scripts/queue_depth.sh; do \
 	  if [ -f $$script ]; then FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash $$script || status=1; fi; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 signoff-quick: $(FINAL_GDS) power-sources

@@ -59,7 +59,8 @@ S4     14      SIGNOFF PASS    none; the crossings fault is caught           29:
 
 Time is the wall time of ``signoff run`` on 8 threads, memory the largest
 process. The records are :doc:`signoff-1`, :doc:`signoff-2` and
-:doc:`signoff-excerpts`.
+:doc:`signoff-excerpts`. The ECO's runs and its two whole sign-offs are
+recorded in :doc:`eco`.
 
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.
