@@ -1,4 +1,4 @@
-// Stimulus helpers of the SHG testbench
+// Stimulus functions of the SHG testbench
 package shg_tb_pkg;
   import shg_model_pkg::*;
 
