@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+cells = 33000
 
 [limits]
 ir_drop_pct = 3
@@ -50,3 +50,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_increments_per_cycle"
 min = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 5540000
+max = 5570000
