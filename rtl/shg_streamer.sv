@@ -263,10 +263,15 @@ module shg_streamer (
     end
   end
 
+  // The three-bit pointers could name entries 5 to 7, which the queue does
+  // not have: each entry is written and read through a compare of its own,
+  // so that no index past entry 4 reaches the queue in either direction.
   always_ff @(posedge clk) begin
-    if (queue_in_valid) begin
-      queue_data[queue_tail] <= queue_in_data;
-      queue_last[queue_tail] <= queue_in_last;
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      if (queue_in_valid && queue_tail == 3'(entry)) begin
+        queue_data[entry] <= queue_in_data;
+        queue_last[entry] <= queue_in_last;
+      end
     end
   end
 
