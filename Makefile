@@ -44,6 +44,14 @@ SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Flow settings
+# The outline frozen at RTL freeze: 607 rows of 7,174 sites, a core of
+# 3,300.04 um by 1,651.04 um in a die of 3,320.28 um by 1,672.80 um. The
+# specification (Floorplan) derives it from the cell area at 45%; the
+# floorplan report gives that derivation on every run, and the floorplan
+# check fails on a die of any other size.
+CORE_ROWS := 607
+CORE_SITES := 7174
+FROZEN_DIE_UM := 3320.28 1672.80
 PIN_SLOTS ?= free lane0 lane1 lane2 lane3 readout
 PLACE_DENSITY ?= 0.6
 SETUP_MARGIN ?= 0.2
@@ -53,6 +61,7 @@ include tools/flow.mk
 
 export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS
 export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN REPORT_DIR
+export CORE_ROWS CORE_SITES FROZEN_DIE_UM
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb

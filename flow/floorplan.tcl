@@ -24,7 +24,12 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 
-# A frozen outline overrides the computed one
+# The derivation, reported beside the outline that is used
+set derived_rows $rows
+set derived_sites $sites
+
+# The outline frozen at RTL freeze, which the Makefile sets, overrides the
+# computed one
 if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
   set rows $::env(CORE_ROWS)
   set sites $::env(CORE_SITES)
@@ -46,6 +51,8 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 set summary [open $report_dir/floorplan.txt w]
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "macro_area_um2 [format %.1f $macro_area]"
+puts $summary "derived_core_rows $derived_rows"
+puts $summary "derived_core_sites $derived_sites"
 puts $summary "core_rows $rows"
 puts $summary "core_sites $sites"
 puts $summary "core_um [format %.2f $core_width] [format %.2f $core_height]"

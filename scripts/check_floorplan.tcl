@@ -30,6 +30,19 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set stage $::env(CHECK_STAGE)
 
+# Outline: the die frozen at RTL freeze, FROZEN_DIE_UM (width and height)
+if {![info exists ::env(FROZEN_DIE_UM)] || [llength $::env(FROZEN_DIE_UM)] != 2} {
+  fail "FROZEN_DIE_UM does not give a width and a height"
+} else {
+  lassign $::env(FROZEN_DIE_UM) frozen_width frozen_height
+  set die_width [format %.2f [microns [$die dx]]]
+  set die_height [format %.2f [microns [$die dy]]]
+  puts "die $die_width $die_height um"
+  if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+    fail "die of $die_width um by $die_height um, not the frozen $frozen_width um by $frozen_height um"
+  }
+}
+
 # Utilization at the floorplan: cells, taps and macros over the core
 if {$stage eq "floorplan"} {
   set area 0.0
