@@ -134,7 +134,7 @@ $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOORPLAN_DB)
 
 # Placement: global placement, scan chains, repair of slew and load
-PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl \
+PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl flow/port_cells.tcl \
   flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/place.sha256: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
@@ -179,7 +179,7 @@ $(ROUTE_DB): $(FLOW_DIR)/route.sha256
 route: $(ROUTE_DB)
 
 # Final checks, netlist and DEF
-FINAL_INPUTS = $(KIT_FILES) $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/report.tcl \
+FINAL_INPUTS = $(KIT_FILES) $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/port_cells.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/final.sha256: FORCE $(ROUTE_DB)
 	$(call stamp,$(FINAL_INPUTS),)

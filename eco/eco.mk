@@ -57,13 +57,17 @@ eco-scan-flush: $(ECO_DB)
 	  || { grep -v warning $(ECO_LOG_DIR)/scan_flush.log | tail -20; exit 1; }
 	@grep -E '^chain|^scan flush' $(ECO_LOG_DIR)/scan_flush.log
 
-# Lane, clk and rst_n pins equal in both abstracts, readout in its slot. The
-# port cells that the ECO moved must be the ones that the frozen check excepts.
+# Lane, clk and rst_n pins equal in both abstracts, readout in its slot. Each
+# port cell that the ECO moved must match a pattern of the frozen check's
+# except list.
 BASE_LEF = $(VIEWS_DIR)/$(TOP).lef
 eco-check: eco-views views eco-clock-report eco-scan-flush
 	tclsh scripts/check_pins.tcl $(BASE_LEF) $(ECO_LEF)
-	@status=0; for cell in $$(cat $(ECO_REPORT_DIR)/6_eco_port_cells.txt); do \
-	  grep -q "\"$$cell\"" $(ECO_SIGNOFF_CONFIG) || { echo "FAIL $$cell moved, but $(ECO_SIGNOFF_CONFIG) does not except it"; status=1; }; \
+	@set -f; status=0; patterns=$$(sed -n 's/^except = \[\(.*\)\]/\1/p' $(ECO_SIGNOFF_CONFIG) | tr -d '",'); \
+	[ -n "$$patterns" ] || { echo "FAIL no except list in $(ECO_SIGNOFF_CONFIG)"; status=1; }; \
+	for cell in $$(cat $(ECO_REPORT_DIR)/6_eco_port_cells.txt); do \
+	  matched=0; for pattern in $$patterns; do case $$cell in $$pattern) matched=1;; esac; done; \
+	  [ $$matched = 1 ] || { echo "FAIL $$cell moved, but $(ECO_SIGNOFF_CONFIG) does not except it"; status=1; }; \
 	done; \
 	[ -s $(ECO_REPORT_DIR)/6_eco_port_cells.txt ] || { echo "FAIL no port cells in $(ECO_REPORT_DIR)/6_eco_port_cells.txt"; status=1; }; \
 	exit $$status

@@ -1,5 +1,9 @@
 # Final checks and views of the routed block
 
+# Cells that repair put on a port's net since placement take its name too
+source flow/port_cells.tcl
+name_port_cells
+
 global_connect
 check_placement
 check_power_grid -net VPWR

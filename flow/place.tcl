@@ -17,4 +17,6 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+source flow/port_cells.tcl
+name_port_cells
 save_stage 3_3_place

@@ -73,15 +73,7 @@ reason = "the scan flops and chains are added by the layout flow after synthesis
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["logic", "clock_tree", "outline", "ports", "pins", "placement"]
-except = [
-  "readout*",
-  "output3875", "output3876", "output3877", "output3878", "output3879", "output3880", "output3881",
-  "output3882", "output3883", "output3884", "output3885", "output3886", "output3887", "output3888",
-  "output3889", "output3890", "output3891", "output3892", "output3893", "output3894", "output3895",
-  "output3896", "output3897", "output3898", "output3899", "output3900", "output3901", "output3902",
-  "output3903", "output3904", "output3905", "output3906", "output3907", "output3908",
-  "rebuffer3558"
-]
+except = ["readout*", "port_readout*"]
 reason = "the readout bus moves to the west slot of the north edge, and the buffer at each of its 35 ports moves with its pin"
 
 # Disturbance of the ECO
