@@ -76,10 +76,12 @@ covers it. Bench runs are named by their ``+test`` argument.
        arrival at both corners.
      - ``scripts/clock_report.tcl``, failing on either figure
    * - R9
-     - The locked cell count of 72,000 lets a netlist of 108,000 cells pass.
+     - A cell limit set from an estimate that the netlist does not reach
+       lets a netlist of twice the real size pass.
      - low
-     - None to the limit, which is a ceiling at twice the estimate. The
-       cell count is held through ``QUEUE_DEPTH`` and recorded by unit.
+     - The planned size is corrected to about 16,500 cells from the first
+       synthesis, and the limit is 33,000, twice that. The cell count is
+       held through ``QUEUE_DEPTH`` and recorded by unit.
      - Cell counts by unit in the run records
    * - R10
      - Without a crossing entry a trigger with an input delay is taken as

@@ -4,7 +4,7 @@ SHG specification
 SHG bins the coincidence events of one angular sector of the PET scanner
 into sinograms, one sinogram per cardiac gate, respiratory gate and dynamic
 frame. It is one flat sky130hd block named ``shg``, clocked at 75 MHz, with
-about 36,000 standard cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+about 16,500 standard cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros. The chip places it with its long north edge against the link
 neighbor, which sends the events and takes the readout stream.
 
@@ -40,6 +40,17 @@ Increment pipeline     4      Read, merge, saturating add, write back.
 Set manager            1      Open and closed set, in-flight counts, flips.
 Streamer               1      Header, 2,048 words, clear, replies.
 =====================  =====  ==============================================
+
+The planned size is about 16,500 standard cells, and the cell limit of
+33,000 is twice that. The first estimate of this plan was about 36,000. It
+was replaced by the first synthesis of the whole RTL at full size, at the
+slow corner with every register kept: 16,138 cells at a ``QUEUE_DEPTH`` of
+16, the accepted depth nearest the old estimate, and 16,452 once the
+configuration unit was complete. Every unit came out smaller than the
+estimate assumed. A bin mapper is a few adders and compares, a queue entry
+holds 11 bits, and the configuration registers and the frame table are the
+only large stores outside the macros. The count by unit is kept with the
+run records.
 
 Event words
 -----------

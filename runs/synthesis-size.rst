@@ -15,7 +15,8 @@ QUEUE_DEPTH    Cells   Registers
 16             16,138  3,885
 =============  ======  =========
 
-Depth 16 comes nearest, so it is the default. The block stays under the
+Depth 16 comes nearest, so it is the default. These counts then replaced
+the estimate: the specification's planned size is about 16,500 cells. The block stays under the
 estimate because every unit is smaller than the plan assumed: a bin mapper
 is a few adders and compares (about 175 cells), a queue entry holds 11 bits,
 and the configuration registers and frame table are the only large stores
