@@ -5,6 +5,7 @@
 #   equivalence            eqcheck, with tools/eqcheck_job.yaml
 #   scan shift simulation  Poppy, on the final netlist
 #   four-state reset check Poppy, on the RTL (scripts/xcheck.sh)
+#   phase unit bench       Poppy, on the RTL of the phase unit (tb/phase)
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
@@ -25,5 +26,6 @@ PNR_HOOK = tools/laypnr_hook.tcl
 SYNTH_FAIL_PATTERN = nothing is named|names nothing|be used here
 PNR_FAIL_PATTERN = STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|unconstrained endpoints
 
-# Four-state simulation of the reset check: a file list and a top
+# Four-state simulation of the reset check and the phase unit bench: a file
+# list and a top
 FOUR_STATE_SIM = poppy sim
