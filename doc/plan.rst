@@ -286,6 +286,12 @@ So ``gate = floor(t * N / avg)``, held at ``N - 1``. The gates run whether
 or not acquisition is running. A trigger edge that meets a tick is applied
 one cycle later, so the tick counts in the interval that the trigger ends.
 
+An interval of more than 2^26 - 1 ticks (6.7 s) counts as 2^26 - 1 ticks.
+``t`` stops at that value, and the trigger that ends the interval updates
+``avg`` with it as above, so a first interval that long sets ``avg`` to
+2^26 - 1. ``gate`` and ``acc`` are not affected, because ``avg`` never
+exceeds 2^26 - 1 and the gate reaches ``N - 1`` within ``avg`` ticks.
+
 The dynamic frame timer runs only while acquisition is running. It counts
 ticks up to ``FRAME_UNIT + 1``, which makes one frame unit, and counts frame
 units up to ``FRAME_LENGTH[frame]``, which ends the frame. A length of 0
