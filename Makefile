@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test model clean
+.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -308,14 +308,30 @@ signoff-quick: $(FINAL_GDS) power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(QUICK_OUT)
 
 # Checks of every landing: the function checks of sign-off, the sustained
-# rate at each queue depth, the four-state reset check, and the flow through
-# global placement with its floorplan check, equivalence and early sign-off
+# rate at each queue depth, the four-state reset check, the phase unit bench,
+# and the flow through global placement with its floorplan check, equivalence
+# and early sign-off
 FUNCTION_OUT := $(BUILD)/signoff-function
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 	THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
+	$(MAKE) --no-print-directory phase-bench
 	$(MAKE) --no-print-directory ci
+
+# Phase unit alone, at heart and breath intervals with a tick in every cycle,
+# in the four-state simulator. PHASE_RTL can name a changed copy of the unit.
+PHASE_DIR := $(BUILD)/tb/phase
+PHASE_RTL ?= $(RTL_DIR)/shg_trigger_phase.sv
+PHASE_FILES = model/shg_model.sv $(PHASE_RTL) tb/phase/shg_phase_check.sv tb/phase/shg_phase_tb.sv
+phase-bench:
+	@mkdir -p $(PHASE_DIR)
+	@printf '%s\n' $(PHASE_FILES) > $(PHASE_DIR)/files.f
+	timeout 300 $(FOUR_STATE_SIM) -f $(PHASE_DIR)/files.f --top shg_phase_tb > $(PHASE_DIR)/phase.log 2>&1 \
+	  || { tail -20 $(PHASE_DIR)/phase.log; echo "phase-bench: FAIL, see $(PHASE_DIR)/phase.log"; exit 1; }
+	@grep -E '^(interval|cardiac|respiratory|BENCH)' $(PHASE_DIR)/phase.log
+	@if [ "$$(grep '^BENCH' $(PHASE_DIR)/phase.log | tail -1)" != "BENCH PASS" ]; then \
+	  echo "phase-bench: FAIL, see $(PHASE_DIR)/phase.log"; exit 1; fi
 
 # Model checks of the set handover and the bank loop, outside CI
 model:
