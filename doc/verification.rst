@@ -238,6 +238,67 @@ streams. It fails if a lane ready, ``readout_valid`` or ``readout_last`` is
 unknown in any cycle after the first reset, or if the bench fails. It
 passes at commit 4c18c95.
 
+Phase unit bench
+----------------
+
+The top-level runs keep every trigger interval to a few thousand ticks, so
+the upper bits of the tick count ``t``, the average and the accumulator of
+the gate and frame selector never move there. The phase unit bench
+(``tb/phase``, ``make phase-bench``) therefore takes ``shg_trigger_phase``
+alone, once with the cardiac parameters (16 gates) and once with the
+respiratory ones (8 gates), and gives it a tick in every cycle, so that a
+1 s interval takes ten million cycles. Both units see the same triggers.
+In every cycle the bench compares ``gate``, ``average``, ``t`` and ``acc``
+with the gate counter of the reference model, and ``gate`` also with
+``floor(t * N / avg)`` held at ``N - 1``. The model is given the gate count
+as the header limits it (0 as 1, above 16 or 8 as 16 or 8).
+
+The unit takes a trigger only in a cycle without a tick, so the bench drops
+the tick in each trigger's cycle. Every other trigger is raised in the last
+tick of its interval and is taken one cycle later. Gate counts change only
+in a trigger's cycle, because the unit registers the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Part
+     - Intervals in order
+     - Gate counts, cardiac and respiratory
+   * - Heart, from reset
+     - 1 s twice, 0.3 s, 2 s, 0.4 s four times, 1 s three times
+     - 16 and 8, 8 and 4, 0 and 0, 1 and 1, 16 and 8, 31 and 15
+   * - Breath, from a second reset
+     - 6.8 s, 6 s, 4 s, 2 s, 6.8 s
+     - 16 and 8, 16 and 8, 17 and 9, 12 and 5, 16 and 8
+
+The first 6.8 s interval is longer than the tick count can hold, so its
+trigger sets the average to 2^26 - 1 (67,108,863). The last one moves the
+average from 57,574,882 to 58,766,629. At commit c71b68b the bench passes
+in 38 to 44 s of the four-state simulator on one thread (two runs on a
+loaded machine). It runs 345 million cycles, sees 130 cardiac and 66
+respiratory gate changes, and saturates both tick counts twice.
+
+Each of the following mutated copies of the unit, kept outside the
+repository and passed with ``PHASE_RTL``, fails the bench at commit
+c71b68b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - First mismatch
+   * - Bit 18 of the respiratory accumulator stuck at 0 (the seed-2
+       survivor)
+     - 65,536 ticks into the second 1 s interval, with 4 gates, ``acc``
+       reads 0 instead of 262,144. The respiratory gate never leaves 0.
+   * - The tick count without its saturation
+     - ``t`` wraps to 0 at 2^26 ticks in the first 6.8 s interval.
+   * - The sum of the average cut to 26 bits before the shift
+     - The first update of the 1 s average gives 1,611,392 instead of
+       10,000,000.
+
 Coverage and mutants
 --------------------
 
@@ -255,10 +316,12 @@ Mutants caught in control logic          19 of 20      14 of 20
 
 With ``--seed 2``, at commit 6ae2f14, four mutants survived. Three of them
 are caught by the ``collisions`` and ``tbreset`` cases added since, each
-seen to fail on that draw's mutated RTL. The survivors of both draws that
-remain are listed below, each with the reason why no run shows it. The
-first three change no output under any input that the specification
-allows, and the last needs far more time than the bench has.
+seen to fail on that draw's mutated RTL. A draw with ``--seed 2`` at commit
+b473c23 caught 29 of 30 over all modules and 20 of 20 in control logic,
+and only the accumulator bit below survived. The survivors of both draws
+that remain are listed below, each with the reason why no top-level run
+shows it. The first three change no output under any input that the
+specification allows, and the last needs far more time than the bench has.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +349,9 @@ allows, and the last needs far more time than the bench has.
      - The bit is set only with a respiratory average above 2^18 ticks
        (26 ms). Two such intervals and the steps after them take about four
        million core cycles, far beyond the 40 s that all runs may take.
+       The phase unit bench catches it. Sign-off draws its mutants in
+       ``shg`` and runs them only against benches of that top, so its own
+       count still lists this survivor.
 
 These mutants, survivors of earlier sign-off runs, are now caught:
 
@@ -336,10 +402,14 @@ What is not verified
   ``STATUS`` read in ``tbreset``, with no traffic, so the macros' chip
   selects in test mode are not checked. Scan is covered by the scan shift
   simulation on the final netlist, not here.
-* No counter is run to its top value except a 16-bit bin. ``ACCEPTED``,
-  ``REJECTED``, ``TB_RESTARTS``, the header's saturation count, the 16-bit
-  sequence number, the 26-bit tick count since a trigger and the 32-bit
-  time count would need minutes to hours of traffic.
+* No counter of the top-level runs reaches its top value except a 16-bit
+  bin. ``ACCEPTED``, ``REJECTED``, ``TB_RESTARTS``, the header's saturation
+  count, the 16-bit sequence number and the 32-bit time count would need
+  minutes to hours of traffic. The 26-bit tick count since a trigger
+  reaches its top only in the phase unit bench.
+* Gate counts above 16 or 8 reach the RTL only in the phase unit bench.
+  The reference model's selector takes the register value as it is, and
+  the top-level runs keep it within those limits.
 * The exact cycle in which events on lanes 1 to 3 fall around a start, a
   stop or a switch is not checked, because the specification leaves it
   free. Only the total is.
