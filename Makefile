@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds scan-flush clock-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -250,6 +250,12 @@ scan-flush: $(FINAL_DB)
 clock-report: $(FINAL_DB)
 	$(CHECK_ENV) CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(REPORT_DIR)/clock_report.txt; exit $$status
+
+# Loop and port paths of each bank and lane, and where their cells lie
+PIPELINE_DEF ?= $(FINAL_DEF)
+pipeline-report: $(FINAL_DB) $(SRAM_LEF) $(SRAM_LIB)
+	$(CHECK_ENV) PIPELINE_DEF=$(PIPELINE_DEF) openroad -no_init -exit scripts/pipeline_report.tcl > $(REPORT_DIR)/pipeline_report.txt 2>&1; \
+	  status=$$?; sed -n '/^unit /,$$p' $(REPORT_DIR)/pipeline_report.txt; grep -E '^(FAIL|Error)' $(REPORT_DIR)/pipeline_report.txt; exit $$status
 
 check-final: $(FINAL_DB)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
