@@ -107,3 +107,93 @@ run in the sign-off of run 9. The floorplan stage times the unplaced
 netlist, so its slack means nothing and serves only the constraint checks.
 Synthesis warns that the streamer reads its reply queue past entry 4, so
 the reference holds an x there and the equivalence check treats it as free.
+
+Pipeline placement
+------------------
+
+The specification's floorplan put each bank's queue and increment pipeline
+under its column and each lane's intake under its pins, while run 14's
+placer gathered the queues, mappers and intakes in the middle of the north
+band. Runs 30 to 32 fenced these units with placement regions (inclusive
+``dbRegion`` boxes, made by a script sourced ahead of global placement and
+not kept) and were judged on the placed layout, the tree stage and global
+route. All start from run 14's floorplan, on 4 threads. The placed figures
+come from ``make pipeline-report`` on ``3_place.def`` (estimated wires,
+ideal clocks), so they read higher than the routed ones.
+
+The regions were these. An increment unit's box was its column plus 75 um
+on each side across the middle channel (555.3 to 832.3 um). A queue's box
+was the same width across the north band (1,248.9 to 1,640.2 um). An
+intake's box was its pin slot, 553.4 um wide, down to 150 um below the
+north band's top.
+
+=====  ======================  ========  ========  ========  ========  ========  ========
+Run    Regions                 Read      SRAM      Merge,    Write     Lane      Lane
+                               address   read      add       port      input     ready
+=====  ======================  ========  ========  ========  ========  ========  ========
+14     none                    6.382     4.288     3.948     8.399     4.768     6.457
+30     increments, intakes     5.641     4.147     3.373     7.382     5.193     6.386
+31     intakes                 6.073     4.194     4.057     7.643     5.171     6.397
+32     all twelve              4.460     3.792     3.578     8.223     5.490     6.768
+=====  ======================  ========  ========  ========  ========  ========  ========
+
+Each figure is the worst slack in ns of that segment over the four banks or
+lanes, at ``ss_100C_1v60`` on the placed layout.
+
+=====  ==============  ==============  ========  ================  ========  ==========
+Run    Mean offset     Intake from     WNS       Tree stage,       Global    WNS
+       from column     slot (um)       placed    slow (ns)         route     routed
+       (um): incr.,                    (ns)      insertion, skew   overflow  (ns)
+       queue, intake
+=====  ==============  ==============  ========  ================  ========  ==========
+14     148, 751, 657   514             +1.449    2.662, 0.270      2         +1.361
+30     182, 750, 405   318             +1.166    2.724, 0.370      1         +1.036
+31     181, 806, 496   361             +1.278    2.506, 0.329      7         +1.056
+32     223, 310, 233   243             +0.555    3.353, 0.751      1,869     not routed
+=====  ==============  ==============  ========  ================  ========  ==========
+
+Offsets are averaged over the four units of a kind. The tree stage is the
+clock report on ``4_cts.def`` with estimated wires. The tree builder's own
+figure for its latest sink (``CTS-0901``) read 2.954, 3.266, 2.770 and
+3.750 ns in runs 14, 30, 31 and 32.
+
+Run 32 is the specification's floorplan. The lanes gained up to 1.1 ns, but
+every read address path lost 1.5 to 2.2 ns, since the queue heads now lay
+above set 0 while the ``addr1`` pins face the middle channel. Every queue
+also takes a push from every lane, so the mappers' paths to the queues
+spread over the whole north band. After the tree the block missed setup,
+and the tree's skew broke its limit::
+
+   slow_wns_ns -1.274
+   slow_tns_ns -7.393
+   FAIL ss_100C_1v60 func: skew 0.751 ns is over 0.6 ns
+
+Global routing then stopped with ``GRT-0116`` and 1,869 tracks of overflow,
+around set 1's macros of columns 1 and 2.
+
+Runs 30 and 31 moved the worst path of each segment by a few tenths of a
+nanosecond either way. Run 30 made the loop slower in every segment and the
+tree later by 62 ps. Run 31 gained 0.11 ns in merge and add and 0.40 ns at
+the lane inputs, but lost in the other four segments, raised the overflow
+from 2 to 7 and left a port register 0.196 ns from the mean arrival, against
+0.066 ns. Both cost the block 0.17 to 0.28 ns of worst slack at placement
+and about 0.3 ns once routed.
+
+No region met the rule of keeping it only where the loop and port figures
+improve without overflow or a later tree, so the placement stays as run 14
+built it and the floorplan section of the specification now describes that
+layout. Run 14's routed figures, from ``make pipeline-report``::
+
+   bank0  merge_add        2.702     9.171     27  u_increment0.w_valid$_DFF_PP0_/Q -> u_increment0.w_data[12]$_DFF_P_/D
+   bank2  read_address     4.143     7.666     12  u_bank_router.g_queue[2].u_queue.head[1]$_DFF_PP0_/Q -> u_set1_bank2.u_macro/addr1[4]
+   bank1  sram_read        3.830     1.591      3  u_set1_bank1.u_macro/dout1[25] -> u_increment1.m_read[25]$_DFF_P_/D
+   lane3  input            3.993     3.220      6  lane3_valid -> u_intake3.skid_data[4]$_DFFE_PP_/DE
+
+The columns are slack, data path delay (both in ns) and cells on the path.
+The flow at this branch's head remade run 14 exactly on 4 threads (same
+slack, area and overflow at every stage), so runs 30 to 32 differ from it
+in the regions alone.
+
+Runs 30 and 31 were not taken to the GDS, and neither was measured with
+the report on its routed layout or at the fast corner. Exclusive regions,
+other box sizes and a fence for the router's own cells were not tried.
