@@ -459,27 +459,100 @@ Free height       817.96 um               Core less two macro rows, shared
                                           140 : 300 : 450 as planned
 ================  ======================  ====================================
 
-From north to south the core holds the following.
+The macro rows and the bands between them, from north to south:
 
 =============  ===========  ================================================
 Band           Height       Contents
 =============  ===========  ================================================
-North band     413.6 um     Intake, configuration, mappers, selector,
-                            router and queues, set 0 write side, readout
-                            port stage
+North band     413.6 um     Intakes, mappers, router and its four queues,
+                            time base and its receiver, nearly all between
+                            x = 1,300 um and 1,900 um
 Set 0 row      416.54 um    Four macros, mirrored about the x axis, port 1
                             facing south
-Middle         275.7 um     Stages A, R and M of each bank below its
-channel                     column, the streamer's read side
+Middle         275.7 um     Increment unit of each bank below its column,
+channel                     and configuration, selector, set manager and
+                            streamer between x = 1,270 um and 2,100 um
 Set 1 row      416.54 um    Four macros unmirrored, port 1 facing north
-South strip    128.7 um     Set 1 write side
+South strip    128.7 um     About 50 cells: repair buffers and a few of
+                            set 1's select gates
 =============  ===========  ================================================
 
-Bank ``b`` of both sets sits in column ``b`` from the west, so each column
-holds one whole bank and its pipeline. The ends of the rows hold the
-trigger synchronizers, the time base and the scan ports at the west. The
-north edge is split into six equal slots of 553.4 um, from west to east a
-free slot, lane 0 to lane 3 and the readout bus, each bus with its bits in
+Bank ``b`` of both sets sits in column ``b`` from the west. The macros are
+placed by the floorplan, and the placer chooses where the logic goes. It
+keeps each increment unit (stages R, M and W, and the old writes) in the
+middle channel under its own column, where port 1 of both macro rows faces.
+Everything else is drawn to the middle of the block. The four queues stay
+together beside the mappers and the router, because every queue takes a push
+from every lane, so queues 0 and 3 lie about 1.15 mm to the side of their
+columns. The intakes sit with the queues, so the intakes of lanes 0
+and 3 lie 0.7 to 1.0 mm from their pins. The trigger synchronizers and the
+time base's synchronizers sit in the channel between columns 0 and 1, about
+0.8 mm in from their pins on the west edge.
+
+Placement regions along the data flow were tried and rejected. With each
+queue fenced above its column and each intake under its pin slot, the lane
+paths gained up to 1.1 ns, but the read address paths lost up to 2.2 ns and
+global routing ended with 1,869 tracks of overflow. Fencing only the intakes, or the intakes
+and the increment units, moved the worst path of each segment by a few
+tenths of a nanosecond either way and cost the block 0.17 to 0.28 ns of
+worst slack at placement, so the placement stays free.
+
+The offsets below are the mean distance of a unit's cells from its column's
+centre line, and for an intake also from the middle of its pin slot on the
+north edge (horizontal plus vertical distance). Column centres lie at
+x = 410.6, 1,243.6, 2,076.7 and 2,909.7 um, and the lane slots' centres at
+x = 830.1, 1,383.5, 1,936.8 and 2,490.2 um. The figures are from run 14,
+routed.
+
+================  ===========  ===========  =========
+Unit              Centre (um)  From column  From slot
+================  ===========  ===========  =========
+``u_increment0``  514, 812     130 um
+``u_increment1``  1252, 801    62 um
+``u_increment2``  1915, 748    162 um
+``u_increment3``  2670, 788    240 um
+Queue 0           1578, 1506   1,167 um
+Queue 1           1590, 1371   347 um
+Queue 2           1728, 1508   349 um
+Queue 3           1768, 1354   1,142 um
+``u_intake0``     1469, 1325   1,059 um     987 um
+``u_intake1``     1538, 1617   294 um       210 um
+``u_intake2``     1821, 1627   256 um       162 um
+``u_intake3``     1892, 1574   1,018 um     697 um
+================  ===========  ===========  =========
+
+The worst slack of each segment of the bank
+loops and of each lane's ports at ``ss_100C_1v60`` on run 14's extracted
+layout, in ns, is as follows. The read address runs from the queue head to
+``addr1`` and ``csb1``, the SRAM read from the falling edge at ``clk1``
+through ``dout1`` to the read flop, and the write port from stage W to
+``addr0``, ``din0`` and ``csb0``.
+
+=====  ============  =========  ===========  ==========
+Bank   Read address  SRAM read  Merge, add   Write port
+=====  ============  =========  ===========  ==========
+0      4.596         4.093      2.702        6.084
+1      4.985         3.830      2.914        7.193
+2      4.143         4.037      2.855        7.852
+3      4.237         4.043      2.952        7.181
+=====  ============  =========  ===========  ==========
+
+=====  ==============  ============
+Lane   Input to flop   Ready output
+=====  ==============  ============
+0      4.283           6.171
+1      5.238           7.017
+2      4.652           6.591
+3      3.993           5.812
+=====  ==============  ============
+
+The merge and add binds the loop at every placement tried. It runs within
+the increment unit, so the unit's distance from its column does not enter
+it. The farthest lanes, 0 and 3, have the least input slack, and still keep about
+4 ns. ``make pipeline-report`` gives these figures for any layout.
+
+The north edge is split into six equal slots of 553.4 um, from west to east
+a free slot, lane 0 to lane 3 and the readout bus, each bus with its bits in
 ascending order on met2. ``clk`` and ``rst_n`` stand at the middle of the
 north edge, between the slots of lane 1 and lane 2. The ECO moves the
 readout bus into the free west slot, so no lane pin, ``clk`` or ``rst_n``
