@@ -189,7 +189,8 @@ layout. Run 14's routed figures, from ``make pipeline-report``::
    bank1  sram_read        3.830     1.591      3  u_set1_bank1.u_macro/dout1[25] -> u_increment1.m_read[25]$_DFF_P_/D
    lane3  input            3.993     3.220      6  lane3_valid -> u_intake3.skid_data[4]$_DFFE_PP_/DE
 
-The columns are slack, data path delay (both in ns) and cells on the path.
+The columns are slack and the data path's delay from the launching output
+or port (both in ns), and the cells on the path.
 The flow at this branch's head remade run 14 exactly on 4 threads (same
 slack, area and overflow at every stage), so runs 30 to 32 differ from it
 in the regions alone.

@@ -61,8 +61,7 @@ if {$routed} {
 puts "pipeline_report: $::env(PIPELINE_DEF) at ss_100C_1v60, $parasitics"
 
 # Worst path of a segment: slack, and the data path from the launching
-# clock pin or the input port to the endpoint
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
+# output or the input port to the endpoint. The full path goes to the log.
 set path_rows {}
 proc segment {unit name args} {
   set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args]
@@ -136,6 +135,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Columns: centre x of each bank's macros
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set macro_bank {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram && [regexp {^u_set[01]_bank([0-3])\.} [$inst getName] -> bank]} {
