@@ -191,7 +191,7 @@ layout. Run 14's routed figures, from ``make pipeline-report``::
 
 The columns are slack and the data path's delay from the launching output
 or port (both in ns), and the cells on the path.
-The flow at this branch's head remade run 14 exactly on 4 threads (same
+The flow at commit b473c23 remade run 14 exactly on 4 threads (same
 slack, area and overflow at every stage), so runs 30 to 32 differ from it
 in the regions alone.
 
