@@ -65,36 +65,3 @@ write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP)_$cor
 if {$corner eq "ss_100C_1v60"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
 }
-
-# Functional constraints without the input driving cell, which would
-# otherwise count a slow-corner buffer into every arc of the model
-set sdc_mode func
-set source [open constraints/shg.sdc]
-set text [read $source]
-close $source
-set filtered [open $views_dir/func_views.sdc w]
-puts $filtered "set sdc_mode func"
-foreach line [split $text \n] {
-  if {![string match "*set_driving_cell*" $line]} {
-    puts $filtered $line
-  }
-}
-close $filtered
-read_sdc $views_dir/func_views.sdc
-set_propagated_clock [all_clocks]
-
-# Parasitics from sky130A's rules of this corner. The technology LEF gives
-# the cuts no resistance, so they get the kit's figures per via, in ohms.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rc.calibre
-write_spef $views_dir/$::env(TOP)_$corner.spef
-read_spef $views_dir/$::env(TOP)_$corner.spef
-
-write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP)_$corner.lib
-
-if {$corner eq "ss_100C_1v60"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
-}
