@@ -277,21 +277,28 @@ picture: $(FINAL_DB)
 # corners, each corner in a session of its own, then the SDC of each mode
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_ENV = $(CHECK_ENV) TYPICAL_LIB=$(TYPICAL_LIB) VIEWS_DIR=$(VIEWS_DIR) DB_IN=$(FINAL_DB)
-views: $(FINAL_GDS)
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
+VIEW_ENV = $(CHECK_ENV) TYPICAL_LIB=$(TYPICAL_LIB)
+
+# Views of one revision from its database (1), the folder of its mode SDC
+# files (2), its GDS (4) and netlist (5), into the folder (3)
+define write_views
+	@rm -rf $(3) && mkdir -p $(3)/logs
 	for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_ENV) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
+	  $(VIEW_ENV) DB_IN=$(1) VIEW_SDC_DIR=$(2) VIEWS_DIR=$(3) VIEW_CORNER=$$corner \
+	    $(PNR_RUN) flow/views.tcl > $(3)/logs/$$corner.log 2>&1 || { tail -20 $(3)/logs/$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  $(VIEW_ENV) VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/logs/$$mode.log; exit 1; }; \
+	  $(VIEW_ENV) DB_IN=$(1) VIEW_SDC_DIR=$(2) VIEWS_DIR=$(3) VIEW_CORNER=ss_100C_1v60 VIEW_MODE=$$mode \
+	    $(PNR_RUN) flow/views.tcl > $(3)/logs/$$mode.log 2>&1 || { tail -20 $(3)/logs/$$mode.log; exit 1; }; \
 	done
-	@if grep -E '$(PNR_FAIL_PATTERN)' $(VIEWS_DIR)/logs/*.log; then echo "views: failing message"; exit 1; fi
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	@ls -l $(VIEWS_DIR)
+	@if grep -E '$(PNR_FAIL_PATTERN)' $(3)/logs/*.log; then echo "$(3): failing message"; exit 1; fi
+	cp $(4) $(3)/$(TOP).gds
+	cp $(5) $(3)/$(TOP).v
+	@ls -l $(3)
+endef
+
+views: $(FINAL_GDS)
+	$(call write_views,$(FINAL_DB),constraints,$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
 # Sign-off: the whole run, the project's own checks, then the ECO with its
 # own sign-off and pin check. Between layouts,

@@ -9,7 +9,8 @@ ECO_PIN_SLOTS := readout lane0 lane1 lane2 lane3 free
 ECO_DB := $(ECO_DIR)/6_eco.odb
 ECO_DEF := $(ECO_DIR)/6_eco.def
 ECO_GDS := $(ECO_DIR)/6_eco.gds
-ECO_LEF := $(ECO_DIR)/shg_eco.lef
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_LEF := $(ECO_VIEWS_DIR)/$(TOP).lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := $(abspath $(BUILD))/.signoff-lock
 
@@ -39,12 +40,9 @@ $(ECO_GDS): $(ECO_DB) flow/merge_gds.py
 
 eco: $(ECO_GDS)
 
-# Abstract of the ECO, written as the base's hand-off abstract is
-$(ECO_LEF): $(ECO_DB) eco/abstract.tcl
-	ABSTRACT_DB=$(ECO_DB) ABSTRACT_LEF=$@ $(PNR_RUN) eco/abstract.tcl > $(ECO_LOG_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(ECO_LOG_DIR)/abstract.log; rm -f $@; exit 1; }
-
-eco-views: $(ECO_LEF)
+# Hand-off views of the ECO, made as the base's are, under its own budgets
+eco-views: $(ECO_GDS)
+	$(call write_views,$(ECO_DB),eco,$(ECO_VIEWS_DIR),$(ECO_GDS),$(ECO_DIR)/6_eco.v)
 
 # Own checks of the ECO layout, as of the base: clock figures and scan shift
 eco-clock-report: $(ECO_DB)

@@ -1,13 +1,16 @@
-# Hand-off views of the routed block at one corner, or the SDC of one mode
+# Hand-off views of a routed database at one corner, or the SDC of one mode
 #
-# VIEW_CORNER names the corner. Only that corner's Liberty is loaded, so the
-# timing model gets its own clock-to-output. The slow session also writes the
-# abstract. With VIEW_MODE set, the session writes that mode's SDC alone.
+# DB_IN names the database, VIEW_SDC_DIR the folder of its func.sdc and
+# shift.sdc, VIEWS_DIR the output folder and VIEW_CORNER the corner. Only
+# that corner's Liberty is loaded, so the timing model gets its own
+# clock-to-output. The slow session also writes the abstract. With VIEW_MODE
+# set, the session writes that mode's SDC alone.
 
 set corner $::env(VIEW_CORNER)
+set sdc_dir $::env(VIEW_SDC_DIR)
 set views_dir $::env(VIEWS_DIR)
 set rules_dir $::env(RC_RULES_DIR)
-file mkdir $views_dir
+file mkdir $views_dir/logs
 set_thread_count $::env(NUM_THREADS)
 
 set corners {
@@ -27,27 +30,34 @@ set ::clock_tree_built 1
 
 # SDC of a mode, with the port delays resolved against this tree
 if {[info exists ::env(VIEW_MODE)]} {
-  read_sdc constraints/$::env(VIEW_MODE).sdc
+  read_sdc $sdc_dir/$::env(VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
   write_sdc $views_dir/$::env(TOP)_$::env(VIEW_MODE).sdc
   exit
 }
 
 # Functional constraints without the input driving cell, which would
-# otherwise count a slow-corner buffer into every arc of the model
-set sdc_mode func
-set source [open constraints/shg.sdc]
-set text [read $source]
-close $source
-set filtered [open $views_dir/func_views.sdc w]
-puts $filtered "set sdc_mode func"
-foreach line [split $text \n] {
-  if {![string match "*set_driving_cell*" $line]} {
-    puts $filtered $line
+# otherwise count a slow-corner buffer into every arc of the model. The
+# shared constraints that the mode file sources are copied in line, so the
+# filter reaches their driving cell too.
+proc without_driving_cell {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set kept ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> shared]} {
+      append kept [without_driving_cell $shared]
+    } elseif {![string match "*set_driving_cell*" $line]} {
+      append kept $line\n
+    }
   }
+  return $kept
 }
+set filtered [open $views_dir/logs/func_views.sdc w]
+puts -nonewline $filtered [without_driving_cell $sdc_dir/func.sdc]
 close $filtered
-read_sdc $views_dir/func_views.sdc
+read_sdc $views_dir/logs/func_views.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics from sky130A's rules of this corner. The technology LEF gives
