@@ -3,8 +3,32 @@ SHG integration notes
 
 SHG is hardened as one flat block, ``shg``, and placed by the chip with its
 long north edge against the link neighbor. This page gives what the chip
-needs to place, power, clock and time the block. The ports and registers
-are in :doc:`interface`, and the sizes are derived in :doc:`plan`.
+needs to place, power, clock and time the block, and what the block leaves
+to the chip. The ports and registers are in :doc:`interface`, and the sizes
+are derived in :doc:`plan`.
+
+Revisions
+---------
+
+The block exists in two revisions of the same synthesized netlist. The
+base is the layout of run 14. The ECO revision is made from the base's
+routed database by a change of pins, port buffers and wires that moves the
+readout bus to the west slot and meets the link neighbor's final budgets
+of 6.9 ns.
+
+========  ==========================  ====================  ================
+Revision  Readout bus                 Lane and readout      Sign-off
+                                      budgets
+========  ==========================  ====================  ================
+Base      East slot of the north      4.7 ns                S4, SIGNOFF PASS
+          edge
+ECO       West slot of the north      6.9 ns                E2, SIGNOFF PASS
+          edge
+========  ==========================  ====================  ================
+
+The chip integrates the ECO revision, because only it has the neighbor's
+final pin order and budgets. The base is kept as the reference that the
+ECO's pin check and frozen check compare against.
 
 Outline and pins
 ----------------
@@ -41,25 +65,83 @@ Power
 -----
 
 The block's supply pins are its met4 straps, ``VPWR`` and ``VGND``, 1.6 um
-wide at a pitch of 50 um, running north to south. The block draws nothing
-on met5, which belongs to the chip grid. The chip joins the straps where
-its met5 straps cross them. The block's IR drop was analysed with feed
-points every 180 um along every strap and 6 mW for each macro. It came to
-0.18% on ``VPWR`` and 0.14% on ``VGND`` on the bench's workload. The chip's
-own drop adds to this, so the chip keeps its share of the 3% budget
-outside the block.
+wide at a pitch of 50 um, running north to south, with further met4 bars
+along the west and east sides of each SRAM. The block draws nothing on
+met5, which belongs to the chip grid. The chip joins the straps where its
+met5 straps cross them, and the via stacks from met5 down to met4 are the
+chip's.
+
+The block's IR drop was analysed with the chip's met5 straps assumed to
+run east to west, ``VPWR`` and ``VGND`` alternating every 90 um, so each
+net has a strap every 180 um. Measured from the south edge of the die, the
+``VPWR`` straps lie at y = 90 um, 270 um and so on up to 1,530 um, and the
+``VGND`` straps at y = 180 um, 360 um and so on up to 1,620 um. The feed
+points are where these cross the block's met4 straps of the same net,
+which gives 432 points on 72 ``VPWR`` straps and 401 points on 75 ``VGND``
+straps. Straps that stop at an SRAM get fewer points than those that run
+the full height. The analysis holds every feed point at its ideal voltage
+and counts 6 mW for each macro.
+
+====================  =======================  =======================
+Rail                  Sign-off S4 (base)       Sign-off E2 (ECO)
+====================  =======================  =======================
+``VPWR``              3.32 mV, 0.18%           3.32 mV, 0.18%
+``VGND``              2.53 mV, 0.14%           2.53 mV, 0.14%
+====================  =======================  =======================
+
+The block therefore uses 0.18% of the 3% budget on the worse rail, and the
+chip keeps 2.82% for its own grid, from the supply pads down to the
+crossing points. If the chip's met5 straps end up at another pitch or
+offset, the figure no longer holds. The pitch and offsets must then be
+changed in ``scripts/power_sources.tcl``, the feed points written again
+with ``make power-sources``, and sign-off's drop analysis run again.
+
+Metal fill
+----------
+
+The block contains standard-cell fill only (``sky130_fd_sc_hd__fill_*``,
+no decap cells) and no metal fill shapes on any layer. The sign-off DRC
+ran the kit's KLayout deck on the merged GDS with its density rules off,
+since the sign-off configurations of both revisions leave them disabled.
+At sign-off E2 the deck ran 236 rules and gave no marker, and both S4 and
+E2 note that density was not checked. The deck's front-end, back-end and
+grid rules were checked, with pin shapes counted as metal, but neither the
+minimum nor the maximum density of any layer was. The SRAMs were black
+boxes in both runs, so their insides were not checked either.
+
+Metal fill and the density check are left to the chip. The abstract
+obstructs the whole block on every layer from nwell to met4, so a fill
+step that works from the abstract leaves the block empty. Fill must be
+added on the merged GDS, where the block's own shapes are visible, and the
+density rules must be run on the chip's final GDS.
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the north edge and ``timebase_clk`` on the
 west edge. The tree of ``clk`` reaches every register and the sixteen
-macro clock pins. At the slow corner its insertion delay is 3.351 ns at
-most and its skew 0.422 ns. The port registers (the lane intake flops,
-the ``laneN_ready`` flops, the readout port stage and the
-``readout_ready`` capture) arrive 3.045 ns after the pin on average at the
-slow corner and 1.143 ns at the fast corner, all within 0.114 ns of that
-mean. The neighbor balances its own port registers to these arrivals.
+macro clock pins. The port registers are the lane intake flops, the
+``laneN_ready`` flops, the readout port stage and the ``readout_ready``
+capture, 308 in all. The neighbor balances its own port registers to the
+mean arrival at these.
+
+The ECO left the tree as it was, and its figures differ from the base's
+by 6 ps at most. The ECO figures come from ``make eco-clock-report`` on the
+ECO layout of sign-off E2, and the base figures from ``make clock-report``
+in the checks that followed sign-off S4. Times are in ns from the ``clk``
+pin.
+
+===============================  =========  =========  =========  =========
+Figure                           Base ss    Base ff    ECO ss     ECO ff
+===============================  =========  =========  =========  =========
+Insertion delay, largest         3.351      1.265      3.355      1.266
+Skew, macro pins included        0.422      0.170      0.422      0.170
+Port registers, mean arrival     3.045      1.143      3.051      1.144
+Port registers, farthest from    0.114      0.038      0.116      0.041
+the mean
+===============================  =========  =========  =========  =========
+
+The slow corner is ``ss_100C_1v60`` and the fast one ``ff_n40C_1v95``.
 
 The two clocks are unrelated. The triggers, the time count and both resets
 cross through synchronizers inside the block, so the chip times none of
@@ -82,6 +164,16 @@ Ports                       Base          ECO           Kind
 ``readout_ready``           4.7 ns        6.9 ns        input delay
 ==========================  ============  ============  =====================
 
+The neighbor's final list raises only the lane inputs and the readout
+outputs to 6.9 ns, and keeps 4.7 ns on the handshakes that run the other
+way. The ECO's functional constraints apply 6.9 ns to ``laneN_ready`` and
+``readout_ready`` as well, because they share the lane and readout budgets
+of the block's constraints. The block therefore meets a tighter budget on
+the four ``laneN_ready`` outputs and on ``readout_ready`` than the list
+asks for, and the chip may give the neighbor up to 6.9 ns on those paths
+too. Sign-off E2 only requires the constraints to be no easier than the
+list, so the 6.9 ns budgets on the handshakes pass it.
+
 Every input is driven as by a ``sky130_fd_sc_hd__buf_4``, and every output
 carries 20 fF. Each port has its own buffer inside the block.
 
@@ -95,12 +187,14 @@ each) and chain 8 the 67 ``timebase_clk`` flops. Shift runs both clocks at
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision into
-``build/views``, and ``make eco-views`` those of the ECO into
-``build/eco``. Each timing model is written in a session of its own with
-only its corner loaded, from the functional constraints without the
-driving cell, so every view carries its own corner. Arcs through the SRAM
-rest on its typical-only timing view and are estimates.
+``make views`` writes the hand-off views of the base into ``build/views``,
+and ``make eco-views`` those of the ECO into ``build/eco/views``. Both
+folders hold the same files, made the same way from each revision's
+database and its own constraints (the ECO's with the 6.9 ns budgets). Each
+timing model is written in a session of its own with only its corner
+loaded, from the functional constraints without the driving cell, so every
+view carries its own corner. Arcs through the SRAM rest on its
+typical-only timing view and are estimates.
 
 =======================================  =====================================================
 File                                     Contents
@@ -118,6 +212,19 @@ typical and fast ones                    and minimum rules
                                          against the built tree
 =======================================  =====================================================
 
-As a check of the models, the clock-to-output of ``readout_valid`` at its
-smallest load reads 6.24 ns at the slow corner, 3.33 ns at the typical one
-and 2.13 ns at the fast one.
+As a check of the models, we read the clock-to-output of ``readout_valid``
+at its smallest load from each Liberty file. The figures come from ``make
+views`` on run 14's layout and ``make eco-views`` on the ECO layout of
+sign-off E2.
+
+==============  ============  ============  ============
+Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==============  ============  ============  ============
+Base            6.24 ns       3.33 ns       2.13 ns
+ECO             6.97 ns       3.73 ns       2.40 ns
+==============  ============  ============  ============
+
+Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
+0.34 to 0.37 times the slow model's in both revisions. The ECO's
+``readout_valid`` is 0.73 ns slower at the slow corner than the base's,
+since the readout outputs now run to the west end of the block.
