@@ -292,6 +292,7 @@ define write_views
 	    $(PNR_RUN) flow/views.tcl > $(3)/logs/$$mode.log 2>&1 || { tail -20 $(3)/logs/$$mode.log; exit 1; }; \
 	done
 	@if grep -E '$(PNR_FAIL_PATTERN)' $(3)/logs/*.log; then echo "$(3): failing message"; exit 1; fi
+	@grep -h '^views: ' $(3)/logs/*.log
 	cp $(4) $(3)/$(TOP).gds
 	cp $(5) $(3)/$(TOP).v
 	@ls -l $(3)

@@ -75,3 +75,53 @@ write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP)_$cor
 if {$corner eq "ss_100C_1v60"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
 }
+
+# Clock-to-output of each output on clk at its smallest load, from a model
+proc clock_to_output {path} {
+  set source [open $path]
+  set found {}
+  set pin ""
+  set timed 0
+  set table 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set timed 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set timed 0
+    } elseif {[regexp {related_pin : "clk"} $line]} {
+      set timed 1
+    } elseif {[regexp {timing_type : rising_edge;} $line] && $timed} {
+      set timed 2
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+      set table [expr {$timed == 2}]
+    } elseif {$table && [regexp {values\("([-0-9.eE+]+)} $line -> delay]} {
+      if {![dict exists $found $pin] || $delay < [dict get $found $pin]} {
+        dict set found $pin $delay
+      }
+      set table 0
+    }
+  }
+  close $source
+  return $found
+}
+
+# A fast model written with the slow corner loaded shows about the slow
+# clock-to-output, which hides hold misses at the top, so the fast session
+# fails unless every output is well under its slow figure.
+if {$corner eq "ff_n40C_1v95"} {
+  set slow [clock_to_output $views_dir/$::env(TOP)_ss_100C_1v60.lib]
+  set fast [clock_to_output $views_dir/$::env(TOP)_ff_n40C_1v95.lib]
+  if {[dict size $slow] == 0 || [dict size $slow] != [dict size $fast]} {
+    error "views: [dict size $slow] slow and [dict size $fast] fast outputs with a clock-to-output"
+  }
+  set ratios {}
+  dict for {pin delay} $slow {
+    set ratio [expr {[dict get $fast $pin] / $delay}]
+    if {$ratio > 0.8} {
+      error "views: $pin clock-to-output [dict get $fast $pin] ns fast against $delay ns slow"
+    }
+    lappend ratios $ratio
+  }
+  puts [format "views: fast clock-to-output %.3f to %.3f of the slow over %d outputs" \
+    [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios] [llength $ratios]]
+}
