@@ -225,6 +225,7 @@ ECO             6.97 ns       3.73 ns       2.40 ns
 ==============  ============  ============  ============
 
 Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
-0.34 to 0.37 times the slow model's in both revisions. The ECO's
-``readout_valid`` is 0.73 ns slower at the slow corner than the base's,
-since the readout outputs now run to the west end of the block.
+0.34 to 0.37 times the slow model's in both revisions. Both targets stop
+with an error if any output's fast figure exceeds 0.8 of its slow one. The
+ECO's ``readout_valid`` is 0.73 ns slower at the slow corner than the
+base's, since the readout outputs now run to the west end of the block.
