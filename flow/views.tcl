@@ -38,7 +38,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 
 # Functional constraints without the input driving cell, which would
 # otherwise count a slow-corner buffer into every arc of the model. The
-# shared constraints that the mode file sources are copied in line, so the
+# block constraints that the mode file sources are copied in line, so the
 # filter reaches their driving cell too.
 proc without_driving_cell {path} {
   set source [open $path]
@@ -46,8 +46,8 @@ proc without_driving_cell {path} {
   close $source
   set kept ""
   foreach line [split $text \n] {
-    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> shared]} {
-      append kept [without_driving_cell $shared]
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> included]} {
+      append kept [without_driving_cell $included]
     } elseif {![string match "*set_driving_cell*" $line]} {
       append kept $line\n
     }
