@@ -38,6 +38,11 @@ set ::test_pins_free 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# and2_0's npc shape is taller than its neighbours', and beside an abutting
+# o21ai_0 it left a notch that breaks npc.2, so repair takes and2_1 instead.
+# Synthesis does not use the cell.
+set_dont_use sky130_fd_sc_hd__and2_0
+
 # Wire RC for the estimates, the same at both corners
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
