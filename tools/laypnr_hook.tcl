@@ -13,3 +13,9 @@ set tree_options {-max_skew 0.3}
 proc keep_below_met4 {nets} {
   set_net_routing -layers met1-met3 $nets
 }
+
+# The clock trunk's nets run on met3 and met4, whose wires the estimate
+# takes, and keep off met1 and met2 between their ends
+proc keep_on_upper_layers {nets} {
+  set_net_routing -layers met3-met4 $nets
+}
