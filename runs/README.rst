@@ -32,19 +32,28 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 15     clock tree  clock-tree_      n/a       n/a    n/a        n/a       n/a     n/a         own trunk with eight taps
 16     route       clock-tree_      +1.236    0      +0.167     1         0       221,203     extracted clock wire RC
 17     route       clock-tree_      +1.582    0      +0.167     2         0       226,869     clock nets on met3 and met4
+18     GDS         clock-tree_      +1.466    0      +0.167     2         0       229,433     designed trunk, no stages
+19     GDS         clock-tree_      +1.882    0      +0.167     1         0       229,835     delay stages at pin taps
+20     GDS         clock-tree_      +1.701    0      +0.167     3         0       230,373     more stages at pin taps
+21     GDS         clock-tree_      +1.662    0      +0.167     2         0       230,211     stages at middle taps
+22     GDS         clock-tree_      +1.687    0      +0.167     3         0       230,401     early gated branches delayed
+23     GDS         clock-tree_      +1.998    0      +0.167     3         0       230,032     stages set on true figures
+24     GDS         clock-tree_      +1.863    0      +0.167     2         0       229,500     clk1 pins to middle taps
+25     GDS         clock-tree_      +1.181    0      +0.167     5         0       229,501     empty tap removed
 30     route       placement_       +1.036    0      +0.121     1         0       235,146     regions: increments, intakes
 31     route       placement_       +1.056    0      +0.167     7         0       227,105     regions: intakes
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
-is the synthesized one. Runs 15 to 17 start from run 14's placement and
-change only the clock tree. None of them was kept, so the layout of run 14
-is still the block's. Runs 30 to 32 start from run 14's floorplan and fence
-the pipelines with placement regions, and none of them was kept either. The
-overflow of runs 15 to 17 and 30 to 32 is the global router's last figure,
-which reads 2 on run 14's layout as well. Run 32's global route stopped on
-its overflow, so its slack is the tree stage's. Runs 7 and 8 estimate slack from the placement,
+is the synthesized one. Runs 15 to 25 start from run 14's placement and
+change only the clock tree. Runs 15 to 24 were not kept, and run 25's trunk
+replaces run 14's tree. Runs 30 to 32 start from run 14's floorplan and
+fence the pipelines with placement regions, and none of them was kept. The
+overflow of runs 15 to 25 and 30 to 32 is the global router's last figure,
+which reads 2 on run 14's layout as well, and the final congestion report
+of runs 18 to 25 shows none. Run 32's global route stopped on its overflow,
+so its slack is the tree stage's. Runs 7 and 8 estimate slack from the placement,
 since their routes did not close. The area of runs 11 and 12 was not kept.
 DRC counts the router's violations; the kit's KLayout deck ran in the whole
 sign-offs of runs 9 and 14 only.
