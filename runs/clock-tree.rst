@@ -141,8 +141,8 @@ were set against them. From run 23 on, the trunk nets end in ``_out``. The
 routed figures of runs 19 to 22 below were measured again on their own
 layouts, with the nets renamed in the DEF. Run 18's layout was not kept.
 
-The routed trunk nets carry about 0.17 fF/um (0.159 pF on the 914 um of
-``clock_trunk_to_west_out``), where the estimate takes met4 at
+The routed trunk nets carry about 0.16 fF/um (0.148 pF on the 910 um of
+``clock_trunk_to_west_out`` in run 25), where the estimate takes met4 at
 0.076 fF/um, so the estimate still reads the tree about 0.6 ns early, as
 it did for run 14. The wide rule did not close that gap. The long nets run
 along the middle band on met3, with a short step up to met4 every 25 um.
