@@ -124,7 +124,8 @@ centre. The builder does not balance the gated branches against each
 other either: their latest leaves spread over 0.45 ns in run 21. From run
 22 on, a gate whose latest leaf comes 0.1 ns or more before the median of
 the 33 gates (estimated, right after the tree) gets a ``clkbuf_16`` behind
-it. Five gates got one, and the spread fell to 0.31 ns.
+it. Four or five gates got one in each run, and the spread fell to about
+0.31 ns.
 
 A measurement fault
 ~~~~~~~~~~~~~~~~~~~
@@ -158,8 +159,10 @@ the skew target or come close to it (0.524 to 0.688 ns), with the macro
 pins of the outer columns and the middle band's flops latest.
 
 Run 23 set the stages again from the corrected figures: one stage ahead of
-the pin taps of columns 1 and 2 and of the register taps of the middle
-band, except the west one of column 1, and none at columns 0 and 3. Its
+the pin taps of columns 1 and 2, and one ahead of the middle band's
+register taps at the west margin, the east channel and the east margin.
+The pin taps of columns 0 and 3 and the register tap in the west channel
+have none. Its
 latest sink is the ``clk1`` pin of ``u_set0_bank3``, which its pin tap
 reaches through two buffers of the builder. The far corner of run 14 now
 comes 0.57 ns earlier, at the slow corner with the final layout's
@@ -175,9 +178,10 @@ extraction::
 
 Run 24 moved the ``clk1`` pins, which face the middle band, from the pin
 taps to the register taps there, and left out the stages ahead of those
-taps. The east tap then drove the two ``clk1`` pins of ``u_set0_bank3``
-alone and reached them at 2.016 ns, and the builder went one level deeper
-below the west tap (3.164 ns), so skew rose to 1.148 ns.
+taps. The tap at the east margin then drove the two ``clk1`` pins of
+column 3 alone and reached them at 2.016 ns, and the builder went one
+level deeper below the tap in the west channel (3.164 ns), so skew rose to
+1.148 ns.
 
 Run 25 is run 23 without the empty east tap and its delay stage. The
 builder's tree below the centre tap came out 0.16 ns earlier this time,
