@@ -413,6 +413,21 @@ uncertainty is 0.4 ns and hold uncertainty 0.05 ns. The crossings are the
 two triggers, the time count and its flag, and both resets, each through a
 synchronizer.
 
+The tree of ``clk`` starts with a trunk of ``clkbuf_16`` buffers that the
+layout places from the macro and core outlines. A root buffer at the pin
+feeds a hub for the logic at the middle of the block and one buffer each
+for the west and east halves of the middle band. From these, taps in the
+five channels beside the macro columns drive the macro clock pins (one tap
+for each macro row and channel, at the height of the ``clk0`` pins) and the
+flops of the middle band, and taps in the north and middle bands drive the
+rest of the flops. The inputs of all 33 clock gates hang on one tap, so
+that every gated branch starts from the same edge. The wires between trunk
+buffers run on met3 and met4 at twice the width and spacing. The tree
+builder adds the levels below each tap and behind each gate, about four
+below the register taps and one below a pin tap. Whole ``clkbuf_16`` stages
+ahead of some pin and middle-band taps, and one behind each gate whose
+leaves come early, bring those sinks level with the rest.
+
 Budgets
 -------
 
