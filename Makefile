@@ -305,9 +305,10 @@ views: $(FINAL_GDS)
 # own sign-off and pin check. Between layouts,
 # signoff-quick times the layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-SIGNOFF_ARGS ?=
+# Both revisions are signed off against the release bars, with nothing open
+SIGNOFF_ARGS ?= --release
 QUICK_OUT := $(BUILD)/signoff-quick
-OWN_CHECKS := clock-report scan-flush check-floorplan check-final
+OWN_CHECKS := clock-report scan-flush check-floorplan check-final pipeline-report
 signoff: $(FINAL_GDS) power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

@@ -74,7 +74,7 @@ eco-check: eco-views views eco-clock-report eco-scan-flush
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 ECO_QUICK_OUT := $(BUILD)/signoff/eco-quick
 eco-signoff: eco eco-check $(FINAL_GDS)
-	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT)
+	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 eco-signoff-quick: eco $(FINAL_GDS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only slack,electrical,frozen,goals --out $(ECO_QUICK_OUT)
