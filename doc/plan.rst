@@ -500,7 +500,7 @@ Everything else is drawn to the middle of the block. The four queues stay
 together beside the mappers and the router, because every queue takes a push
 from every lane, so queues 0 and 3 lie about 1.15 mm to the side of their
 columns. The intakes sit with the queues, so the intakes of lanes 0
-and 3 lie 0.7 to 1.0 mm from their pins. The trigger synchronizers and the
+and 3 lie 0.67 to 0.95 mm from their pins. The trigger synchronizers and the
 time base's synchronizers sit in the channel between columns 0 and 1, about
 0.8 mm in from their pins on the west edge.
 
@@ -516,28 +516,28 @@ The offsets below are the mean distance of a unit's cells from its column's
 centre line, and for an intake also from the middle of its pin slot on the
 north edge (horizontal plus vertical distance). Column centres lie at
 x = 410.6, 1,243.6, 2,076.7 and 2,909.7 um, and the lane slots' centres at
-x = 830.1, 1,383.5, 1,936.8 and 2,490.2 um. The figures are from run 14,
+x = 830.1, 1,383.5, 1,936.8 and 2,490.2 um. The figures are from run 27,
 routed.
 
 ================  ===========  ===========  =========
 Unit              Centre (um)  From column  From slot
 ================  ===========  ===========  =========
-``u_increment0``  514, 812     130 um
-``u_increment1``  1252, 801    62 um
-``u_increment2``  1915, 748    162 um
-``u_increment3``  2670, 788    240 um
-Queue 0           1578, 1506   1,167 um
-Queue 1           1590, 1371   347 um
-Queue 2           1728, 1508   349 um
-Queue 3           1768, 1354   1,142 um
-``u_intake0``     1469, 1325   1,059 um     987 um
-``u_intake1``     1538, 1617   294 um       210 um
-``u_intake2``     1821, 1627   256 um       162 um
-``u_intake3``     1892, 1574   1,018 um     697 um
+``u_increment0``  509, 804     128 um
+``u_increment1``  1241, 796    54 um
+``u_increment2``  1925, 742    152 um
+``u_increment3``  2666, 783    243 um
+Queue 0           1577, 1512   1,166 um
+Queue 1           1592, 1374   348 um
+Queue 2           1725, 1515   351 um
+Queue 3           1766, 1360   1,144 um
+``u_intake0``     1441, 1332   1,030 um     951 um
+``u_intake1``     1523, 1621   280 um       191 um
+``u_intake2``     1847, 1630   230 um       133 um
+``u_intake3``     1914, 1583   996 um       667 um
 ================  ===========  ===========  =========
 
 The worst slack of each segment of the bank
-loops and of each lane's ports at ``ss_100C_1v60`` on run 14's extracted
+loops and of each lane's ports at ``ss_100C_1v60`` on run 27's extracted
 layout, in ns, is as follows. The read address runs from the queue head to
 ``addr1`` and ``csb1``, the SRAM read from the falling edge at ``clk1``
 through ``dout1`` to the read flop, and the write port from stage W to
@@ -546,19 +546,19 @@ through ``dout1`` to the read flop, and the write port from stage W to
 =====  ============  =========  ===========  ==========
 Bank   Read address  SRAM read  Merge, add   Write port
 =====  ============  =========  ===========  ==========
-0      4.596         4.093      2.702        6.084
-1      4.985         3.830      2.914        7.193
-2      4.143         4.037      2.855        7.852
-3      4.237         4.043      2.952        7.181
+0      4.030         3.962      2.366        5.215
+1      5.208         3.797      2.888        7.084
+2      2.979         4.197      2.360        7.613
+3      3.994         3.880      2.598        7.912
 =====  ============  =========  ===========  ==========
 
 =====  ==============  ============
 Lane   Input to flop   Ready output
 =====  ==============  ============
-0      4.283           6.171
-1      5.238           7.017
-2      4.652           6.591
-3      3.993           5.812
+0      4.315           5.793
+1      5.281           6.914
+2      4.685           6.480
+3      4.333           5.301
 =====  ==============  ============
 
 The merge and add binds the loop at every placement tried. It runs within
