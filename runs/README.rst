@@ -40,6 +40,8 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 23     GDS         clock-tree_      +1.998    0      +0.167     3         0       230,032     stages set on true figures
 24     GDS         clock-tree_      +1.863    0      +0.167     2         0       229,500     clk1 pins to middle taps
 25     GDS         clock-tree_      +1.181    0      +0.167     5         0       229,501     empty tap removed
+26     GDS         clock-tree_      +1.858    0      +0.167     n/a       0       227,164     port cells named
+27     GDS         clock-tree_      +0.999    0      +0.167     2         0       227,916     run 25's trunk, no and2_0
 30     route       placement_       +1.036    0      +0.121     1         0       235,146     regions: increments, intakes
 31     route       placement_       +1.056    0      +0.167     7         0       227,105     regions: intakes
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
@@ -48,7 +50,8 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
 is the synthesized one. Runs 15 to 25 start from run 14's placement and
 change only the clock tree. Runs 15 to 24 were not kept, and run 25's trunk
-replaces run 14's tree. Runs 30 to 32 start from run 14's floorplan and
+replaces run 14's tree. Run 26 names the port cells after their ports, and
+run 27, which adds run 25's trunk, is the block's layout. Runs 30 to 32 start from run 14's floorplan and
 fence the pipelines with placement regions, and none of them was kept. The
 overflow of runs 15 to 25 and 30 to 32 is the global router's last figure,
 which reads 2 on run 14's layout as well, and the final congestion report

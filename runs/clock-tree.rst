@@ -267,5 +267,44 @@ Run 25's trunk replaces run 14's tree. It reaches its latest sink
 latest sinks lie within 0.15 ns of each other (the latest gated branches,
 the flops at the west end of the middle band and the macro pins of the
 outer columns), so a lower figure needs a faster path through the hubs
-rather than another delay stage. A whole sign-off of the new layout has
-not been run.
+rather than another delay stage.
+
+Runs 26 and 27: the trunk in the final flow
+-------------------------------------------
+
+Run 26 is run 14's flow with every port cell named after its port, so
+that the ECO's frozen check can except the readout buffers by a pattern.
+The placement is run 14's to the cell, but the tree builder meets the
+cells in another order and built another tree, 3.379 ns at the slow
+corner with 0.453 ns of skew and 0.118 ns at the port registers (run 14:
+3.351, 0.422 and 0.114). Sign-off's DRC then found one ``npc.2`` marker
+at (1272.44, 752.34), where repair had put an ``and2_0`` against an
+``o21ai_0``. The ``npc`` shape of ``and2_0`` is taller than that of its
+neighbours, and the two shapes meet in a notch narrower than the rule
+allows. Run 14 held 17 of these cells without a marker, so the fault
+depends on the neighbour. Synthesis does not use ``and2_0``, and the
+layout now leaves it out of repair.
+
+Run 27 adds run 25's trunk to run 26 and leaves ``and2_0`` out. It is the
+block's layout. A clean build from synthesis gives the same final DEF,
+byte for byte.
+
+======  ====================  ====================  =====================
+Run     Routed, slow          Routed, fast          Sign-off setup, hold
+======  ====================  ====================  =====================
+14      3.351  0.422  0.114   1.265  0.170  0.038   +1.223, +0.062
+25      3.027  0.372  0.084   1.145  0.132  0.031   +1.405, +0.078
+26      3.379  0.453  0.118   1.282  0.186  0.038   not run
+27      3.049  0.433  0.087   1.143  0.145  0.027   +1.087, +0.089
+======  ====================  ====================  =====================
+
+The columns give insertion delay, skew and the port registers' offset
+from the mean, in ns. Run 27's setup and hold come from sign-off's slack
+check alone, run together with its DRC, LVS, antenna, routing and
+electrical checks, which all passed. The whole sign-offs of run 27 are
+recorded in the table of runs. Against run 14, run 27 is 0.30 ns earlier
+at its latest sink and 0.12 ns better at the fast corner, with skew and
+the port registers inside their targets, and its hold slack is 27 ps
+better. Its worst setup slack is 0.136 ns lower, within the tree's
+run-to-run spread (runs 23 and 25 gave +1.962 and +1.405 with the same
+trunk), and still leaves more than a nanosecond.
