@@ -11,7 +11,7 @@ Revisions
 ---------
 
 The block exists in two revisions of the same synthesized netlist. The
-base is the layout of run 14. The ECO revision is made from the base's
+base is the layout of run 27. The ECO revision is made from the base's
 routed database by a change of pins, port buffers and wires that moves the
 readout bus to the west slot and meets the link neighbor's final budgets
 of 6.9 ns.
@@ -20,9 +20,9 @@ of 6.9 ns.
 Revision  Readout bus                 Lane and readout      Sign-off
                                       budgets
 ========  ==========================  ====================  ================
-Base      East slot of the north      4.7 ns                S4, SIGNOFF PASS
+Base      East slot of the north      4.7 ns                S6, SIGNOFF PASS
           edge
-ECO       West slot of the north      6.9 ns                E2, SIGNOFF PASS
+ECO       West slot of the north      6.9 ns                E4, SIGNOFF PASS
           edge
 ========  ==========================  ====================  ================
 
@@ -83,7 +83,7 @@ the full height. The analysis holds every feed point at its ideal voltage
 and counts 6 mW for each macro.
 
 ====================  =======================  =======================
-Rail                  Sign-off S4 (base)       Sign-off E2 (ECO)
+Rail                  Sign-off S6 (base)       Sign-off E4 (ECO)
 ====================  =======================  =======================
 ``VPWR``              3.32 mV, 0.18%           3.32 mV, 0.18%
 ``VGND``              2.53 mV, 0.14%           2.53 mV, 0.14%
@@ -103,8 +103,8 @@ The block contains standard-cell fill only (``sky130_fd_sc_hd__fill_*``,
 no decap cells) and no metal fill shapes on any layer. The sign-off DRC
 ran the kit's KLayout deck on the merged GDS with its density rules off,
 since the sign-off configurations of both revisions leave them disabled.
-At sign-off E2 the deck ran 236 rules and gave no marker, and both S4 and
-E2 note that density was not checked. The deck's front-end, back-end and
+At sign-offs S6 and E4 the deck ran 236 rules and gave no marker, and
+both note that density was not checked. The deck's front-end, back-end and
 grid rules were checked, with pin shapes counted as metal, but neither the
 minimum nor the maximum density of any layer was. The SRAMs were black
 boxes in both runs, so their insides were not checked either.
@@ -126,18 +126,17 @@ capture, 308 in all. The neighbor balances its own port registers to the
 mean arrival at these.
 
 The ECO left the tree as it was, and its figures differ from the base's
-by 6 ps at most. The ECO figures come from ``make eco-clock-report`` on the
-ECO layout of sign-off E2, and the base figures from ``make clock-report``
-in the checks that followed sign-off S4. Times are in ns from the ``clk``
-pin.
+by 6 ps at most. The figures come from ``make clock-report`` and ``make
+eco-clock-report`` in the release sign-off (``make signoff``) of run 27
+and its ECO. Times are in ns from the ``clk`` pin.
 
 ===============================  =========  =========  =========  =========
 Figure                           Base ss    Base ff    ECO ss     ECO ff
 ===============================  =========  =========  =========  =========
-Insertion delay, largest         3.351      1.265      3.355      1.266
-Skew, macro pins included        0.422      0.170      0.422      0.170
-Port registers, mean arrival     3.045      1.143      3.051      1.144
-Port registers, farthest from    0.114      0.038      0.116      0.041
+Insertion delay, largest         3.049      1.143      3.055      1.144
+Skew, macro pins included        0.433      0.145      0.433      0.144
+Port registers, mean arrival     2.837      1.075      2.843      1.076
+Port registers, farthest from    0.087      0.027      0.087      0.027
 the mean
 ===============================  =========  =========  =========  =========
 
@@ -171,7 +170,7 @@ way. The ECO's functional constraints apply 6.9 ns to ``laneN_ready`` and
 of the block's constraints. The block therefore meets a tighter budget on
 the four ``laneN_ready`` outputs and on ``readout_ready`` than the list
 asks for, and the chip may give the neighbor up to 6.9 ns on those paths
-too. Sign-off E2 only requires the constraints to be no easier than the
+too. Sign-off E4 only requires the constraints to be no easier than the
 list, so the 6.9 ns budgets on the handshakes pass it.
 
 Every input is driven as by a ``sky130_fd_sc_hd__buf_4``, and every output
@@ -213,19 +212,19 @@ typical and fast ones                    and minimum rules
 =======================================  =====================================================
 
 As a check of the models, we read the clock-to-output of ``readout_valid``
-at its smallest load from each Liberty file. The figures come from ``make
-views`` on run 14's layout and ``make eco-views`` on the ECO layout of
-sign-off E2.
+at its smallest clock slew and load from each Liberty file. The figures
+come from ``make views`` and ``make eco-views`` in the release sign-off of
+run 27 and its ECO.
 
 ==============  ============  ============  ============
 Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==============  ============  ============  ============
-Base            6.24 ns       3.33 ns       2.13 ns
-ECO             6.97 ns       3.73 ns       2.40 ns
+Base            5.94 ns       3.18 ns       2.05 ns
+ECO             6.60 ns       3.51 ns       2.26 ns
 ==============  ============  ============  ============
 
 Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
-0.34 to 0.37 times the slow model's in both revisions. Both targets stop
+0.33 to 0.36 times the slow model's in both revisions. Both targets stop
 with an error if any output's fast figure exceeds 0.8 of its slow one. The
-ECO's ``readout_valid`` is 0.73 ns slower at the slow corner than the
+ECO's ``readout_valid`` is 0.66 ns slower at the slow corner than the
 base's, since the readout outputs now run to the west end of the block.

@@ -302,16 +302,17 @@ c71b68b.
 Coverage and mutants
 --------------------
 
-The figures below come from sign-off's function checks at commit
-4c18c95, with the default mutant seed.
+The figures below come from the release sign-off S6 at commit c76b264,
+with the default mutant seed, on the RTL of commit 8498038. The release
+bars count the top-level bench alone.
 
 =======================================  ============  ============
 Figure                                   Result        Sign-off bar
 =======================================  ============  ============
 RTL lines reached                        100%          90%
 RTL branches reached                     100%          90%
-Mutants caught, drawn over all modules   28 of 30      26 of 30
-Mutants caught in control logic          19 of 20      14 of 20
+Mutants caught, drawn over all modules   28 of 30      85%
+Mutants caught in control logic          19 of 20      70%
 =======================================  ============  ============
 
 With ``--seed 2``, at commit 6ae2f14, four mutants survived. Three of them

@@ -114,10 +114,41 @@ E2     SIGNOFF PASS      none (30 passed, 4 not applicable)           28 min
 Both ran on 8 threads on the same ECO layout. E2 ran with ``--record`` and
 wrote the ``shg_eco`` rows of ``runs/signoff.csv``.
 
-Unchecked
----------
+The ECO on run 27
+-----------------
 
-The ECO was run and signed off on the base of run 14. It must run again on
-whatever base ``make gds`` builds last, and the port buffers named under
-``except`` in ``signoff/shg_eco.toml`` follow the base's instance names:
-``make eco-check`` fails when a moved buffer is not listed there.
+The base was built again as run 27, with a designed clock trunk and with
+each port cell named after its port (``port_readout_data_18`` for
+``readout_data[18]``), and the ECO ran again on it unchanged. The frozen
+check now excepts the moved buffers by the pattern ``port_readout*`` in
+place of 35 generated names, and ``make eco-check`` matches each moved
+cell against the patterns of the except list. It was seen to fail on a
+list without ``port_readout*``, with all 35 buffers reported.
+
+On run 27, ``repair_design`` buffered 38 nets, ``repair_timing`` removed
+54 buffers, inserted 120 and resized 66 cells, and hold repair added ten
+buffers. Sign-off counted 205 cells added and 35 moved, 240 of the 2,000
+allowed, and 633 nets routed again. The tree of run 27 reaches the
+``readout_ready`` capture flops 0.3 ns earlier than run 14's, so the ECO's
+worst setup path, still from ``readout_ready`` into the streamer, keeps
+less than it did on run 14.
+
+=====================  ================  ================
+Figure                 ECO on run 14     ECO on run 27
+                       (E2)              (E3)
+=====================  ================  ================
+Setup at ss            +0.584 ns         +0.316 ns
+Hold at ff             +0.085 ns         +0.097 ns
+Readout output at ss   +0.744 ns         +0.618 ns
+Disturbance            193               240
+Insertion, ss          3.355 ns          3.055 ns
+Skew, ss               0.422 ns          0.433 ns
+Port registers, ss     0.116 ns          0.087 ns
+=====================  ================  ================
+
+The clock figures come from ``make eco-clock-report``. The frozen check
+passed on logic, clock tree, outline, ports, pins and placement, and the
+pin check found 138 of 138 fixed pins unchanged. E3 is a whole sign-off
+of the ECO with ``--record`` at commit 8031bfb, and it gave SIGNOFF PASS
+in 20 minutes on 12 threads. The release sign-off that followed is
+recorded in :doc:`release-1.0`.

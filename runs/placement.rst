@@ -105,8 +105,13 @@ the macro edges and cuts its met4 obstructions back around the bar ends,
 where the macro's GDS holds no met4; DRC and LVS of that joint were first
 run in the sign-off of run 9. The floorplan stage times the unplaced
 netlist, so its slack means nothing and serves only the constraint checks.
-Synthesis warns that the streamer reads its reply queue past entry 4, so
-the reference holds an x there and the equivalence check treats it as free.
+The equivalence check then took every x of the reference as a don't-care.
+From commit 806b035 on it takes each x as free, so that the netlist must
+agree whatever the x holds, and the placed netlist of run 14 passes. The
+reference's x are the unused default arms of the multiplexers built for an
+``if`` and ``else if`` that load a register, and the streamer's queue is
+written and read through a compare per entry, so no index past entry 4
+reaches it (commit 8498038, which left the netlist unchanged).
 
 Pipeline placement
 ------------------
