@@ -73,12 +73,15 @@ S2     14      SIGNOFF FAIL    only the pending rows that nothing failed     24:
                                under any more
 S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            23:00     8.6 GB
 S4     14      SIGNOFF PASS    none; the crossings fault is caught           29:54     8.6 GB
+S5     27      SIGNOFF PASS    none; ``runs/signoff.csv`` written            19:38     8.6 GB
+S6     27      SIGNOFF PASS    none, with the release bars                   23:29     8.6 GB
 =====  ======  ==============  ============================================  ========  ========
 
-Time is the wall time of ``signoff run`` on 8 threads, memory the largest
-process. The records are :doc:`signoff-1`, :doc:`signoff-2` and
-:doc:`signoff-excerpts`. The ECO's runs and its two whole sign-offs are
-recorded in :doc:`eco`.
+Time is the wall time of ``signoff run`` on 8 threads (S5 on 12), memory
+the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+:doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
+runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
+27 in :doc:`release-1.0` too.
 
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.
