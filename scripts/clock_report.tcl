@@ -99,32 +99,12 @@ read_def $::env(CLOCK_DEF)
 set block [ord::get_db_block]
 
 # Parasitics: extracted where the layout is routed
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] layout_parasitics.tcl]
+set routed [layout_is_routed]
 set ::clock_tree_built 1
 read_sdc [dict get $modes func]
-if {$routed} {
-  set rules $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
-  # The technology LEF gives the cuts no resistance: take sky130A's figures
-  # per via, in ohms
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  set spef [file join [file dirname $::env(CLOCK_DEF)] clock_report_$corner.spef]
-  write_spef $spef
-  read_spef $spef
-} else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met4
-  estimate_parasitics -placement
-}
+layout_parasitics $routed $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre \
+  [file join [file dirname $::env(CLOCK_DEF)] clock_report_$corner.spef]
 
 # Late rising arrival of clk at a pin
 proc arrival {pin} {

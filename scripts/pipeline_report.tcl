@@ -30,32 +30,16 @@ read_def $::env(PIPELINE_DEF)
 set block [ord::get_db_block]
 
 # Parasitics: extracted where the layout is routed
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+source [file join [file dirname [info script]] layout_parasitics.tcl]
+set routed [layout_is_routed]
 set ::clock_tree_built $routed
 read_sdc constraints/func.sdc
+layout_parasitics $routed $::env(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+  [file join [file dirname $::env(PIPELINE_DEF)] pipeline_report_ss.spef]
 if {$routed} {
-  # The technology LEF gives the cuts no resistance: take sky130A's figures
-  # per via, in ohms
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
-  set spef [file join [file dirname $::env(PIPELINE_DEF)] pipeline_report_ss.spef]
-  write_spef $spef
-  read_spef $spef
   set_propagated_clock [all_clocks]
   set parasitics extracted
 } else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met4
-  estimate_parasitics -placement
   set parasitics "estimated, ideal clocks"
 }
 puts "pipeline_report: $::env(PIPELINE_DEF) at ss_100C_1v60, $parasitics"
