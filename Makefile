@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -313,10 +313,18 @@ signoff: $(FINAL_GDS) power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	for script in scripts/xcheck.sh scripts/queue_depth.sh; do \
-	  if [ -f $$script ]; then FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash $$script || status=1; fi; \
-	done; \
+	$(MAKE) --no-print-directory own-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The four-state reset check and the rate at each queue depth. A script that
+# is missing or fails fails the target.
+OWN_SCRIPTS := scripts/xcheck.sh scripts/queue_depth.sh
+own-scripts:
+	@status=0; \
+	for script in $(OWN_SCRIPTS); do \
+	  FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash $$script || { echo "own-scripts: $$script failed"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-quick: $(FINAL_GDS) power-sources
