@@ -93,6 +93,21 @@ An event is in range when ``v < 16``, ``0 <= r <= 31``, ``|d| <=
 MAX_RING_DIFF`` and ``p <= 3``. An event out of range is discarded in the
 mapper and counted in ``REJECTED``.
 
+The metal-only revision ``shg_metal_eco`` adds one more term, because the
+link neighbor's final coincidence sorter no longer drops a pair whose two
+crystals share a transaxial index. Such a line of response runs along the
+detector face and never crosses the field of view. In that revision an
+event with ``trans_a == trans_b`` is out of range whatever its rings and
+the other terms, on every lane, so it is discarded and counted in
+``REJECTED``. In the base and ECO revisions it is binned like any other
+event, at radial bin ``RADIAL_OFFSET >> RADIAL_SHIFT``. The mapper tests the
+pair in its second stage, where ``trans_a`` and ``trans_b`` are no longer
+held: the registered 12-bit sum ``trans_a - trans_b + RADIAL_OFFSET`` cannot
+wrap, so it equals ``RADIAL_OFFSET`` sign-extended exactly when the two
+indices are equal. For example, ``trans_a = trans_b = 300`` with
+``RADIAL_OFFSET = 16`` gives a sum of 16 and is rejected, while
+``trans_a = 301`` gives 17 and is binned at ``r = 17 >> RADIAL_SHIFT``.
+
 The 12-bit bin index of an event in range is
 ``I = {p[1:0], v[3:0], r[4:0], delayed}``, so every set holds a prompt and a
 delayed sinogram of 2,048 bins each, side by side in the same 32-bit word.
