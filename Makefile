@@ -364,3 +364,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib
 
 include eco/eco.mk
+include eco/range.mk

@@ -1,0 +1,28 @@
+# Sources of the metal-only revision: copies of the frozen RTL, model and
+# bench with the same-index patches applied, and their synthesis
+
+RANGE_DIR := $(BUILD)/range
+RANGE_SRC := $(RANGE_DIR)/src
+RANGE_SYNTH_DIR := $(RANGE_DIR)/synth
+RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
+RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
+RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
+
+.PHONY: range-src range-synth
+
+# The patches must apply exactly, with no offset or fuzz
+range-src:
+	@rm -rf $(RANGE_SRC) && mkdir -p $(RANGE_SRC)
+	cp -r rtl model tb $(RANGE_SRC)/
+	for patch in $(RANGE_PATCHES); do \
+	  patch -d $(RANGE_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(RANGE_DIR)/patch.log 2>&1 \
+	    || { cat $(RANGE_DIR)/patch.log; exit 1; }; \
+	  if grep -Eq 'offset|fuzz|FAILED' $(RANGE_DIR)/patch.log; then cat $(RANGE_DIR)/patch.log; exit 1; fi; \
+	done
+
+# Synthesis of the patched RTL with the base's script and settings
+range-synth: range-src $(SRAM_LIB) $(SRAM_LEF)
+	@mkdir -p $(RANGE_SYNTH_DIR)/stages
+	REPORT_DIR=$(RANGE_SYNTH_DIR) STAGES_DIR=$(RANGE_SYNTH_DIR)/stages NETLIST=$(RANGE_NETLIST) RTL_FILES="$(RANGE_RTL_FILES)" \
+	  $(SYNTH_RUN) > $(RANGE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(RANGE_SYNTH_DIR)/synth.log; rm -f $(RANGE_NETLIST); exit 1; }
+	$(call scan_log,$(RANGE_SYNTH_DIR)/synth.log,$(SYNTH_FAIL_PATTERN),$(RANGE_NETLIST))
