@@ -121,3 +121,76 @@ covers it. Bench runs are named by their ``+test`` argument.
      - One pending flip. The new set takes the label current at the flip,
        and skipped labels send no packet.
      - Bench ``switches``
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+Release 1.1 adds spare cells to the base and one metal-only change on the
+ECO revision. Its plan was reviewed in the same way, and each finding below
+was fixed in the plan before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``trans_a`` and ``trans_b`` exist only in mapper stage 1, and the
+       range decision is made in stage 2 from registered fields. A 9-bit
+       compare of the indices needs a new flop in every lane, which a
+       metal-only change can't add, and a patch with one fails equivalence
+       against the layout's registers.
+     - high
+     - The term is the equality of the registered 12-bit radial sum with
+       ``RADIAL_OFFSET`` sign-extended, in stage 2, which holds exactly
+       when the indices are equal. The RTL patch is written in that form.
+     - The register check of the patched synthesis against the layout
+       (``make range-registers``), and sign-off's equivalence and RTL
+       checks of ``shg_metal_eco``
+   * - M2
+     - A budget of 2% of the cells is 329 spares. A group within 150 um of
+       every logic cell then holds about 4 cells against a mix of 14
+       kinds, and only 26 to 34 spares lie near the mappers against 68
+       needed, 48 of them XOR-class.
+     - high
+     - Fixed groups of 14 cells with XOR2 and XNOR2 in pairs, placed
+       denser where the logic is, about 4 to 5% of the cells.
+     - The spare report on the routed base (``make spare-report``), and
+       the metal-only script's count of spares used and left near each
+       mapper
+   * - M3
+     - A drive-1 four-input NOR reaches the 1.5 ns slew limit at about
+       21 fF at the slow corner, 85 to 134 um of wire. A 150 um leg between
+       groups gives 1.6 to 2.3 ns, and a metal-only change can't upsize.
+     - medium
+     - Every spare gate has drive 2, each group has a drive-4 buffer, and
+       the specification states the reach of each kind.
+     - The slew and load check of every new net at the slow corner in the
+       metal-only script, and sign-off's slack and electrical checks of
+       ``shg_metal_eco``
+   * - M4
+     - A long return leg to a flop input breaks the antenna rule (about
+       91 um on met1 and met2 or 40 um on met3 and met4 without a diode),
+       and an added diode changes the base layers. The router also moves
+       neighbouring and clock wires, as release 1.0's ECO did (insertion
+       delay 3.049 to 3.055 ns).
+     - high
+     - A diode in every group and layer changes first. Only the change's
+       nets are routed, with every other net held as special wiring, and
+       their wiring is spliced back.
+     - Sign-off's frozen check (base layers) and antenna check of
+       ``shg_metal_eco``, the net-by-net comparison of the clock wiring,
+       and the clock report at ss and ff equal to the start's
+   * - M5
+     - The bench already has the twelve runs that sign-off allows, so a
+       thirteenth run for the new pairs fails the bench check.
+     - medium
+     - The same-index pairs join an existing run, on every lane, alone and
+       mixed with events in range, and the sustained rate is measured again
+       on the patched RTL.
+     - Sign-off's design and bench checks of ``shg_metal_eco``, and the
+       rate at depths 6, 8 and 16 on the patched RTL
