@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -221,9 +221,17 @@ equivalence: $(PLACE_DB)
 	  -e 's|@THREADS@|$(NUM_THREADS)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml
 
-# Early sign-off of the constraints and taps on the placed design
+# Early sign-off of the constraints and taps on the placed design, for the
+# ECO revision on the same placement, and for the metal-only revision on
+# the synthesized patched netlist
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+early-eco: $(PLACE_DB)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+early-metal: range-synth
+	signoff run $(METAL_SIGNOFF_CONFIG) --early $(RANGE_NETLIST)
 
 # Trial clock tree on the placed design
 cts-trial: $(PLACE_DB)
@@ -231,7 +239,7 @@ cts-trial: $(PLACE_DB)
 	  $(PNR_RUN) flow/cts_trial.tcl > $(LOG_DIR)/4_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts_trial.log; exit 1; }
 	@cat $(REPORT_DIR)/4_cts_trial.txt
 
-ci: check-floorplan equivalence early
+ci: check-floorplan equivalence early early-eco early-metal
 
 # Own checks of the final layout
 CELL_MODELS := $(CELL_LIBRARY)/verilog/primitives.v $(CELL_LIBRARY)/verilog/sky130_fd_sc_hd.v

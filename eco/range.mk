@@ -2,6 +2,7 @@
 # bench with the same-index patches applied, and their synthesis
 
 RANGE_DIR := $(BUILD)/range
+METAL_SIGNOFF_CONFIG := signoff/shg_metal_eco.toml
 RANGE_SRC := $(RANGE_DIR)/src
 RANGE_SYNTH_DIR := $(RANGE_DIR)/synth
 RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
