@@ -1,7 +1,17 @@
 # Timing and size of a stage
 
+# A routed stage is timed as sign-off times it: each corner extracted on its
+# own, clocks propagated, and port budgets read from the built tree. The SPEF
+# is read again once the constraints have asked for arrivals.
 if {[info exists ::routed] && $::routed} {
-  extract_parasitics -for_timing
+  source scripts/corner_parasitics.tcl
+  set spef_dir $::flow_dir/spef/$::env(STAGE)
+  write_corner_spefs $::flow_dir/$::env(STAGE).def $spef_dir
+  read_corner_spefs $spef_dir
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_corner_spefs $spef_dir
 } else {
   estimate_parasitics -placement
 }
