@@ -14,17 +14,34 @@ ECO_LEF := $(ECO_VIEWS_DIR)/$(TOP).lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := $(abspath $(BUILD))/.signoff-lock
 
-.PHONY: eco eco-views eco-check eco-clock-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
+.PHONY: eco eco-start-spefs eco-views eco-check eco-clock-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
+
+# Parasitics of the routed base at each corner, extracted as sign-off
+# extracts them, for every ECO that starts from it
+CORNER_PARASITICS := scripts/corner_parasitics.tcl scripts/layout_parasitics.tcl
+ECO_START_SPEF_DIR := $(ECO_DIR)/start
+ECO_START_SPEFS := $(ECO_START_SPEF_DIR)/ss_100C_1v60.spef $(ECO_START_SPEF_DIR)/ff_n40C_1v95.spef
+$(ECO_START_SPEFS) &: $(FINAL_DB) $(SRAM_LEF) $(CORNER_PARASITICS)
+	@mkdir -p $(ECO_START_SPEF_DIR)
+	$(CHECK_ENV) SPEF_DEF=$(FINAL_DEF) SPEF_DIR=$(ECO_START_SPEF_DIR) openroad -no_init -exit scripts/corner_parasitics.tcl \
+	  > $(ECO_START_SPEF_DIR)/extract.log 2>&1 || { tail -20 $(ECO_START_SPEF_DIR)/extract.log; rm -f $(ECO_START_SPEFS); exit 1; }
+	@ls -l $(ECO_START_SPEFS)
+
+eco-start-spefs: $(ECO_START_SPEFS)
+
+# The routed stages' reports extract through the same scripts
+ROUTE_INPUTS += $(CORNER_PARASITICS)
+FINAL_INPUTS += $(CORNER_PARASITICS)
 
 # Routed ECO database on the base's final database
-ECO_INPUTS = $(KIT_FILES) $(FINAL_DB) eco/eco.tcl eco/pins.tcl eco/func.sdc constraints/shg.sdc flow/setup.tcl \
-  flow/report.tcl tools/flow.mk $(PNR_HOOK)
-$(ECO_DIR)/eco.sha256: FORCE $(FINAL_DB)
+ECO_INPUTS = $(KIT_FILES) $(FINAL_DB) $(ECO_START_SPEFS) eco/eco.tcl eco/pins.tcl eco/func.sdc constraints/shg.sdc \
+  flow/setup.tcl flow/report.tcl $(CORNER_PARASITICS) tools/flow.mk $(PNR_HOOK)
+$(ECO_DIR)/eco.sha256: FORCE $(FINAL_DB) $(ECO_START_SPEFS)
 	$(call stamp,$(ECO_INPUTS),$(ECO_PIN_SLOTS))
 
 $(ECO_DB): $(ECO_DIR)/eco.sha256
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
-	FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORT_DIR) DB_IN=$(FINAL_DB) SDC_FILE=eco/func.sdc \
+	FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_REPORT_DIR) DB_IN=$(FINAL_DB) SDC_FILE=eco/func.sdc ECO_START_SPEF_DIR=$(ECO_START_SPEF_DIR) \
 	  PIN_SLOTS="$(ECO_PIN_SLOTS)" NUM_THREADS=$(ECO_THREADS) \
 	  $(PNR_RUN) eco/eco.tcl > $(ECO_LOG_DIR)/6_eco.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/6_eco.log; rm -f $@; exit 1; }
 	$(call scan_log,$(ECO_LOG_DIR)/6_eco.log,$(PNR_FAIL_PATTERN),$@)

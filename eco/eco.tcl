@@ -3,10 +3,18 @@
 source flow/setup.tcl
 set block [ord::get_db_block]
 
-# Port budgets count from the mean arrival of the built tree
+# The start is timed on the SPEF that sign-off extracts from it, and the port
+# budgets count from the mean arrival of the built tree. The SPEF is read
+# again once the constraints have asked for arrivals.
+source scripts/corner_parasitics.tcl
+set start_spef_dir $::env(ECO_START_SPEF_DIR)
+read_corner_spefs $start_spef_dir
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+read_corner_spefs $start_spef_dir
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Placement and connections of every cell before the change
 proc cell_states {} {
@@ -149,6 +157,7 @@ proc destroy_touched_wires {cells_before nets_before ports_before} {
     }
   }
   puts "nets touched: [dict size $touched], wires destroyed: $destroyed"
+  set ::touched_nets [dict keys $touched]
 }
 
 destroy_touched_wires $cells_before $nets_before $ports_before
@@ -183,7 +192,12 @@ check_placement
 
 destroy_touched_wires $cells_before $nets_before $ports_before
 global_route -end_incremental
+# The estimate replaces the parasitics of every net, so the untouched ones
+# take the start's extracted figures again. This is done only after repair:
+# on extracted nets the repair keeps to changes of a few cells, and at the
+# pin move it then left the readout paths 0.9 ns short (runs/parasitics.rst).
 estimate_parasitics -global_routing
+read_corner_spefs $start_spef_dir $::touched_nets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
