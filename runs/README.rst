@@ -45,6 +45,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 30     route       placement_       +1.036    0      +0.121     1         0       235,146     regions: increments, intakes
 31     route       placement_       +1.056    0      +0.167     7         0       227,105     regions: intakes
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
+33     ECO         parasitics_      +0.275    0      +0.092     n/a       0       n/a         ECO timed on sign-off's SPEF
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -56,7 +57,8 @@ fence the pipelines with placement regions, and none of them was kept. The
 overflow of runs 15 to 25 and 30 to 32 is the global router's last figure,
 which reads 2 on run 14's layout as well, and the final congestion report
 of runs 18 to 25 shows none. Run 32's global route stopped on its overflow,
-so its slack is the tree stage's. Runs 7 and 8 estimate slack from the placement,
+so its slack is the tree stage's. Run 33 builds the ECO again on run 27's
+base, timed on parasitics extracted as sign-off extracts them. Runs 7 and 8 estimate slack from the placement,
 since their routes did not close. The area of runs 11 and 12 was not kept.
 DRC counts the router's violations; the kit's KLayout deck ran in the whole
 sign-offs of runs 9 and 14 only.
@@ -90,3 +92,4 @@ The synthesis size at each queue depth is recorded in
 .. _route-closing: route-closing.rst
 .. _signoff-1: signoff-1.rst
 .. _clock-tree: clock-tree.rst
+.. _parasitics: parasitics.rst
