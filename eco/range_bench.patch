@@ -99,7 +99,7 @@
      bit [31:0] word;
 --- a/tb/shg_tb.sv
 +++ b/tb/shg_tb.sv
-@@ -756,6 +756,132 @@
+@@ -756,6 +756,165 @@
        quiet_config(OP_STOP);
        wait_readout();
      end
@@ -137,6 +137,25 @@
 +      quiet_config(OP_STOP);
 +      wait_readout();
 +    end
++
++    // Pairs 256 apart binned in radial bin 5, which needs an offset above 255,
++    // between same-index pairs that such an offset puts out of range anyway
++    write_register(ADDR_VIEW_BASE, 200);
++    write_register(ADDR_RADIAL_OFFSET, 300);
++    write_register(ADDR_RADIAL_SHIFT, 3);
++    write_register(ADDR_PLANE_SHIFT, 5);
++    write_register(ADDR_MAX_RING_DIFF, 20);
++    wait_readout();
++    quiet_config(OP_START);
++    for (int i = 0; i < 64; i++) begin
++      feeds[i % 4].push(index_pair_event(model, random, pair_view(), (i % 3 == 0) ? 0 : -256, random.chance(50)));
++    end
++    wait_lanes();
++    wait_cycles(model.window + 8);
++    read_register(ADDR_REJECTED);
++    read_register(ADDR_ACCEPTED);
++    quiet_config(OP_STOP);
++    wait_readout();
 +  endtask
 +
 +  // A view at which a pair one index apart exists on either side
@@ -152,19 +171,29 @@
 +  task automatic same_index_pairs(int setting);
 +    int same;
 +    int apart;
++    int far;
 +    int nearby;
++    int far_apart[$];
 +    int radial;
 +    int offset;
 +    int view;
 +    int top_plane;
 +    same = 0;
 +    apart = 0;
++    far = 0;
 +    nearby = 0;
 +    offset = model.radial_offset;
 +    if (offset >= 1024) offset -= 2048;
 +    radial = offset >>> model.radial_shift;
 +    top_plane = 126 >> model.plane_shift;
 +    if (top_plane > 3) top_plane = 3;
++
++    // Pairs 32, 64 or 128 apart that are binned. A compare of fewer bits
++    // than the whole sum would reject them as same-index pairs.
++    for (int distance = 32; distance <= 128; distance *= 2) begin
++      if ((offset - distance) >>> model.radial_shift >= 0) far_apart.push_back(-distance);
++      if ((offset + distance) >>> model.radial_shift <= 31) far_apart.push_back(distance);
++    end
 +
 +    // Alone
 +    for (int lane = 0; lane < 4; lane++) begin
@@ -204,12 +233,16 @@
 +          if (pick < 30) begin
 +            feeds[lane].push(index_pair_event(model, random, view, 0, random.chance(50), random.chance(12)));
 +            same++;
-+          end else if (pick < 50) begin
++          end else if (pick < 48) begin
 +            feeds[lane].push(index_pair_event(model, random, view, 1, random.chance(50)));
 +            apart++;
-+          end else if (pick < 70) begin
++          end else if (pick < 66) begin
 +            feeds[lane].push(index_pair_event(model, random, view, -1, random.chance(50)));
 +            apart++;
++          end else if (pick < 76 && far_apart.size() > 0) begin
++            feeds[lane].push(index_pair_event(model, random, view, far_apart[random.range(0, far_apart.size() - 1)],
++                                              random.chance(50)));
++            far++;
 +          end else begin
 +            feeds[lane].push(event_for_bin(model, random, random.range(0, top_plane), view, radial + random.range(-2, 2),
 +                                           random.chance(50)));
@@ -227,8 +260,8 @@
 +    read_register(ADDR_REJECTED);
 +    read_register(ADDR_ACCEPTED);
 +    wait_readout();
-+    $display("SAMEINDEX mapping %0d, radial bin %0d: %0d pairs of one index, %0d one index apart, %0d in nearby bins, REJECTED %0d",
-+             setting, radial, same, apart, nearby, model.rejected_low);
++    $display("SAMEINDEX mapping %0d, radial bin %0d: %0d pairs of one index, %0d one index apart, %0d 32 to 128 apart, %0d in nearby bins, REJECTED %0d",
++             setting, radial, same, apart, far, nearby, model.rejected_low);
    endtask
  
    // Increments that meet on one bin, one word or one bank
