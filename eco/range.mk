@@ -8,7 +8,7 @@ RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
 RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
 RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
 
-.PHONY: range-src range-synth
+.PHONY: range-src range-synth range-registers
 
 # The patches must apply exactly, with no offset or fuzz
 range-src:
@@ -26,3 +26,10 @@ range-synth: range-src $(SRAM_LIB) $(SRAM_LEF)
 	REPORT_DIR=$(RANGE_SYNTH_DIR) STAGES_DIR=$(RANGE_SYNTH_DIR)/stages NETLIST=$(RANGE_NETLIST) RTL_FILES="$(RANGE_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(RANGE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(RANGE_SYNTH_DIR)/synth.log; rm -f $(RANGE_NETLIST); exit 1; }
 	$(call scan_log,$(RANGE_SYNTH_DIR)/synth.log,$(SYNTH_FAIL_PATTERN),$(RANGE_NETLIST))
+
+# Registers of the patched synthesis against the base's synthesis and a layout
+# netlist, by instance name, kind and count. The layout's flops are scan flops,
+# other cell types than the synthesized ones, so cell types are not compared.
+RANGE_LAYOUT_NETLIST ?= $(ECO_DIR)/6_eco.v
+range-registers: range-synth $(NETLIST)
+	python3 scripts/check_registers.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(NETLIST) $(RANGE_NETLIST) $(RANGE_LAYOUT_NETLIST)
