@@ -8,7 +8,7 @@ RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
 RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
 RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
 
-.PHONY: range-src range-synth range-registers
+.PHONY: range-src range-synth range-registers range-rate
 
 # The patches must apply exactly, with no offset or fuzz
 range-src:
@@ -33,3 +33,8 @@ range-synth: range-src $(SRAM_LIB) $(SRAM_LEF)
 RANGE_LAYOUT_NETLIST ?= $(ECO_DIR)/6_eco.v
 range-registers: range-synth $(NETLIST)
 	python3 scripts/check_registers.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(NETLIST) $(RANGE_NETLIST) $(RANGE_LAYOUT_NETLIST)
+
+# Sustained rate of the patched RTL with the patched bench at each queue depth
+RANGE_DESIGN := designs/shg_metal_eco.json
+range-rate: range-src
+	DESIGN=$(RANGE_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
