@@ -8,7 +8,7 @@ RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
 RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
 RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
 
-.PHONY: range-src range-synth range-registers range-rate
+.PHONY: range-src range-synth range-registers range-rate range-phase-bench range-function
 
 # The patches must apply exactly, with no offset or fuzz
 range-src:
@@ -34,7 +34,17 @@ RANGE_LAYOUT_NETLIST ?= $(ECO_DIR)/6_eco.v
 range-registers: range-synth $(NETLIST)
 	python3 scripts/check_registers.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(NETLIST) $(RANGE_NETLIST) $(RANGE_LAYOUT_NETLIST)
 
+# Sign-off's function checks on the patched sources
+RANGE_CONFIG := signoff/shg_metal_eco.toml
+RANGE_FUNCTION_OUT := $(BUILD)/signoff-range-function
+range-function: range-src
+	signoff run $(RANGE_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(RANGE_FUNCTION_OUT)
+
 # Sustained rate of the patched RTL with the patched bench at each queue depth
 RANGE_DESIGN := designs/shg_metal_eco.json
 range-rate: range-src
 	DESIGN=$(RANGE_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+
+# Phase unit bench on the patched copy of the unit
+range-phase-bench: range-src
+	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(RANGE_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(RANGE_DIR)/tb/phase
