@@ -222,8 +222,8 @@
 +      wait_readout();
 +    end
 +
-+    // Mixed with pairs one index apart and with events in the nearby radial
-+    // bins of the same view, in runs of eight words of one view
++    // Mixed with the binned pairs one index or further apart and with events
++    // in the nearby radial bins, eight words of one view at a time
 +    for (int round = 0; round < 40; round++) begin
 +      for (int lane = 0; lane < 4; lane++) begin
 +        view = pair_view();
