@@ -392,6 +392,176 @@ The intake survivors had a cause in the bench. The stray words were built
 34 bits wide and cut to 32, which cleared bit 31, so lanes 1 to 3 only ever
 received events. They are now configuration words.
 
+Metal-only revision
+-------------------
+
+The metal-only revision ``shg_metal_eco`` adds one term to the range test
+of every bin mapper: an event with ``trans_a == trans_b`` is out of range,
+so it is discarded and counted in ``REJECTED`` (*SHG specification*, "Bin
+mapping"). The frozen RTL, model and bench are not touched. The RTL change
+is ``eco/range_rtl.patch``, the model and bench changes are
+``eco/range_bench.patch``, and ``make range-src`` applies both to copies in
+``build/range/src``, which ``designs/shg_metal_eco.json`` names. The model
+gains the new term in its range test and nothing else.
+
+Same-index pairs join the ``config`` run, because it already changes the
+mapping registers and reads ``REJECTED`` back, and it was the shortest run
+but one. After its other mappings it runs four more, each in a run of its
+own, so that every frame packet is checked word by word against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 18 38
+
+   * - Mapping
+     - ``VIEW_BASE``, ``RADIAL_OFFSET``, ``RADIAL_SHIFT``, ``PLANE_SHIFT``,
+       ``MAX_RING_DIFF``
+     - Radial bin of a same-index pair
+     - Binned pairs beside them
+   * - 1
+     - 288, 16, 0, 5, 63
+     - 16, which no other pair reaches
+     - one index apart, in bins 15 and 17
+   * - 2
+     - 440, 40, 1, 4, 12
+     - 20
+     - one apart, in bins 19 and 20, and 32 apart
+   * - 3
+     - 96, 200, 3, 6, 5
+     - 25
+     - one apart, in bins 24 and 25, and 32, 64 and 128 apart
+   * - 4
+     - 200, 300, 3, 5, 20
+     - 37, out of range in every revision
+     - 256 apart, in bin 5
+
+Under each of the first three mappings every lane gets one same-index pair
+alone, then twelve back to back on each lane in turn and on all four at
+once. Then, in 40 rounds, each lane gets eight words at one view, drawn from
+same-index pairs, pairs one index apart on either side, the pairs further
+apart in the table where they are binned, and events in the radial bins
+within two of the same-index bin. Rings are drawn in range and, where the
+mapping allows, unequal, except that one mixed same-index pair in eight
+takes any rings. ``REJECTED`` is read after each pair alone, after each
+back-to-back group and after every ten rounds, with ``ACCEPTED`` at the end
+of each part. The fourth mapping sends 64 words over the four lanes, a
+third of them same-index pairs and the rest pairs 256 apart. A test that
+compared only the low 5 to 8 bits of the radial sum would reject one of the
+far pairs, and every compare of 9 bits or more is exact, because two
+indices differ by at most 511. The run prints one ``SAMEINDEX`` line for
+each of the first three mappings.
+
+Without a radial shift, the bin at the offset is reached by same-index
+pairs alone. The patched stimulus functions therefore aim at the bin four
+radial bins on, which lies in the same bank, and the sinogram workload
+draws such an event again. The workload of this revision carries no
+same-index pair, and its rate still counts binned events.
+
+The runs below were made on the patches of commit c386520, on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Check
+     - Run
+     - Result
+   * - Patched bench and model on the frozen RTL
+     - All twelve runs in Verilator, built as sign-off builds them
+     - ``config`` fails with 45 errors, the first ``reply c5001019 word 1
+       is 00000000, expected 00000001``, the ``REJECTED`` read after the
+       first pair alone. The other eleven runs pass.
+   * - Sign-off's function checks
+     - ``make range-function``
+     - SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants
+       passed and none failed, in 443 s
+   * - Run times
+     - the same
+     - 5.7 s for all twelve runs, ``config`` 0.25 s (0.08 s in the base's
+       run)
+   * - Coverage
+     - the same
+     - 660 of 660 lines and 291 of 291 branches, as in the base
+   * - Mutants
+     - the same
+     - 28 of 30 over all modules, 19 of 20 in control logic, as in the base
+   * - Registers
+     - ``make range-registers``
+     - 3,885 flip-flops and 33 clock gates, with the names of the base's
+       synthesis, in the patched synthesis and in the release ECO netlist
+   * - Phase unit bench
+     - ``make range-phase-bench``
+     - BENCH PASS, 345 million cycles with 130 cardiac and 66 respiratory
+       gate changes, as in the base, in 36 s. The patch leaves the unit
+       unchanged.
+   * - Sustained rate
+     - ``make range-rate``
+     - see below
+
+The base's function checks, run the same way on ``signoff/shg.toml``, took
+355 s. Sign-off drew the same 30 mutants from the patched RTL as from the
+base, with only the line numbers in the mapper moved, and none of them lies
+in the new term. The survivors are the three of the default draw listed
+above. The new term was therefore mutated by hand in copies of the patched
+RTL, each built with the patched bench, and each copy fails ``config``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Same-index test in the copy
+     - First error in ``config``
+   * - The shifted radial bin against the shifted offset
+     - ``reply c5001043 word 1 is 000001b5, expected 00000102 to
+       00000182``: pairs one index apart in the same-index bin are
+       rejected
+   * - Bit 0 of the offset inverted
+     - ``frame packet 0: packet 0 bin 34 (word 17) is 0, expected 6``
+   * - The low 5 bits of the sum
+     - ``reply c5001044 word 1 is 000001e2, expected 00000161 to
+       000001e1``
+   * - The low 6 bits
+     - ``reply c5001061 word 1 is 00000218, expected 000001e2``
+   * - The low 7 bits
+     - ``reply c5001061 word 1 is 000001ff, expected 000001e2``
+   * - The low 8 bits
+     - ``reply c500106a word 1 is 00000040, expected 00000006 to
+       00000016``: the pairs 256 apart are rejected
+
+Before the far pairs were added, the 5-bit copy passed ``config``, and only
+``stopwrite`` caught it, by chance.
+
+``scripts/queue_depth.sh`` takes the revision from ``DESIGN``, and ``make
+range-rate`` gives it ``designs/shg_metal_eco.json``.
+
+======  ============  ===================
+Depth   Base          Metal-only revision
+======  ============  ===================
+6       3.48          3.47
+8       3.59          3.58
+16      3.78          3.76
+======  ============  ===================
+
+The base column is the script's default run, and both columns come from
+commit c386520.
+
+The register check (``scripts/check_registers.py``) reads which cells are
+flip-flops, latches and clock gates from the Liberty files, and compares
+instance names and counts. It does not compare cell types, because the
+layout's flops are scan flops of other types. ``RANGE_LAYOUT_NETLIST``
+names the layout netlist. It is the release ECO netlist for now, and will
+be the metal-only revision's own once that is routed. The check was seen to
+fail on a copy of the RTL patch that registers the same-index test (four
+flops ``u_mapper*.s1_same_index`` added), and on copies of the release ECO
+netlist with one flop removed or renamed.
+
+The four-state reset check was not run on this revision.
+``scripts/xcheck.sh`` takes the RTL from ``XCHECK_DESIGN`` but always
+builds the frozen model and bench. Given the patched RTL, its ``XCHECK``
+line passes, but the frozen model bins the same-index pairs of the run's
+sinogram traffic, and the bench fails with ``frame packet 0: packet 0 bin 32 (word 16) is 0,
+expected 8``.
+
 What is not verified
 --------------------
 

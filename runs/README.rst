@@ -84,7 +84,8 @@ runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too.
 
 The synthesis size at each queue depth is recorded in
-:doc:`synthesis-size`.
+:doc:`synthesis-size`, and the function checks of the metal-only revision
+in :doc:`range-function`.
 
 .. _placement: placement.rst
 .. _route-closing: route-closing.rst
