@@ -443,8 +443,8 @@ apart in the table where they are binned, and events in the radial bins
 within two of the same-index bin. Rings are drawn in range and, where the
 mapping allows, unequal, except that one mixed same-index pair in eight
 takes any rings. ``REJECTED`` is read after each pair alone, after each
-back-to-back group and after every ten rounds, with ``ACCEPTED`` at the end
-of each part. The fourth mapping sends 64 words over the four lanes, a
+back-to-back group and after every ten rounds, and ``ACCEPTED`` after each
+back-to-back group and at the end. The fourth mapping sends 64 words over the four lanes, a
 third of them same-index pairs and the rest pairs 256 apart. A test that
 compared only the low 5 to 8 bits of the radial sum would reject one of the
 far pairs, and every compare of 9 bits or more is exact, because two
