@@ -9,7 +9,7 @@ RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
 RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
 RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
 
-.PHONY: range-src range-synth
+.PHONY: range-src range-synth range-registers range-rate range-phase-bench range-function
 
 # The patches must apply exactly, with no offset or fuzz
 range-src:
@@ -27,3 +27,25 @@ range-synth: range-src $(SRAM_LIB) $(SRAM_LEF)
 	REPORT_DIR=$(RANGE_SYNTH_DIR) STAGES_DIR=$(RANGE_SYNTH_DIR)/stages NETLIST=$(RANGE_NETLIST) RTL_FILES="$(RANGE_RTL_FILES)" \
 	  $(SYNTH_RUN) > $(RANGE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(RANGE_SYNTH_DIR)/synth.log; rm -f $(RANGE_NETLIST); exit 1; }
 	$(call scan_log,$(RANGE_SYNTH_DIR)/synth.log,$(SYNTH_FAIL_PATTERN),$(RANGE_NETLIST))
+
+# Registers of the patched synthesis against the base's synthesis and a layout
+# netlist, by instance name, kind and count. The layout's flops are scan flops,
+# other cell types than the synthesized ones, so cell types are not compared.
+RANGE_LAYOUT_NETLIST ?= $(ECO_DIR)/6_eco.v
+range-registers: range-synth $(NETLIST)
+	python3 scripts/check_registers.py --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(NETLIST) $(RANGE_NETLIST) $(RANGE_LAYOUT_NETLIST)
+
+# Sign-off's function checks on the patched sources
+RANGE_CONFIG := signoff/shg_metal_eco.toml
+RANGE_FUNCTION_OUT := $(BUILD)/signoff-range-function
+range-function: range-src
+	signoff run $(RANGE_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(RANGE_FUNCTION_OUT)
+
+# Sustained rate of the patched RTL with the patched bench at each queue depth
+RANGE_DESIGN := designs/shg_metal_eco.json
+range-rate: range-src
+	DESIGN=$(RANGE_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+
+# Phase unit bench on the patched copy of the unit
+range-phase-bench: range-src
+	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(RANGE_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(RANGE_DIR)/tb/phase
