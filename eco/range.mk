@@ -9,7 +9,7 @@ RANGE_NETLIST := $(RANGE_SYNTH_DIR)/$(TOP).v
 RANGE_PATCHES := eco/range_rtl.patch $(wildcard eco/range_bench.patch)
 RANGE_RTL_FILES = $(addprefix $(RANGE_SRC)/,$(RTL_FILES))
 
-.PHONY: range-src range-synth range-registers range-rate range-phase-bench range-function
+.PHONY: range-src range-synth range-registers range-rate range-phase-bench range-function range-xcheck
 
 # The patches must apply exactly, with no offset or fuzz
 range-src:
@@ -49,3 +49,7 @@ range-rate: range-src
 # Phase unit bench on the patched copy of the unit
 range-phase-bench: range-src
 	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(RANGE_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(RANGE_DIR)/tb/phase
+
+# Four-state reset check on the patched RTL with the patched model and bench
+range-xcheck: range-src
+	DESIGN=$(RANGE_DESIGN) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh

@@ -14,11 +14,23 @@ cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 build=build/tb/xcheck
 mkdir -p "$build"
 
-# Design files from design.json, or a netlist list given in XCHECK_DESIGN
+# Design files from design.json, or from another revision's JSON in DESIGN
+# with its own RTL, model and bench, or a netlist list given in XCHECK_DESIGN
+design_file=${DESIGN:-design.json}
+if [ ! -f "$design_file" ]; then
+  echo "xcheck: no design file $design_file"
+  exit 1
+fi
+if [ "$design_file" != design.json ]; then build=$build/$(basename "$design_file" .json); mkdir -p "$build"; fi
 if [ -n "${XCHECK_DESIGN:-}" ]; then
   design=$(cat "$XCHECK_DESIGN")
 else
-  design=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  design=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design_file")
+fi
+bench=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design_file")
+if [ -z "$design" ] || [ -z "$bench" ]; then
+  echo "xcheck: no design or bench files in $design_file"
+  exit 1
 fi
 {
   echo "+define+FUNCTIONAL"
@@ -27,9 +39,7 @@ fi
   echo "-v $cells/sky130_fd_sc_hd.v"
   echo "model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "$design"
-  echo "model/shg_model.sv"
-  echo "tb/shg_tb_pkg.sv"
-  echo "tb/shg_tb.sv"
+  echo "$bench"
 } > "$build/files.f"
 
 # The core reset run resets the core three more times in mid-traffic
