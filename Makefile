@@ -340,14 +340,16 @@ signoff-quick: $(FINAL_GDS) power-sources
 
 # Checks of every landing: the function checks of sign-off, the sustained
 # rate at each queue depth, the four-state reset check, the phase unit bench,
-# and the flow through global placement with its floorplan check, equivalence
-# and early sign-off
+# the function checks of the metal-only revision's patched sources, and the
+# flow through global placement with its floorplan check, equivalence and
+# the early sign-off of every level
 FUNCTION_OUT := $(BUILD)/signoff-function
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 	THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
 	$(MAKE) --no-print-directory phase-bench
+	$(MAKE) --no-print-directory range-function
 	$(MAKE) --no-print-directory ci
 
 # Phase unit alone, at heart and breath intervals with a tick in every cycle,
