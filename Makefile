@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -134,7 +134,7 @@ $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
 floorplan: $(FLOORPLAN_DB)
 
 # Placement: global placement, scan chains, repair of slew and load
-PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl flow/port_cells.tcl \
+PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl flow/spares.tcl flow/port_cells.tcl \
   flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
 $(FLOW_DIR)/place.sha256: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
@@ -256,6 +256,14 @@ PIPELINE_DEF ?= $(FINAL_DEF)
 pipeline-report: $(FINAL_DB) $(SRAM_LEF) $(SRAM_LIB)
 	$(CHECK_ENV) PIPELINE_DEF=$(PIPELINE_DEF) openroad -no_init -exit scripts/pipeline_report.tcl > $(REPORT_DIR)/pipeline_report.txt 2>&1; \
 	  status=$$?; sed -n '/^unit /,$$p' $(REPORT_DIR)/pipeline_report.txt; grep -E '^(FAIL|Error)' $(REPORT_DIR)/pipeline_report.txt; exit $$status
+
+# Spare groups of the routed block: their mix, ties and dont_touch, the
+# distance of every logic cell to its nearest group, groups per band, and
+# the utilization with and without them
+SPARE_LIMIT_UM ?= 150
+spare-report: $(FINAL_DB)
+	SPARE_DB=$(FINAL_DB) SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) $(PNR_RUN) scripts/spare_report.tcl > $(REPORT_DIR)/spare_report.txt 2>&1; \
+	  status=$$?; grep -E '^(spare|logic|repeaters|mapper|utilization|FAIL|NOTE|Error)' $(REPORT_DIR)/spare_report.txt; exit $$status
 
 check-final: $(FINAL_DB)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -14,7 +14,7 @@ ECO_LEF := $(ECO_VIEWS_DIR)/$(TOP).lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := $(abspath $(BUILD))/.signoff-lock
 
-.PHONY: eco eco-views eco-check eco-clock-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
+.PHONY: eco eco-views eco-check eco-clock-report eco-spare-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
 
 # Routed ECO database on the base's final database
 ECO_INPUTS = $(KIT_FILES) $(FINAL_DB) eco/eco.tcl eco/pins.tcl eco/func.sdc constraints/shg.sdc flow/setup.tcl \
@@ -48,6 +48,11 @@ eco-views: $(ECO_GDS)
 eco-clock-report: $(ECO_DB)
 	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(ECO_REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(ECO_REPORT_DIR)/clock_report.txt; exit $$status
+
+# Spare groups of the ECO: the same checks as the base's
+eco-spare-report: $(ECO_DB)
+	SPARE_DB=$(ECO_DB) SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) $(PNR_RUN) scripts/spare_report.tcl > $(ECO_REPORT_DIR)/spare_report.txt 2>&1; \
+	  status=$$?; grep -E '^(spare|logic|mapper|utilization|FAIL|NOTE|Error)' $(ECO_REPORT_DIR)/spare_report.txt; exit $$status
 
 eco-scan-flush: $(ECO_DB)
 	$(GATE_SIM_RUN) $(CELL_MODELS) $(SRAM_MODEL) $(ECO_DIR)/6_eco.v scripts/scan_flush.sv --top shg_scan_flush \

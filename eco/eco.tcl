@@ -105,6 +105,14 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_nets $sync_nets]
+
+# Spare cells keep the base's sizes, places and ties: repair neither uses
+# nor removes them. The base sets dont_touch too; this holds it on any start.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells] > 0} {
+  set_dont_touch $spare_cells
+  set_dont_touch [get_nets -quiet spare_*]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $port_cells {

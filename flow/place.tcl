@@ -13,10 +13,18 @@ save_stage 3_2_scan
 # on a pin, and buffers and sizes for slew, load and fanout, which also give
 # scan_en its buffer tree, and for setup
 global_placement -incremental -timing_driven -density $density
+
+# Spare groups where the logic now lies, ahead of repair, which leaves them
+# alone
+source flow/spares.tcl
+place_spares
+save_stage 3_2_spares
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+top_up_spares
 source flow/port_cells.tcl
 name_port_cells
 save_stage 3_3_place
