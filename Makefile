@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -264,6 +264,25 @@ SPARE_LIMIT_UM ?= 150
 spare-report: $(FINAL_DB)
 	SPARE_DB=$(FINAL_DB) SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) $(PNR_RUN) scripts/spare_report.tcl > $(REPORT_DIR)/spare_report.txt 2>&1; \
 	  status=$$?; grep -E '^(spare|logic|repeaters|mapper|utilization|FAIL|NOTE|Error)' $(REPORT_DIR)/spare_report.txt; exit $$status
+
+# The spare report must fail on a bad copy of the routed base (a group
+# short of a cell, an input off its tie, a spare without dont_touch) and at
+# a limit of 50 um
+spare-test: $(FINAL_DB)
+	SPARE_DB=$(FINAL_DB) BAD_DEF=$(FLOW_DIR)/spare_bad.def BAD_DB=$(FLOW_DIR)/spare_bad.odb \
+	  $(PNR_RUN) tests/spares/break_group.tcl > $(LOG_DIR)/spare_bad.log 2>&1 || { tail -5 $(LOG_DIR)/spare_bad.log; exit 1; }
+	@for input in SPARE_DEF=$(FLOW_DIR)/spare_bad.def SPARE_DB=$(FLOW_DIR)/spare_bad.odb "SPARE_DB=$(FINAL_DB) SPARE_LIMIT_UM=50"; do \
+	  if env $(CHECK_ENV) $$input $(PNR_RUN) scripts/spare_report.tcl > $(LOG_DIR)/spare_bad_report.log 2>&1; then \
+	    echo "spare-test: the report passed $$input"; exit 1; fi; \
+	  echo "spare-test: $$input fails as it must:"; grep -E '^FAIL' $(LOG_DIR)/spare_bad_report.log | cut -c1-160; \
+	done
+
+# Reach of each spare kind at the slow corner within the SDC's 1.5 ns slew
+# limit, with a 0.5 ns input slew, as load and as met2 and met3 wire
+spare-reach:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_reach.py $(SLOW_LIB) $(RC_RULES) 0.5 1.5 4 > $(REPORT_DIR)/spare_reach.txt
+	@cat $(REPORT_DIR)/spare_reach.txt
 
 check-final: $(FINAL_DB)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
