@@ -594,3 +594,145 @@ chip grid. The block's supply pins are its met4 straps, and each macro's
 supply bars join the straps inside the block. The static drop is analysed
 with feed points every 180 um along the met4 straps, where the chip's met5
 straps will cross them, and with 6 mW for each macro.
+
+Spare cells
+-----------
+
+From release 1.1 the base layers carry groups of spare gates, so that a
+later change of logic needs new metal masks only. The first user is the
+metal-only revision ``shg_metal_eco`` (Bin mapping), whose compare of the
+registered 12-bit sum with ``RADIAL_OFFSET`` takes about 6 ``xor2``, 6
+``xnor2``, two ``nor4``, two ``nand4``, a ``nand2`` and a ``mux2`` in each
+lane, next to each mapper's stage-2 flop ``u_mapperN.s2_in_range``.
+
+Every group holds the same 14 cells:
+
+====================  =====  ================================================
+Cell                  Count  Reason
+====================  =====  ================================================
+``xor2_2``            2      Bit compares: a bit that differs, or a sum bit
+``xnor2_2``           2      Bit compares: a bit that agrees, so that an
+                             equality needs no inverters
+``nand4_2``           1      Four compare bits into one, the first level of
+                             a wide AND
+``nor4_2``            1      Four difference bits into one, the first level
+                             of a wide NOR
+``nand2_2``           1      Joins two partial results, or gates a term
+``nor2_2``            1      Its dual, for the other polarity
+``a21oi_2``           1      AND-OR-invert: a new term into an existing
+                             condition in one cell
+``mux2_2``            1      Selects or bypasses a register's input, such as
+                             the range bit
+``inv_2``             1      Polarity
+``buf_4``             1      The strongest driver, for the legs between
+                             groups and to a far register
+``diode_2``           1      Antenna protection for a new long route, which
+                             a metal-only change cannot otherwise add
+``conb_1``            1      Ties every other input of the group to its LO;
+                             its HI gives the revision a constant 1
+====================  =====  ================================================
+
+All gates are drive 2, and the buffer drive 4, because a drive-1 gate
+reaches little more than its own group at the slow corner (table below).
+Every input, the diode's pin too, is tied to the group's ``conb_1`` LO and
+every output is open. The spares are ``dont_touch``, so repair neither
+uses, resizes nor removes them, and they join no scan chain. Their names
+carry the group and the kind: ``spare_g17_xor2_1`` and ``spare_g17_xor2_2``,
+the tie cell ``spare_g17_tie``, and its nets ``spare_g17_tie_lo`` and
+``spare_g17_tie_hi``, so that a script finds them by a pattern.
+
+There are no spare flops. A spare flop would have to be a sink of the clock
+tree and a link of a scan chain from the base on: it would move the tree's
+insertion and skew and the chains' lengths, and a ``dont_touch`` flop stops
+the tree builder. The compare of ``shg_metal_eco`` is combinational into the
+existing ``s2_in_range`` flop, so this release has none.
+
+The groups are placed by ``flow/spares.tcl``, which ``flow/place.tcl``
+runs after the timing-driven pass of global placement and before repair.
+The rule works on the placed logic cells, that is gates, flops and clock
+gates; repeaters, inverters, diodes and ties, which repair and the tree
+spread along wires across the whole block, are left out. A cell that global
+placement left over a macro counts at the row where legalization will put
+it, on both sides of the macro where the two lie nearly as far. The cover is
+greedy on bins of 10 um: each round takes the bin with the most uncovered
+logic cells within 125 um (rectilinear, as a wire runs) and lets its group
+cover the nearest of them, at most 400, so that dense logic gets more
+groups than sparse logic. The rounds end when every logic cell is covered.
+The radius lies below the 150 um that the check allows, since legalization
+and repair move cells afterwards. After repair, a second pass adds groups
+for any logic cell that repair put beyond the radius of every group. The 14
+cells of a group stand in three rows of about 18 um around the group's
+point, and the detailed placement of the clock tree stage legalizes them,
+with ``conb_1`` padded by one site on each side, as at every legalization of
+the flow and of the ECO.
+
+On run 33 (commit c108cbd), the rule gave 73 groups of 14, 1,022 cells, of
+which the pass after repair added none. They make 4.84% of the routed
+base's 21,117 cells and 4.28% of its cell area. The routed utilization,
+cells, taps and macros over the core, is 47.10% with the spares and 46.91%
+without them. The floorplan's 45.00% is measured before placement and does
+not change. The groups lie by band as follows:
+
+=========================  ======  ===========  ====================
+Band                       Groups  Logic cells  Largest distance
+=========================  ======  ===========  ====================
+North band                 29      7,210        123.2 um
+Set 0 row, channels        5       34           95.7 um
+Middle channel             39      7,908        124.3 um
+Set 1 row, channels        0       0
+South strip                0       0
+=========================  ======  ===========  ====================
+
+No logic cell lies in the channels of set 1 or in the south strip of run
+33, whose 101 and 70 cells are repeaters, so neither has a group. On the
+routed base, the largest distance from a logic cell to the centre of its
+nearest group is 124.3 um, the 95th percentile 86.0 um and the mean 45.6 um
+(``make spare-report``, run 33, commit c108cbd). The ECO moves no spare,
+and reads the same. Repeaters are not covered: their 95th percentile is
+476 um, and the farthest, repeaters by the ports of the west edge, lie
+0.93 mm from a group.
+
+Around the mappers' stage-2 flops, the four mappers taking the nearest
+three groups each in turn, mapper 0 takes groups 24, 54 and 4 (farthest
+125.0 um), mapper 1 groups 10, 1 and 29 (82.0 um), mapper 2 groups 2, 6 and
+58 (75.8 um) and mapper 3 groups 12, 3 and 27 (141.5 um), on run 33. Three
+groups give each lane the 6 ``xor2`` and 6 ``xnor2`` of its compare and
+three each of ``nand4``, ``nor4``, ``nand2`` and ``mux2``.
+
+The reach of each kind is the load at which its output transition reaches
+the SDC's 1.5 ns limit at ``ss_100C_1v60``, from a 0.5 ns input slew,
+capped by the pin's ``max_capacitance``, which binds for every kind but
+``buf_4``. Less four input pins of 4.4 fF (the median input pin of the
+mix), it is given as wire at 0.191 fF/um on met2 and 0.142 fF/um on met3:
+sky130A's max extraction rules (``rules.openrcx.sky130A.max.calibre``) for
+a wire between neighbours at the routing pitch on both sides, with metal
+below and above. ``make spare-reach`` (``scripts/spare_reach.py``, commit
+4592865) computes it from the kit's Liberty:
+
+===========  ===============  ==========  ==========  ==========
+Cell         Worst arc        Load (pF)   met2 (um)   met3 (um)
+===========  ===============  ==========  ==========  ==========
+``xor2_2``   A to X, rise     0.0806      329         443
+``xnor2_2``  B to Y, rise     0.0760      305         411
+``nand2_2``  A to Y, fall     0.1840      872         1,172
+``nand4_2``  B to Y, fall     0.0870      363         488
+``nor2_2``   A to Y, rise     0.0861      358         482
+``nor4_2``   C to Y, rise     0.0366      99          133
+``a21oi_2``  A1 to Y, rise    0.0778      315         424
+``mux2_2``   S to X, rise     0.1868      886         1,191
+``inv_2``    A to Y, rise     0.2097      1,006       1,352
+``buf_4``    A to X, rise     0.3522      1,753       2,356
+``xor2_1``   B to X, rise     0.0458      147         198
+``nor4_1``   C to Y, rise     0.0202      13          17
+===========  ===============  ==========  ==========  ==========
+
+The last two rows are drive-1 cells, which are not spares, for comparison.
+A ``nor4_2`` reaches about 100 um, within its group and a little beyond,
+and a drive-1 gate 150 um at best. Every other drive-2 gate reaches 300 um
+or more of met2: more than the leg from a group to its nearest neighbour
+(49 to 442 um on run 33, median 92 um) in all but the sparsest places, and
+more than the farthest of the twelve groups that the mappers take. A longer
+leg, such as one to an isolated group or from the middle channel to the
+south strip, needs the ``buf_4`` (1.75 mm of met2) or a ``nand2_2``,
+``mux2_2`` or ``inv_2`` (0.87 to 1.0 mm). These figures bound slew alone;
+the delay of a long leg still comes off the path's slack.

@@ -181,6 +181,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# Tie cells, the spares' among them, keep a site free on each side here too
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -219,6 +219,23 @@ foreach name $used {
   puts "spare in use $name"
 }
 
+# Spacing: each group's distance to its nearest other group
+set spacings {}
+dict for {group centre} $centres {
+  set best 1e30
+  dict for {other point} $centres {
+    if {$other ne $group} {
+      set best [expr {min($best, abs([lindex $centre 0] - [lindex $point 0]) + abs([lindex $centre 1] - [lindex $point 1]))}]
+    }
+  }
+  lappend spacings $best
+}
+if {[llength $spacings] > 1} {
+  set spacings [lsort -real $spacings]
+  puts [format "spare group spacing to the nearest group: least %.1f um, median %.1f um, largest %.1f um" \
+    [lindex $spacings 0] [lindex $spacings [expr {[llength $spacings] / 2}]] [lindex $spacings end]]
+}
+
 # Groups per band
 set per_band {}
 foreach name $bands {
@@ -301,6 +318,34 @@ foreach inst [$block getInsts] {
     set near [lsort -real -index 1 $near]
     puts [format "mapper flop %s at (%.1f, %.1f): %d groups within %.0f um, nearest %s" [$inst getName] $x $y \
       [llength $near] $limit [join [lmap entry [lrange $near 0 2] {format "g%s %.1f um" {*}$entry}] {, }]]
+  }
+}
+
+# The compare takes about 6 xor2, 6 xnor2, two nor4 and two nand4 in each
+# lane, the xor2 and xnor2 of three groups: each mapper, nearest first,
+# takes the three nearest groups that no other mapper took
+set mapper_groups {}
+set taken {}
+foreach lane {0 1 2 3} {
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_mapper${lane}\\.s2_in_range" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set near {}
+    dict for {group centre} $centres {
+      if {![dict exists $taken $group]} {
+        lappend near [list $group [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+      }
+    }
+    set chosen [lrange [lsort -real -index 1 $near] 0 2]
+    foreach entry $chosen {
+      dict set taken [lindex $entry 0] $lane
+    }
+    puts [format "mapper %d takes %s, farthest %.1f um" $lane \
+      [join [lmap entry $chosen {format g%s [lindex $entry 0]}] {, }] [lindex [lindex $chosen end] 1]]
   }
 }
 
