@@ -373,3 +373,5 @@ clean:
 
 include eco/eco.mk
 include eco/range.mk
+
+include eco/metal_eco.mk
