@@ -12,8 +12,10 @@ METAL_SIGNOFF_CONFIG := signoff/shg_metal_eco.toml
 # Rounds of spare choice and route: each round leaves out the spares whose
 # pins the held wires shut in
 METAL_ROUNDS := 8
+PYTHON_EXE ?= python3
 
-.PHONY: metal
+.PHONY: metal metal-check metal-spares metal-wiring metal-xor metal-clock-report metal-hold metal-views metal-picture \
+  metal-signoff metal-signoff-quick
 
 METAL_INPUTS = $(KIT_FILES) $(ECO_DB) eco/metal_eco.tcl eco/metal_route.tcl eco/metal_splice.tcl eco/metal_timing.tcl \
   eco/metal_finish.tcl eco/func.sdc eco/shift.sdc constraints/shg.sdc flow/setup.tcl scripts/layout_parasitics.tcl \
@@ -58,3 +60,69 @@ $(METAL_GDS): $(METAL_DB) flow/merge_gds.py
 	@tail -1 $(METAL_LOG_DIR)/6_gds.log
 
 metal: $(METAL_GDS)
+
+# Own checks of the metal-only layout against the ECO revision's
+METAL_CHECKS := metal-spares metal-wiring metal-xor metal-clock-report metal-hold
+metal-check:
+	@status=0; for check in $(METAL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Spares used and left near each mapper
+metal-spares: $(METAL_DB)
+	$(CHECK_ENV) SPARE_START_DEF=$(ECO_DEF) SPARE_DEF=$(METAL_DEF) SPARE_CHOICE=$(METAL_REPORT_DIR)/6_metal_spares.txt \
+	  openroad -no_init -exit scripts/metal_spares.tcl > $(METAL_REPORT_DIR)/metal_spares.txt 2>&1; \
+	  status=$$?; grep -E '^(lane|[0-3] |spare|metal_spares|FAIL|Error)' $(METAL_REPORT_DIR)/metal_spares.txt; exit $$status
+
+# Wiring net by net: only the change's nets differ, clock and supply nets not
+metal-wiring: $(METAL_DB)
+	tclsh scripts/compare_wiring.tcl $(ECO_DEF) $(METAL_DEF) $(METAL_DIR)/6_metal_nets.txt > $(METAL_REPORT_DIR)/wiring.txt 2>&1; \
+	  status=$$?; grep -vE '^net ' $(METAL_REPORT_DIR)/wiring.txt; exit $$status
+
+# Layer by layer XOR of the two GDS: only metal and via layers may differ
+metal-xor: $(METAL_GDS) $(ECO_GDS)
+	$(PYTHON_EXE) scripts/gds_xor.py $(ECO_GDS) $(METAL_GDS) > $(METAL_REPORT_DIR)/gds_xor.txt 2>&1; \
+	  status=$$?; cat $(METAL_REPORT_DIR)/gds_xor.txt; exit $$status
+
+# Clock figures at both corners, equal to the ECO revision's
+metal-clock-report: $(METAL_DB)
+	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report_start.txt 2>&1; \
+	  $(CHECK_ENV) CLOCK_DEF=$(METAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report.txt 2>&1; \
+	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(METAL_REPORT_DIR)/clock_report.txt; \
+	  grep -E '^(ss_|ff_)' $(METAL_REPORT_DIR)/clock_report_start.txt > $(METAL_REPORT_DIR)/clock_start.txt; \
+	  grep -E '^(ss_|ff_)' $(METAL_REPORT_DIR)/clock_report.txt > $(METAL_REPORT_DIR)/clock_metal.txt; \
+	  [ -s $(METAL_REPORT_DIR)/clock_metal.txt ] || { echo "FAIL no clock figures"; status=1; }; \
+	  diff $(METAL_REPORT_DIR)/clock_start.txt $(METAL_REPORT_DIR)/clock_metal.txt \
+	    && echo "clock figures equal to the ECO revision's" \
+	    || { echo "FAIL the clock figures differ from the ECO revision's"; status=1; }; \
+	  exit $$status
+
+# Hold at the fast corner after the change, from the timing of the layout
+metal-hold: $(METAL_DB)
+	@awk '/^ff_n40C_1v95 / { rows++; if ($$4 !~ /^-?[0-9.]+$$/ || $$4 < 0) bad++; print "hold at ff, " $$2 ": " $$4 " ns" } \
+	  END { if (rows != 2 || bad) { print "FAIL hold at ff: " rows + 0 " rows, " bad + 0 " failing"; exit 1 } }' \
+	  $(METAL_REPORT_DIR)/6_metal_timing.txt
+
+# Hand-off views, as the ECO revision's, and the abstract held to the ECO's
+METAL_LEF := $(METAL_VIEWS_DIR)/$(TOP).lef
+metal-views: $(METAL_GDS) eco-views
+	$(call write_views,$(METAL_DB),eco,$(METAL_VIEWS_DIR),$(METAL_GDS),$(METAL_DIR)/6_metal.v)
+	diff $(ECO_LEF) $(METAL_LEF) > $(METAL_REPORT_DIR)/abstract.diff \
+	  && echo "abstract: $(METAL_LEF) equals $(ECO_LEF)" \
+	  || { head -20 $(METAL_REPORT_DIR)/abstract.diff; echo "FAIL the abstract differs from the ECO revision's"; exit 1; }
+
+# Layout picture with the change's nets and spares drawn over it
+metal-picture: $(METAL_DB)
+	@rm -f doc/layout_metal_eco.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def_file=$(METAL_DEF) -rd png_file=doc/layout_metal_eco.png \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+	  -rd nets_file=$(METAL_DIR)/6_metal_nets.txt -rd spares_file=$(METAL_REPORT_DIR)/6_metal_spares.txt \
+	  > $(METAL_LOG_DIR)/picture.log 2>&1 || { tail -20 $(METAL_LOG_DIR)/picture.log; exit 1; }
+	@test -s doc/layout_metal_eco.png
+
+# Sign-off: the quick checks between layouts, and one whole run at a time
+METAL_QUICK_OUT := $(BUILD)/signoff-metal-quick
+METAL_SIGNOFF_OUT := $(BUILD)/signoff-metal-full
+metal-signoff-quick: $(METAL_GDS) range-synth
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only logic,timing,layout --out $(METAL_QUICK_OUT)
+
+metal-signoff: $(METAL_GDS) range-synth metal-check
+	flock /var/cache/signoff.lock signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --out $(METAL_SIGNOFF_OUT)
