@@ -2,6 +2,10 @@
 #
 # klayout -zz -r scripts/layout_picture.py -rd def_file=D -rd png_file=P
 #   -rd tech_file=LYT -rd lef_files="TECH CELLS SRAM"
+#   [-rd nets_file=NETS -rd spares_file=CHOICE]
+#
+# With a metal-only change's nets and choice of spares, the picture frames the
+# change and draws its wires and cells over the layout.
 
 import re
 
@@ -10,10 +14,12 @@ import klayout.lay as lay
 
 # Cell sizes from the LEF files, since the abstracts have no shapes to measure
 sizes = {}
+outlines = {}
 for path in lef_files.split():
     with open(path) as lef:
         for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+(\S+)\s+BY\s+(\S+)", lef.read(), re.S):
             sizes[name] = float(width) * float(height)
+            outlines[name] = (float(width), float(height))
 
 technology = db.Technology()
 technology.load(tech_file)
@@ -21,6 +27,17 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.instance_property_name = "NAME"
+options.lefdef_config.net_property_name = "NET"
+
+change_nets = set()
+used_spares = set()
+if "nets_file" in globals():
+    with open(nets_file) as names:
+        change_nets = {line.strip().replace("\\", "") for line in names if line.strip()}
+    with open(spares_file) as choice:
+        used_spares = set(re.findall(r"^\d\s+\S+\s+(spare_\S+)", choice.read(), re.M))
+    if not change_nets or not used_spares:
+        raise RuntimeError("no change nets or no spares to draw")
 # The supply straps cover the die on met4 and would hide everything else
 options.lefdef_config.produce_special_routing = False
 
@@ -95,6 +112,29 @@ for row in range(rows):
 outline = picture.layer(5, 0)
 canvas.shapes(outline).insert(die)
 
+# The change: its wires, and the spare cells that it used
+frame = die.enlarged(30000, 30000)
+if change_nets:
+    changed = picture.layer(6, 0)
+    spares = picture.layer(7, 0)
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if info.layer in (68, 69, 70, 71) and info.datatype == 20:
+            for shape in top.shapes(layer_index).each():
+                name = shape.property("NET")
+                if name is not None and str(name).replace("\\", "") in change_nets:
+                    canvas.shapes(changed).insert(shape.bbox().enlarged(400, 400))
+    for instance in top.each_inst():
+        if instance.property("NAME") in used_spares:
+            width, height = outlines[layout.cell(instance.cell_index).name]
+            outline = instance.trans * db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+            canvas.shapes(spares).insert(outline.enlarged(1500, 1500))
+    if canvas.shapes(changed).is_empty() or canvas.shapes(spares).size() != len(used_spares):
+        raise RuntimeError("the change's wires or spares were not found in the layout")
+    # Framed on the spares: the change's older nets run on to the
+    # configuration registers some 500 um south
+    frame = canvas.bbox_per_layer(spares).enlarged(60000, 60000)
+
 # Drawing
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -123,9 +163,10 @@ show(3, 0xf2c14e, 0x7a5c00, 0, 2)
 show(2, 0xd62728, 0xd62728, 0)
 show(5, 0x000000, 0x000000, 1, 2)
 show(4, 0x000000, 0x000000, 0)
+show(6, 0xd62728, 0xd62728, 0)
+show(7, 0x2ca02c, 0x1b5e20, 0, 2)
 
 view.max_hier()
-frame = die.enlarged(30000, 30000)
 view.zoom_box(db.DBox(frame) * picture.dbu)
 height = int(800 * frame.height() / frame.width())
 view.save_image(png_file, 800, height)
