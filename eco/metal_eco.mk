@@ -102,12 +102,11 @@ metal-hold: $(METAL_DB)
 	  $(METAL_REPORT_DIR)/6_metal_timing.txt
 
 # Hand-off views, as the ECO revision's, and the abstract held to the ECO's
+# pin by pin
 METAL_LEF := $(METAL_VIEWS_DIR)/$(TOP).lef
 metal-views: $(METAL_GDS) eco-views
 	$(call write_views,$(METAL_DB),eco,$(METAL_VIEWS_DIR),$(METAL_GDS),$(METAL_DIR)/6_metal.v)
-	diff $(ECO_LEF) $(METAL_LEF) > $(METAL_REPORT_DIR)/abstract.diff \
-	  && echo "abstract: $(METAL_LEF) equals $(ECO_LEF)" \
-	  || { head -20 $(METAL_REPORT_DIR)/abstract.diff; echo "FAIL the abstract differs from the ECO revision's"; exit 1; }
+	tclsh scripts/compare_lef.tcl $(ECO_LEF) $(METAL_LEF)
 
 # Layout picture with the change's nets and spares drawn over it
 metal-picture: $(METAL_DB)
