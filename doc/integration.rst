@@ -228,3 +228,48 @@ Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
 with an error if any output's fast figure exceeds 0.8 of its slow one. The
 ECO's ``readout_valid`` is 0.66 ns slower at the slow corner than the
 base's, since the readout outputs now run to the west end of the block.
+
+Metal-only revision
+-------------------
+
+Release 1.1 adds ``shg_metal_eco``, in which a pair whose crystals share a
+transaxial index is out of range (:doc:`plan`, "Bin mapping"). It is made
+on the ECO revision's routed database by ``make metal``, from spare gates
+that the base places for this purpose, and changes only interconnect: every
+cell, fill included, stays where the ECO revision placed it. Each of the
+four mappers compares its registered radial sum with the offset in 18
+spare gates, and a further six spares add drive on the longer new nets, 78
+in all. The change is drawn over the layout in ``layout_metal_eco.png``.
+
+.. image:: layout_metal_eco.png
+   :width: 600
+   :alt: The mappers' area of the routed block with the change's wires in
+         red and the 78 spare cells used in green
+
+For the chip, nothing changes at the boundary. ``make metal-views`` writes
+the same files as ``make eco-views`` into ``build/metal/views``, and fails
+unless the metal-only abstract equals the ECO revision's pin by pin, with
+the same obstructions. The pins, the outline, the supply straps and the
+port budgets are the ECO revision's. The chip takes these views in place of
+the ECO revision's when it integrates ``shg_metal_eco``:
+
+==========================================  ====================================
+File in ``build/metal/views``               Differs from the ECO revision's
+==========================================  ====================================
+``shg.lef``                                 no
+``shg.gds``                                 interconnect only (li1 to met4 and
+                                            their cuts; met5 is untouched)
+``shg.v``                                   the 78 spares' connections
+``shg_*.lib``                               port arcs move with the clock
+                                            arrivals
+``shg_*.spef``                              the change's nets and their neighbours
+``shg_func.sdc``, ``shg_shift.sdc``         no
+==========================================  ====================================
+
+The clock nets keep their wiring exactly, but the new wire beside them adds
+coupling, so the mean clock arrival, from which the port budgets count, is
+3 ps later at the slow corner (2.814 ns) and 1 ps later at the fast one
+(1.065 ns). Insertion
+delay and skew are unchanged. A chip that balances the neighbor's port
+registers to the ECO revision's mean arrival is off by that much. The
+figures and the open items are in ``runs/metal-eco.rst``.

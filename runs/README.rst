@@ -45,6 +45,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 30     route       placement_       +1.036    0      +0.121     1         0       235,146     regions: increments, intakes
 31     route       placement_       +1.056    0      +0.167     7         0       227,105     regions: intakes
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
+M1     metal-only  metal-eco_       +0.746    0      +0.110     n/a       0       n/a         same-index rule on 78 spares
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -83,6 +84,11 @@ the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too.
 
+Run M1 is the metal-only revision ``shg_metal_eco`` of release 1.1, made on
+the spares base of commit c108cbd and its ECO, and recorded in
+:doc:`metal-eco`. Its slack comes from ``eco/metal_timing.tcl`` on 4
+threads, and its DRC from the router's check of the whole layout.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.
 
@@ -90,3 +96,4 @@ The synthesis size at each queue depth is recorded in
 .. _route-closing: route-closing.rst
 .. _signoff-1: signoff-1.rst
 .. _clock-tree: clock-tree.rst
+.. _metal-eco: metal-eco.rst
