@@ -402,3 +402,5 @@ clean:
 
 include eco/eco.mk
 include eco/range.mk
+
+include eco/metal_eco.mk
