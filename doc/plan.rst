@@ -632,8 +632,9 @@ Cell                  Count  Reason
                              its HI gives the revision a constant 1
 ====================  =====  ================================================
 
-All gates are drive 2, and the buffer drive 4, because a drive-1 gate
-reaches little more than its own group at the slow corner (table below).
+All gates are drive 2, and the buffer drive 4, because a drive-1 compare
+gate reaches little beyond the next group at the slow corner, and a
+drive-1 ``nor4`` not past its own group (table below).
 Every input, the diode's pin too, is tied to the group's ``conb_1`` LO and
 every output is open. The spares are ``dont_touch``, so repair neither
 uses, resizes nor removes them, and they join no scan chain. Their names
@@ -687,10 +688,11 @@ No logic cell lies in the channels of set 1 or in the south strip of run
 33, whose 101 and 70 cells are repeaters, so neither has a group. On the
 routed base, the largest distance from a logic cell to the centre of its
 nearest group is 124.3 um, the 95th percentile 86.0 um and the mean 45.6 um
-(``make spare-report``, run 33, commit c108cbd). The ECO moves no spare,
-and reads the same. Repeaters are not covered: their 95th percentile is
-476 um, and the farthest, repeaters by the ports of the west edge, lie
-0.93 mm from a group.
+(``make spare-report``, run 33, commit c108cbd). The ECO moves and
+resizes no spare, and reads the same (``make eco-spare-report``, commit
+f3a5bd7). Repeaters are not covered: their 95th percentile is 476 um, and
+the farthest, repeaters by the ports of the west edge, lie 0.93 mm from a
+group.
 
 Around the mappers' stage-2 flops, the four mappers taking the nearest
 three groups each in turn, mapper 0 takes groups 24, 54 and 4 (farthest
@@ -727,8 +729,10 @@ Cell         Worst arc        Load (pF)   met2 (um)   met3 (um)
 ===========  ===============  ==========  ==========  ==========
 
 The last two rows are drive-1 cells, which are not spares, for comparison.
-A ``nor4_2`` reaches about 100 um, within its group and a little beyond,
-and a drive-1 gate 150 um at best. Every other drive-2 gate reaches 300 um
+A ``nor4_2`` reaches about 100 um, within its group and a little beyond.
+The drive-1 compare gates (``xor2_1``, ``xnor2_1``, ``nor2_1``,
+``nand4_1``, ``a21oi_1``) reach 120 to 170 um, about to the next group, and
+``nor4_1`` 13 um. Every other drive-2 gate reaches 300 um
 or more of met2: more than the leg from a group to its nearest neighbour
 (49 to 442 um on run 33, median 92 um) in all but the sparsest places, and
 more than the farthest of the twelve groups that the mappers take. A longer

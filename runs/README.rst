@@ -45,6 +45,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 30     route       placement_       +1.036    0      +0.121     1         0       235,146     regions: increments, intakes
 31     route       placement_       +1.056    0      +0.167     7         0       227,105     regions: intakes
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
+33     GDS         spares_          +1.140    0      +0.167     17        0       238,899     73 spare groups of 14 cells
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -52,8 +53,12 @@ is the synthesized one. Runs 15 to 25 start from run 14's placement and
 change only the clock tree. Runs 15 to 24 were not kept, and run 25's trunk
 replaces run 14's tree. Run 26 names the port cells after their ports, and
 run 27, which adds run 25's trunk, is the block's layout. Runs 30 to 32 start from run 14's floorplan and
-fence the pipelines with placement regions, and none of them was kept. The
-overflow of runs 15 to 25 and 30 to 32 is the global router's last figure,
+fence the pipelines with placement regions, and none of them was kept.
+Run 33 starts from the release's synthesis and floorplan (run 27's, whose
+checksums it shares) and places 73 groups of spare cells for release 1.1
+(:doc:`spares`); its area holds the spares' 10,230 um2 (140.1 um2 a
+group), and its ECO routes clean too. The overflow of runs 15 to 25 and
+30 to 33 is the global router's last figure,
 which reads 2 on run 14's layout as well, and the final congestion report
 of runs 18 to 25 shows none. Run 32's global route stopped on its overflow,
 so its slack is the tree stage's. Runs 7 and 8 estimate slack from the placement,
@@ -75,13 +80,17 @@ S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            23:
 S4     14      SIGNOFF PASS    none; the crossings fault is caught           29:54     8.6 GB
 S5     27      SIGNOFF PASS    none; ``runs/signoff.csv`` written            19:38     8.6 GB
 S6     27      SIGNOFF PASS    none, with the release bars                   23:29     8.6 GB
+S7     33      SIGNOFF FAIL    record: the spares' cell area, 4.8% over      27:25     n/a
+                               release 1.0's
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12), memory
 the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
-27 in :doc:`release-1.0` too.
+27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
+sign-off E5 on run 33 (SIGNOFF PASS with ``--record``), and the base's
+renewed record are in :doc:`spares`.
 
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`.
@@ -90,3 +99,4 @@ The synthesis size at each queue depth is recorded in
 .. _route-closing: route-closing.rst
 .. _signoff-1: signoff-1.rst
 .. _clock-tree: clock-tree.rst
+.. _spares: spares.rst
