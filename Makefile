@@ -336,20 +336,24 @@ endef
 views: $(FINAL_GDS)
 	$(call write_views,$(FINAL_DB),constraints,$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
-# Sign-off: the whole run, the project's own checks, then the ECO with its
-# own sign-off and pin check. Between layouts,
-# signoff-quick times the layout and checks its limits alone.
+# Sign-off of all three levels: the base's whole run and own checks, the ECO
+# revision's with its pin check, and the metal-only revision's with its
+# comparison against the ECO revision. Between layouts, signoff-quick times
+# the layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-# Both revisions are signed off against the release bars, with nothing open
+# Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
 QUICK_OUT := $(BUILD)/signoff-quick
-OWN_CHECKS := clock-report scan-flush check-floorplan check-final pipeline-report
+OWN_CHECKS := clock-report scan-flush check-floorplan check-final pipeline-report spare-report
 signoff: $(FINAL_GDS) power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-spare-report || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # The four-state reset check and the rate at each queue depth. A script that

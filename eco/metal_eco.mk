@@ -15,7 +15,7 @@ METAL_ROUNDS := 8
 PYTHON_EXE ?= python3
 
 .PHONY: metal metal-check metal-spares metal-wiring metal-xor metal-clock-report metal-hold metal-views metal-picture \
-  metal-signoff metal-signoff-quick
+  metal-scan-flush metal-own-checks metal-signoff metal-signoff-quick
 
 METAL_INPUTS = $(KIT_FILES) $(ECO_DB) eco/metal_eco.tcl eco/metal_route.tcl eco/metal_splice.tcl eco/metal_timing.tcl \
   eco/metal_finish.tcl eco/func.sdc eco/shift.sdc constraints/shg.sdc flow/setup.tcl scripts/layout_parasitics.tcl \
@@ -117,11 +117,27 @@ metal-picture: $(METAL_DB)
 	  > $(METAL_LOG_DIR)/picture.log 2>&1 || { tail -20 $(METAL_LOG_DIR)/picture.log; exit 1; }
 	@test -s doc/layout_metal_eco.png
 
-# Sign-off: the quick checks between layouts, and one whole run at a time
-METAL_QUICK_OUT := $(BUILD)/signoff-metal-quick
-METAL_SIGNOFF_OUT := $(BUILD)/signoff-metal-full
-metal-signoff-quick: $(METAL_GDS) range-synth
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only logic,timing,layout --out $(METAL_QUICK_OUT)
+# Scan shift through every chain of the metal-only netlist
+metal-scan-flush: $(METAL_DB)
+	$(GATE_SIM_RUN) $(CELL_MODELS) $(SRAM_MODEL) $(METAL_DIR)/6_metal.v scripts/scan_flush.sv --top shg_scan_flush \
+	  $$(awk '{printf "+length%d=%d ", $$2, $$4}' $(REPORT_DIR)/scan_chains.txt) > $(METAL_LOG_DIR)/scan_flush.log 2>&1 \
+	  || { grep -v warning $(METAL_LOG_DIR)/scan_flush.log | tail -20; exit 1; }
+	@grep -E '^chain|^scan flush' $(METAL_LOG_DIR)/scan_flush.log
 
-metal-signoff: $(METAL_GDS) range-synth metal-check
-	flock /var/cache/signoff.lock signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --out $(METAL_SIGNOFF_OUT)
+# The project's own checks of the metal-only revision: its layout against
+# the ECO revision's, its views, its scan chains, and its patched sources'
+# registers, reset check, phase unit and rates
+METAL_OWN_CHECKS := metal-check metal-views metal-scan-flush range-registers range-xcheck range-phase-bench range-rate
+metal-own-checks:
+	@status=0; for check in $(METAL_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check RANGE_LAYOUT_NETLIST=$(METAL_DIR)/6_metal.v || { echo "metal-own-checks: $$check failed"; status=1; }; \
+	done; exit $$status
+
+# Sign-off: the quick checks between layouts, and one whole run at a time
+METAL_QUICK_OUT := $(BUILD)/signoff/metal-quick
+METAL_SIGNOFF_OUT := $(BUILD)/signoff/metal
+metal-signoff-quick: $(METAL_GDS) range-synth
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only slack,electrical,frozen --out $(METAL_QUICK_OUT)
+
+metal-signoff: $(METAL_GDS) range-synth
+	flock $(SIGNOFF_LOCK) signoff run $(METAL_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS)
