@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -221,9 +221,17 @@ equivalence: $(PLACE_DB)
 	  -e 's|@THREADS@|$(NUM_THREADS)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml
 
-# Early sign-off of the constraints and taps on the placed design
+# Early sign-off of the constraints and taps on the placed design, for the
+# ECO revision on the same placement, and for the metal-only revision on
+# the synthesized patched netlist
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+early-eco: $(PLACE_DB)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+early-metal: range-synth
+	signoff run $(METAL_SIGNOFF_CONFIG) --early $(RANGE_NETLIST)
 
 # Trial clock tree on the placed design
 cts-trial: $(PLACE_DB)
@@ -231,7 +239,7 @@ cts-trial: $(PLACE_DB)
 	  $(PNR_RUN) flow/cts_trial.tcl > $(LOG_DIR)/4_cts_trial.log 2>&1 || { tail -20 $(LOG_DIR)/4_cts_trial.log; exit 1; }
 	@cat $(REPORT_DIR)/4_cts_trial.txt
 
-ci: check-floorplan equivalence early
+ci: check-floorplan equivalence early early-eco early-metal
 
 # Own checks of the final layout
 CELL_MODELS := $(CELL_LIBRARY)/verilog/primitives.v $(CELL_LIBRARY)/verilog/sky130_fd_sc_hd.v
@@ -264,6 +272,25 @@ SPARE_LIMIT_UM ?= 150
 spare-report: $(FINAL_DB)
 	SPARE_DB=$(FINAL_DB) SPARE_LIMIT_UM=$(SPARE_LIMIT_UM) $(PNR_RUN) scripts/spare_report.tcl > $(REPORT_DIR)/spare_report.txt 2>&1; \
 	  status=$$?; grep -E '^(spare|logic|repeaters|mapper|utilization|FAIL|NOTE|Error)' $(REPORT_DIR)/spare_report.txt; exit $$status
+
+# The spare report must fail on a bad copy of the routed base (a group
+# short of a cell, an input off its tie, a spare without dont_touch) and at
+# a limit of 50 um
+spare-test: $(FINAL_DB)
+	SPARE_DB=$(FINAL_DB) BAD_DEF=$(FLOW_DIR)/spare_bad.def BAD_DB=$(FLOW_DIR)/spare_bad.odb \
+	  $(PNR_RUN) tests/spares/break_group.tcl > $(LOG_DIR)/spare_bad.log 2>&1 || { tail -5 $(LOG_DIR)/spare_bad.log; exit 1; }
+	@for input in SPARE_DEF=$(FLOW_DIR)/spare_bad.def SPARE_DB=$(FLOW_DIR)/spare_bad.odb "SPARE_DB=$(FINAL_DB) SPARE_LIMIT_UM=50"; do \
+	  if env $(CHECK_ENV) $$input $(PNR_RUN) scripts/spare_report.tcl > $(LOG_DIR)/spare_bad_report.log 2>&1; then \
+	    echo "spare-test: the report passed $$input"; exit 1; fi; \
+	  echo "spare-test: $$input fails as it must:"; grep -E '^FAIL' $(LOG_DIR)/spare_bad_report.log | cut -c1-160; \
+	done
+
+# Reach of each spare kind at the slow corner within the SDC's 1.5 ns slew
+# limit, with a 0.5 ns input slew, as load and as met2 and met3 wire
+spare-reach:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_reach.py $(SLOW_LIB) $(RC_RULES) 0.5 1.5 4 > $(REPORT_DIR)/spare_reach.txt
+	@cat $(REPORT_DIR)/spare_reach.txt
 
 check-final: $(FINAL_DB)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -340,14 +367,16 @@ signoff-quick: $(FINAL_GDS) power-sources
 
 # Checks of every landing: the function checks of sign-off, the sustained
 # rate at each queue depth, the four-state reset check, the phase unit bench,
-# and the flow through global placement with its floorplan check, equivalence
-# and early sign-off
+# the function checks of the metal-only revision's patched sources, and the
+# flow through global placement with its floorplan check, equivalence and
+# the early sign-off of every level
 FUNCTION_OUT := $(BUILD)/signoff-function
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 	THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
 	$(MAKE) --no-print-directory phase-bench
+	$(MAKE) --no-print-directory range-function
 	$(MAKE) --no-print-directory ci
 
 # Phase unit alone, at heart and breath intervals with a tick in every cycle,
