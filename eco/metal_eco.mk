@@ -8,7 +8,6 @@ METAL_DB := $(METAL_DIR)/6_metal.odb
 METAL_DEF := $(METAL_DIR)/6_metal.def
 METAL_GDS := $(METAL_DIR)/6_metal.gds
 METAL_VIEWS_DIR := $(METAL_DIR)/views
-METAL_SIGNOFF_CONFIG := signoff/shg_metal_eco.toml
 # Rounds of spare choice and route: each round leaves out the spares whose
 # pins the held wires shut in
 METAL_ROUNDS := 8
