@@ -238,13 +238,13 @@ on the ECO revision's routed database by ``make metal``, from spare gates
 that the base places for this purpose, and changes only interconnect: every
 cell, fill included, stays where the ECO revision placed it. Each of the
 four mappers compares its registered radial sum with the offset in 18
-spare gates, and a further six spares add drive on the longer new nets, 78
+spare gates, and a further five spares add drive on the longer new nets, 77
 in all. The change is drawn over the layout in ``layout_metal_eco.png``.
 
 .. image:: layout_metal_eco.png
    :width: 600
    :alt: The mappers' area of the routed block with the change's wires in
-         red and the 78 spare cells used in green
+         red and the 77 spare cells used in green
 
 For the chip, nothing changes at the boundary. ``make metal-views`` writes
 the same files as ``make eco-views`` into ``build/metal/views``, and fails
@@ -257,9 +257,9 @@ the ECO revision's when it integrates ``shg_metal_eco``:
 File in ``build/metal/views``               Differs from the ECO revision's
 ==========================================  ====================================
 ``shg.lef``                                 no
-``shg.gds``                                 interconnect only (li1 to met4 and
-                                            their cuts; met5 is untouched)
-``shg.v``                                   the 78 spares' connections
+``shg.gds``                                 met1 to met4, their cuts and mcon
+                                            only
+``shg.v``                                   the 77 spares' connections
 ``shg_*.lib``                               port arcs move with the clock
                                             arrivals
 ``shg_*.spef``                              the change's nets and their neighbours
@@ -268,8 +268,8 @@ File in ``build/metal/views``               Differs from the ECO revision's
 
 The clock nets keep their wiring exactly, but the new wire beside them adds
 coupling, so the mean clock arrival, from which the port budgets count, is
-3 ps later at the slow corner (2.814 ns) and 1 ps later at the fast one
-(1.065 ns). Insertion
-delay and skew are unchanged. A chip that balances the neighbor's port
-registers to the ECO revision's mean arrival is off by that much. The
-figures and the open items are in ``runs/metal-eco.rst``.
+3 ps later at the slow corner (2.817 ns) and 2 ps later at the fast one
+(1.066 ns). Insertion delay and skew move by 2 ps at most. A chip that
+balances the neighbor's port registers to the ECO revision's mean arrival
+is off by that much. The figures and the open items are in
+``runs/metal-eco.rst``.

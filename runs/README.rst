@@ -47,7 +47,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
 33     ECO         parasitics_      +0.275    0      +0.092     n/a       0       n/a         ECO timed on sign-off's SPEF
 34     GDS         spares_          +1.140    0      +0.167     17        0       238,899     73 spare groups of 14 cells
-M1     metal-only  metal-eco_       +0.746    0      +0.110     n/a       0       n/a         same-index rule on 78 spares
+M1     metal-only  metal-eco_       +0.876    0      +0.112     n/a       0       n/a         same-index rule on 77 spares
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -96,7 +96,7 @@ sign-off E5 on run 34 (SIGNOFF PASS with ``--record``), and the base's
 renewed record are in :doc:`spares`.
 
 Run M1 is the metal-only revision ``shg_metal_eco`` of release 1.1, made on
-the spares base of commit c108cbd and its ECO, and recorded in
+the spares base and its ECO at commit bf4e9ac, and recorded in
 :doc:`metal-eco`. Its slack comes from ``eco/metal_timing.tcl`` on 4
 threads, and its DRC from the router's check of the whole layout.
 
