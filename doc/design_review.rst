@@ -183,8 +183,10 @@ was fixed in the plan before the work started.
        nets are routed, with every other net held as special wiring, and
        their wiring is spliced back.
      - Sign-off's frozen check (base layers) and antenna check of
-       ``shg_metal_eco``, the net-by-net comparison of the clock wiring,
-       and the clock report at ss and ff equal to the start's
+       ``shg_metal_eco``, the net-by-net comparison of the clock wiring
+       (equal), and the clock report at ss and ff against the start's,
+       which differs by up to 3 ps through the coupling of the new wires
+       and stands in the pending list
    * - M5
      - The bench already has the twelve runs that sign-off allows, so a
        thirteenth run for the new pairs fails the bench check.

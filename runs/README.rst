@@ -47,6 +47,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 32     clock tree  placement_       -1.274    -7.39  +0.010     1,869     n/a     244,899     regions: the plan's floorplan
 33     ECO         parasitics_      +0.275    0      +0.092     n/a       0       n/a         ECO timed on sign-off's SPEF
 34     GDS         spares_          +1.140    0      +0.167     17        0       238,899     73 spare groups of 14 cells
+35     ECO         release-1.1_     +0.869    0      +0.109     n/a       0       240,596     run 34's base, ECO on sign-off's SPEF
 M1     metal-only  metal-eco_       +0.876    0      +0.112     n/a       0       n/a         same-index rule on 77 spares
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
@@ -64,7 +65,9 @@ group), and its ECO routes clean too. The overflow of runs 15 to 25 and
 which reads 2 on run 14's layout as well, and the final congestion report
 of runs 18 to 25 shows none. Run 32's global route stopped on its overflow,
 so its slack is the tree stage's. Run 33 builds the ECO again on run 27's
-base, timed on parasitics extracted as sign-off extracts them. Runs 7 and 8 estimate slack from the placement,
+base, timed on parasitics extracted as sign-off extracts them, and run 35
+does the same on run 34's base; run 34's base and run 35's ECO are the
+layouts of release 1.1. Runs 7 and 8 estimate slack from the placement,
 since their routes did not close. The area of runs 11 and 12 was not kept.
 DRC counts the router's violations; the kit's KLayout deck ran in the whole
 sign-offs of runs 9 and 14 only.
@@ -83,7 +86,7 @@ S3     14      SIGNOFF PASS    none; ``runs/signoff.csv`` written            23:
 S4     14      SIGNOFF PASS    none; the crossings fault is caught           29:54     8.6 GB
 S5     27      SIGNOFF PASS    none; ``runs/signoff.csv`` written            19:38     8.6 GB
 S6     27      SIGNOFF PASS    none, with the release bars                   23:29     8.6 GB
-S7     33      SIGNOFF FAIL    record: the spares' cell area, 4.8% over      27:25     n/a
+S7     34      SIGNOFF FAIL    record: the spares' cell area, 4.8% over      27:25     n/a
                                release 1.0's
 =====  ======  ==============  ============================================  ========  ========
 
@@ -96,7 +99,7 @@ sign-off E5 on run 34 (SIGNOFF PASS with ``--record``), and the base's
 renewed record are in :doc:`spares`.
 
 Run M1 is the metal-only revision ``shg_metal_eco`` of release 1.1, made on
-the spares base and its ECO at commit bf4e9ac, and recorded in
+run 35's ECO at commit bf4e9ac, and recorded in
 :doc:`metal-eco`. Its slack comes from ``eco/metal_timing.tcl`` on 4
 threads, and its DRC from the router's check of the whole layout.
 
@@ -111,3 +114,4 @@ in :doc:`range-function`.
 .. _parasitics: parasitics.rst
 .. _metal-eco: metal-eco.rst
 .. _spares: spares.rst
+.. _release-1.1: release-1.1.rst
