@@ -85,10 +85,12 @@ S5     27      SIGNOFF PASS    none; ``runs/signoff.csv`` written            19:
 S6     27      SIGNOFF PASS    none, with the release bars                   23:29     8.6 GB
 S7     33      SIGNOFF FAIL    record: the spares' cell area, 4.8% over      27:25     n/a
                                release 1.0's
+M-S1   M1      SIGNOFF FAIL    record: no ``shg_metal_eco`` row yet          23:51     n/a
+M-S2   M1      SIGNOFF PASS    none; ``runs/signoff.csv`` written            26:35     n/a
 =====  ======  ==============  ============================================  ========  ========
 
-Time is the wall time of ``signoff run`` on 8 threads (S5 on 12), memory
-the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
+M-S2 on 4), memory the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole

@@ -155,4 +155,19 @@ on the layout before the merge was stopped after 19 minutes, once main
 brought the patched bench; by then structure, equiv, crossings, frozen,
 placement, routing, grid, antenna, electrical, slack, rtl and macros had
 passed, and bench, coverage, power and ir had failed on the frozen bench.
-The whole run on the merged build is recorded below.
+The whole runs on the merged build, under the machine's lock on 4 threads:
+
+=====  ===============  ===========================================  ========
+Run    Verdict          Failed                                       Time
+=====  ===============  ===========================================  ========
+M-S1   SIGNOFF FAIL     record: ``runs/signoff.csv`` had no row for  24 min
+                        ``shg_metal_eco``
+M-S2   SIGNOFF PASS     none (30 passed, 4 not applicable; record    27 min
+                        wrote 14 figures)
+=====  ===============  ===========================================  ========
+
+M-S1 passed the other 30 checks, bench, equiv, frozen, drc and lvs among
+them, with setup +0.864 ns at ss, hold +0.109 ns, 104.32 mW and 3.76
+increments per cycle. Its frozen check kept base layers, placement, clock
+tree, outline, ports and pins. M-S2 ran the same with ``--record`` to
+write the ``shg_metal_eco`` rows of ``runs/signoff.csv``.
