@@ -10,25 +10,33 @@ are derived in :doc:`plan`.
 Revisions
 ---------
 
-The block exists in two revisions of the same synthesized netlist. The
-base is the layout of run 27. The ECO revision is made from the base's
-routed database by a change of pins, port buffers and wires that moves the
-readout bus to the west slot and meets the link neighbor's final budgets
-of 6.9 ns.
+The block exists in three revisions. The base is the layout of run 34,
+which carries 73 groups of spare cells in its base layers. The ECO
+revision (run 35) is made from the base's routed database by a change of
+pins, port buffers and wires that moves the readout bus to the west slot
+and meets the link neighbor's final budgets of 6.9 ns. The metal-only
+revision (run M1) is made from the ECO revision's routed database in metal
+alone, with 77 of the spares, and rejects a pair whose crystals share a
+transaxial index (:doc:`plan`, "Bin mapping").
 
-========  ==========================  ====================  ================
-Revision  Readout bus                 Lane and readout      Sign-off
-                                      budgets
-========  ==========================  ====================  ================
-Base      East slot of the north      4.7 ns                S6, SIGNOFF PASS
-          edge
-ECO       West slot of the north      6.9 ns                E4, SIGNOFF PASS
-          edge
-========  ==========================  ====================  ================
+==========  ==========================  ====================  ================
+Revision    Readout bus                 Lane and readout      Sign-off
+                                        budgets
+==========  ==========================  ====================  ================
+Base        East slot of the north      4.7 ns                S8, SIGNOFF PASS
+            edge
+ECO         West slot of the north      6.9 ns                E6, SIGNOFF PASS
+            edge
+Metal-only  As the ECO                  6.9 ns                M-S3, SIGNOFF
+                                                              PASS
+==========  ==========================  ====================  ================
 
-The chip integrates the ECO revision, because only it has the neighbor's
-final pin order and budgets. The base is kept as the reference that the
-ECO's pin check and frozen check compare against.
+The chip integrates the metal-only revision, because only it has the
+neighbor's final pin order and budgets and the range rule of its final
+coincidence sorter. Its pins, abstract, outline, supply straps and cells
+are the ECO revision's, so a chip that has placed the ECO revision takes it
+with new interconnect masks only. The base and the ECO revision are kept as
+the references that the pin checks and the frozen checks compare against.
 
 Outline and pins
 ----------------
@@ -82,12 +90,12 @@ straps. Straps that stop at an SRAM get fewer points than those that run
 the full height. The analysis holds every feed point at its ideal voltage
 and counts 6 mW for each macro.
 
-====================  =======================  =======================
-Rail                  Sign-off S6 (base)       Sign-off E4 (ECO)
-====================  =======================  =======================
-``VPWR``              3.32 mV, 0.18%           3.32 mV, 0.18%
-``VGND``              2.53 mV, 0.14%           2.53 mV, 0.14%
-====================  =======================  =======================
+====================  ====================  ====================  ====================
+Rail                  S8 (base)             E6 (ECO)              M-S3 (metal-only)
+====================  ====================  ====================  ====================
+``VPWR``              3.32 mV, 0.18%        3.32 mV, 0.18%        3.32 mV, 0.18%
+``VGND``              2.53 mV, 0.14%        2.53 mV, 0.14%        2.53 mV, 0.14%
+====================  ====================  ====================  ====================
 
 The block therefore uses 0.18% of the 3% budget on the worse rail, and the
 chip keeps 2.82% for its own grid, from the supply pads down to the
@@ -102,12 +110,12 @@ Metal fill
 The block contains standard-cell fill only (``sky130_fd_sc_hd__fill_*``,
 no decap cells) and no metal fill shapes on any layer. The sign-off DRC
 ran the kit's KLayout deck on the merged GDS with its density rules off,
-since the sign-off configurations of both revisions leave them disabled.
-At sign-offs S6 and E4 the deck ran 236 rules and gave no marker, and
-both note that density was not checked. The deck's front-end, back-end and
+since the sign-off configurations of all three revisions leave them
+disabled. At sign-offs S8, E6 and M-S3 the deck gave no marker, and each
+notes that density was not checked. The deck's front-end, back-end and
 grid rules were checked, with pin shapes counted as metal, but neither the
 minimum nor the maximum density of any layer was. The SRAMs were black
-boxes in both runs, so their insides were not checked either.
+boxes in every run, so their insides were not checked either.
 
 Metal fill and the density check are left to the chip. The abstract
 obstructs the whole block on every layer from nwell to met4, so a fill
@@ -125,20 +133,21 @@ macro clock pins. The port registers are the lane intake flops, the
 capture, 308 in all. The neighbor balances its own port registers to the
 mean arrival at these.
 
-The ECO left the tree as it was, and its figures differ from the base's
-by 6 ps at most. The figures come from ``make clock-report`` and ``make
-eco-clock-report`` in the release sign-off (``make signoff``) of run 27
-and its ECO. Times are in ns from the ``clk`` pin.
+Neither the ECO nor the metal-only change touched the tree, and their
+figures differ from the base's by 6 ps at most. The figures come from
+``make clock-report``, ``make eco-clock-report`` and ``make
+metal-clock-report`` in the release sign-off (``make signoff``) of
+release 1.1. Times are in ns from the ``clk`` pin.
 
-===============================  =========  =========  =========  =========
-Figure                           Base ss    Base ff    ECO ss     ECO ff
-===============================  =========  =========  =========  =========
-Insertion delay, largest         3.049      1.143      3.055      1.144
-Skew, macro pins included        0.433      0.145      0.433      0.144
-Port registers, mean arrival     2.837      1.075      2.843      1.076
-Port registers, farthest from    0.087      0.027      0.087      0.027
+===============================  ========  ========  ========  ========  ==========  ==========
+Figure                           Base ss   Base ff   ECO ss    ECO ff    Metal ss    Metal ff
+===============================  ========  ========  ========  ========  ==========  ==========
+Insertion delay, largest         3.005     1.150     3.000     1.148     2.999       1.148
+Skew, macro pins included        0.394     0.156     0.379     0.151     0.377       0.150
+Port registers, mean arrival     2.805     1.062     2.814     1.064     2.817       1.066
+Port registers, farthest from    0.062     0.022     0.060     0.021     0.061       0.022
 the mean
-===============================  =========  =========  =========  =========
+===============================  ========  ========  ========  ========  ==========  ==========
 
 The slow corner is ``ss_100C_1v60`` and the fast one ``ff_n40C_1v95``.
 
@@ -170,7 +179,7 @@ way. The ECO's functional constraints apply 6.9 ns to ``laneN_ready`` and
 of the block's constraints. The block therefore meets a tighter budget on
 the four ``laneN_ready`` outputs and on ``readout_ready`` than the list
 asks for, and the chip may give the neighbor up to 6.9 ns on those paths
-too. Sign-off E4 only requires the constraints to be no easier than the
+too. Sign-off only requires the constraints to be no easier than the
 list, so the 6.9 ns budgets on the handshakes pass it.
 
 Every input is driven as by a ``sky130_fd_sc_hd__buf_4``, and every output
@@ -187,13 +196,14 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the base into ``build/views``,
-and ``make eco-views`` those of the ECO into ``build/eco/views``. Both
-folders hold the same files, made the same way from each revision's
-database and its own constraints (the ECO's with the 6.9 ns budgets). Each
-timing model is written in a session of its own with only its corner
-loaded, from the functional constraints without the driving cell, so every
-view carries its own corner. Arcs through the SRAM rest on its
-typical-only timing view and are estimates.
+``make eco-views`` those of the ECO into ``build/eco/views``, and ``make
+metal-views`` those of the metal-only revision into ``build/metal/views``.
+The folders hold the same files, made the same way from each revision's
+database and its own constraints (the ECO's with the 6.9 ns budgets, which
+the metal-only revision shares). Each timing model is written in a session
+of its own with only its corner loaded, from the functional constraints
+without the driving cell, so every view carries its own corner. Arcs
+through the SRAM rest on its typical-only timing view and are estimates.
 
 =======================================  =====================================================
 File                                     Contents
@@ -211,22 +221,23 @@ typical and fast ones                    and minimum rules
                                          against the built tree
 =======================================  =====================================================
 
-As a check of the models, we read the clock-to-output of ``readout_valid``
-at its smallest clock slew and load from each Liberty file. The figures
-come from ``make views`` and ``make eco-views`` in the release sign-off of
-run 27 and its ECO.
+As a check of the models, we read the rising clock-to-output of
+``readout_valid`` at its smallest clock slew and load from each Liberty
+file. The figures come from the views of the release sign-off of release
+1.1.
 
 ==============  ============  ============  ============
 Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==============  ============  ============  ============
-Base            5.94 ns       3.18 ns       2.05 ns
-ECO             6.60 ns       3.51 ns       2.26 ns
+Base            5.81 ns       3.09 ns       2.00 ns
+ECO             6.08 ns       3.25 ns       2.11 ns
+Metal-only      6.08 ns       3.25 ns       2.11 ns
 ==============  ============  ============  ============
 
 Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
-0.33 to 0.36 times the slow model's in both revisions. Both targets stop
+0.34 to 0.36 times the slow model's in every revision. The targets stop
 with an error if any output's fast figure exceeds 0.8 of its slow one. The
-ECO's ``readout_valid`` is 0.66 ns slower at the slow corner than the
+ECO's ``readout_valid`` is 0.27 ns slower at the slow corner than the
 base's, since the readout outputs now run to the west end of the block.
 
 Metal-only revision
@@ -271,5 +282,5 @@ coupling, so the mean clock arrival, from which the port budgets count, is
 3 ps later at the slow corner (2.817 ns) and 2 ps later at the fast one
 (1.066 ns). Insertion delay and skew move by 2 ps at most. A chip that
 balances the neighbor's port registers to the ECO revision's mean arrival
-is off by that much. The figures and the open items are in
-``runs/metal-eco.rst``.
+is off by that much. The figures and the open items are in the run record
+*Metal-only revision: same-index pairs out of range*.

@@ -90,6 +90,9 @@ S7     34      SIGNOFF FAIL    record: the spares' cell area, 4.8% over      27:
                                release 1.0's
 M-S1   M1      SIGNOFF FAIL    record: no ``shg_metal_eco`` row yet          23:51     n/a
 M-S2   M1      SIGNOFF PASS    none; ``runs/signoff.csv`` written            26:35     n/a
+S8     34      SIGNOFF PASS    none, with the release bars                   27:37     n/a
+E6     35      SIGNOFF PASS    none, with the release bars                   22:24     n/a
+M-S3   M1      SIGNOFF PASS    none, with the release bars                   26:22     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -98,7 +101,11 @@ M-S2 on 4), memory the largest process. The records are :doc:`signoff-1`, :doc:`
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
 sign-off E5 on run 34 (SIGNOFF PASS with ``--record``), and the base's
-renewed record are in :doc:`spares`.
+renewed record are in :doc:`spares`. The record file of release 1.1 was
+written on run 34, run 35 and M1 by runs R2, R3 and R4, each with
+``--record`` on the checks that give the main figures, and S8, E6 and M-S3
+are the release sign-off of :doc:`release-1.1`, from one ``make signoff``
+on an empty build folder; their memory was not recorded.
 
 Run M1 is the metal-only revision ``shg_metal_eco`` of release 1.1, made on
 run 35's ECO at commit bf4e9ac, and recorded in

@@ -98,9 +98,10 @@ Check               Figure                                     Result
 ``metal-spares``    77 cells in 12 groups, the farthest 119,   pass
                     138, 105 and 152 um from the flops of
                     lanes 0 to 3; 5, 4, 0 and 0 complete
-                    groups left within 200 um, 61 in the block
-``metal-wiring``    83 existing nets rerouted and 77 new, only pass
-                    change nets; 561 clock nets and the
+                    groups left within 200 um, 61 in the
+                    block
+``metal-wiring``    83 existing nets rerouted and 77 new,      pass
+                    only change nets; 561 clock nets and the
                     special nets equal
 ``metal-xor``       mcon, met1, via, met2, via2, met3, via3    pass
                     and met4 differ, no other layer

@@ -1,98 +1,268 @@
-Sign-off excerpts
-=================
+Sign-off excerpts of release 1.1
+================================
 
-Lines from the fourth whole sign-off, which ``make signoff
-SIGNOFF_ARGS=--record`` ran on the layout of run 14 after the crossings
-fault and the hand-off views were added. It ended in SIGNOFF PASS and
-wrote ``runs/signoff.csv``, whose figures did not move. The sign-off took
-30 minutes on 8 threads, and the kit's DRC deck ended last, at 28
-minutes. The project's own checks followed and passed: the
-clock report, the scan shift of all nine chains, the floorplan check on
-the floorplan, placed and final layouts, the four-state reset check, and
-the sustained rate at queue depths 6, 8 and 16 (3.48, 3.59 and 3.78
-increments per cycle). The whole of ``make signoff`` took 40.6 minutes,
-with at most 8.6 GB in one process.
+Lines from the release sign-off of release 1.1, which one ``make signoff``
+ran on 8 threads from an empty build folder at commit 85b0b8d: S8 on the
+base (run 34), E6 on the ECO revision (run 35) and M-S3 on the metal-only
+revision (run M1), each with the release bars. The whole run is recorded in
+*Release 1.1 sign-off*. Each level's worst setup path at the slow corner
+and worst hold path at the fast corner in the ``func`` mode follow, with
+the clock network up to the launching and capturing pins left out.
 
-Verdict
--------
+Base (S8)
+---------
 
 ::
 
-   PASS  crossings    5 of 5 items passed, 150 s
-   PASS  antenna      1 of 1 items passed, 308 s
-   PASS  electrical   19 of 19 items passed, 543 s
-   PASS  slack        45 of 45 items passed, 544 s
-   PASS  clocks       16 of 16 items passed, 707 s
-   PASS  ir           2 of 2 items passed, 930 s
-   PASS  lvs          10 of 10 items passed, 994 s
-   PASS  drc          3 of 3 items passed, 1659 s
-   PASS  faults       1 of 1 items passed, 134 s
-   SIGNOFF PASS shg: 30 passed; not applicable: frozen, rebuilt, levels, record
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  crossings    5 of 5 items passed, 117 s
+   PASS  antenna      1 of 1 items passed, 262 s
+   PASS  slack        45 of 45 items passed, 363 s
+   PASS  clocks       16 of 16 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 603 s
+   PASS  lvs          10 of 10 items passed, 716 s
+   PASS  drc          3 of 3 items passed, 1491 s
+   PASS  faults       1 of 1 items passed, 166 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shg: 31 passed; not applicable: frozen, rebuilt, levels
 
-Timing
-------
+The worst setup path runs from mapper 0's bank field through the set
+manager's count of increments in flight, most of it a chain of full
+adders:
 
-=========  ================  ==============  ===============
-Mode       Corner            Setup (ns)      Hold (ns)
-=========  ================  ==============  ===============
-func       ss_100C_1v60      +1.223          +0.463
-func       tt_025C_1v80      +4.135          +0.151
-func       ff_n40C_1v95      +4.764          +0.062
-shift      ss_100C_1v60      +15.887         +0.463
-shift      tt_025C_1v80      +17.468         +0.151
-shift      ff_n40C_1v95      +18.098         +0.062
-=========  ================  ==============  ===============
+::
 
-No path fails, so the total negative slack is 0 in every mode and corner.
-Paths that touch the SRAM rest on its typical-only view and are estimates.
+   Startpoint: u_mapper0.map_bank[0]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_set_manager.in_flight[7]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
 
-Clock tree
-----------
+                       0.1319    0.0004    2.7802 ^ u_mapper0.map_bank[0]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_2)
+        8   41.2365    0.3394    1.3189    4.0992 v u_mapper0.map_bank[0]$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxtp_2)
+        4   13.1935    0.2262    0.3492    4.4484 ^ _3560_/Y (sky130_fd_sc_hd__nand2_1)
+        1    3.6804    0.1571    0.2057    4.6540 v _3575_/Y (sky130_fd_sc_hd__o22ai_1)
+        1    3.1280    0.3838    0.4086    5.0626 ^ _3576_/Y (sky130_fd_sc_hd__a221oi_1)
+        1    3.6562    0.2238    0.3861    5.4488 v _3577_/Y (sky130_fd_sc_hd__o221ai_1)
+        1    4.9752    0.1907    0.2601    5.7089 ^ remap4752/Y (sky130_fd_sc_hd__nor2_1)
+        1    4.7330    0.1163    0.1764    5.8852 v remap4955/Y (sky130_fd_sc_hd__nand3_2)
+        2   23.6314    0.1782    0.2031    6.0884 ^ remap4956/Y (sky130_fd_sc_hd__inv_2)
+        2   12.2341    0.0852    0.1454    6.2337 v remap4342/Y (sky130_fd_sc_hd__nand2_4)
+        2   12.6068    0.0774    0.3735    6.6072 v _4343_/X (sky130_fd_sc_hd__and4b_4)
+        2    9.8008    0.1009    0.1051    6.7123 ^ _4362_/Y (sky130_fd_sc_hd__nand2_4)
+        2   11.0313    0.1790    0.9923    7.7046 v _4364_/SUM (sky130_fd_sc_hd__fa_2)
+        1    5.3834    0.0956    0.1572    7.8618 ^ _4366_/Y (sky130_fd_sc_hd__inv_1)
+        2   12.3428    0.1296    0.1531    8.0149 v _4367_/Y (sky130_fd_sc_hd__nand2_2)
+        1    5.7844    0.1064    0.2815    8.2965 v remap4811/Y (sky130_fd_sc_hd__xnor2_2)
+        1   18.8700    0.1443    0.1734    8.4699 ^ remap4812/Y (sky130_fd_sc_hd__inv_2)
+        3   99.8427    0.1237    0.1581    8.6280 v u_set_manager._0740_/Y (sky130_fd_sc_hd__inv_8)
+        1    6.5467    0.1245    0.1798    8.8078 ^ u_set_manager._0741_/Y (sky130_fd_sc_hd__nor2_4)
+        1    5.9072    0.1552    0.9663    9.7741 v u_set_manager._0742_/SUM (sky130_fd_sc_hd__fa_2)
+        1    7.6045    0.1356    0.7797   10.5538 v u_set_manager._0743_/COUT (sky130_fd_sc_hd__fa_2)
+        2   11.0554    0.1526    0.7999   11.3537 v u_set_manager._0749_/COUT (sky130_fd_sc_hd__fa_2)
+        1    4.7653    0.0813    0.1329   11.4866 ^ remap4839/Y (sky130_fd_sc_hd__nand2_2)
+        1   11.3808    0.0552    0.0910   11.5776 v remap4840/Y (sky130_fd_sc_hd__inv_2)
+        1    8.2537    0.1383    0.7442   12.3219 v u_set_manager._0754_/COUT (sky130_fd_sc_hd__fa_2)
+        2    7.4850    0.1348    0.7719   13.0937 v u_set_manager._0755_/COUT (sky130_fd_sc_hd__fa_2)
+        1    2.8680    0.0511    0.0964   13.1901 ^ rebuffer3696/Y (sky130_fd_sc_hd__clkinv_1)
+        1    5.5603    0.1304    0.3155   13.5056 ^ u_set_manager._0759_/X (sky130_fd_sc_hd__maj3_1)
+        1    2.5450    0.0993    0.1476   13.6532 v u_set_manager._0761_/X (sky130_fd_sc_hd__xor2_1)
+                       0.0993    0.0001   13.6533 v u_set_manager.in_flight[7]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                          13.6533   data arrival time
+                       0.1432    0.0023   15.8414 ^ u_set_manager.in_flight[7]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.4000   15.4414   clock uncertainty
+                                 0.0914   15.5328   clock reconvergence pessimism
+                                -0.6538   14.8790   library setup time
+                                          14.8790   data required time
+                                         -13.6533   data arrival time
+                                           1.2256   slack (MET)
 
-Sign-off gives a mean arrival of 2.900 ns for ``clk`` at the slow corner
-(1.626 ns typical, 1.088 ns fast), 0.304 ns of skew between registers, port
-registers within 0.109 ns of the mean, and 108.9 ps of clock slew at the
-typical corner. The project's clock report, on the same layout with the
-late arrival of every sink and the macros' clock pins::
+The worst hold path is a lane input into its intake flop:
 
-   corner         mode     sinks  macro insertion     skew  port_regs  port_mean port_off
-   ss_100C_1v60   func      3834     16    3.351    0.422        308      3.045    0.114
-   ss_100C_1v60   shift     3834     16    3.351    0.422        308      3.045    0.114
-   ff_n40C_1v95   func      3834     16    1.265    0.170        308      1.143    0.038
-   ff_n40C_1v95   shift     3834     16    1.265    0.170        308      1.143    0.038
+::
 
-Power and drop
---------------
+   Startpoint: lane1_data[6] (input port clocked by clk)
+   Endpoint: u_intake1.skid_data[6]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
 
-On the bench's workload the block takes 103.8 mW, of which 81.3 mW is the
-eight macros (6 mW each from the locked limits, on top of what their
-Liberty gives) and 6.1 mW the clock. Fed at the 432 VPWR and 401 VGND points
-where the chip's met5 straps will cross the block's met4 straps, the static
-drop is 3.32 mV (0.18 %) on VPWR and 2.53 mV (0.14 %) on VGND, against 3 %.
-The macro power is an estimate.
+                       0.0787    0.0015    0.9610 ^ u_gate_frame.u_respiratory.ticks[15]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 0.0000    0.9610 ^ input external delay
+        1    3.0139    0.0173    0.0060    0.9670 ^ lane1_data[6] (in)
+        2   34.8897    0.1301    0.1271    1.0941 ^ port_lane1_data_6/X (sky130_fd_sc_hd__buf_2)
+                       0.1302    0.0023    1.0964 ^ u_intake1.skid_data[6]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)
+                                           1.0964   data arrival time
+                       0.0582    0.0004    1.0622 ^ u_intake1.skid_data[6]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                                 0.0500    1.1122   clock uncertainty
+                                 0.0000    1.1122   clock reconvergence pessimism
+                                -0.1226    0.9896   library hold time
+                                           0.9896   data required time
+                                          -1.0964   data arrival time
+                                           0.1068   slack (MET)
 
-Layout
-------
+ECO revision (E6)
+-----------------
 
-=========================  ===================
-Figure                     Value
-=========================  ===================
-Core                       3300.04 x 1651.04 um
-Utilization                46.87 %
-Placed cells               20,240
-Cell area                  226,223 um2
-Wire                       1,777,594 um (met1 504,677; met2 515,786; met3 507,901; met4 249,230; met5 0)
-Vias                       204,264
-Router violations          0
-=========================  ===================
+::
 
-Left out or estimated
----------------------
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  frozen       7 of 7 items passed, 215 s
+   PASS  antenna      1 of 1 items passed, 337 s
+   PASS  slack        45 of 45 items passed, 349 s
+   PASS  clocks       16 of 16 items passed, 408 s
+   PASS  ir           2 of 2 items passed, 673 s
+   PASS  lvs          10 of 10 items passed, 693 s
+   PASS  drc          3 of 3 items passed, 1345 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS shg_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Sign-off notes that density was not checked, that the router's checker
-skips some LEF58_ENCLOSURE rules, that nets with a non-default rule were
-held to the plain spacing, and that the SRAM is a black box in LVS. The
-faults check copied the project without 405 built files of over 1 MB,
-which its build makes again. The mutant run left three survivors in the
-bank queue, the increment pipeline and the streamer, which belong to the
-bench.
+The worst setup path starts at ``readout_ready``, which now enters at the
+west end of the north edge, 6.9 ns after the mean clock arrival, and runs
+to the streamer's output register:
+
+::
+
+   Startpoint: readout_ready (input port clocked by clk)
+   Endpoint: u_streamer.readout_data[23]$_DFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+
+                       0.1425    0.0003    2.8141 ^ u_intake0.skid_data[6]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                                 6.9000    9.7141 v input external delay
+        1   18.5901    0.0737    0.0616    9.7757 v readout_ready (in)
+        1   35.1336    0.0940    0.1240    9.8997 ^ port_readout_ready/Y (sky130_fd_sc_hd__inv_8)
+        1  196.2806    0.1320    0.1307   10.0304 v rebuffer5285/Y (sky130_fd_sc_hd__inv_16)
+        1  289.7759    0.3952    0.3778   10.4082 ^ rebuffer5286/Y (sky130_fd_sc_hd__inv_16)
+        1   18.3596    0.1516    0.3730   10.7813 v remap4997/Y (sky130_fd_sc_hd__nand2_4)
+        1   35.1926    0.1000    0.1647   10.9460 ^ rebuffer4243/Y (sky130_fd_sc_hd__inv_8)
+        1  172.2675    0.0872    0.0935   11.0395 v rebuffer5314/Y (sky130_fd_sc_hd__inv_16)
+        1   10.9562    0.0776    0.2889   11.3283 ^ rebuffer5315/Y (sky130_fd_sc_hd__inv_8)
+        4   37.8096    0.0881    0.1141   11.4424 v rebuffer4244/Y (sky130_fd_sc_hd__inv_4)
+        3   18.8913    0.0896    0.4127   11.8551 v u_streamer._0701_/X (sky130_fd_sc_hd__and4_4)
+        2   13.8742    0.0885    0.3001   12.1551 v rebuffer1874/X (sky130_fd_sc_hd__buf_2)
+       10   46.1924    0.0919    0.2820   12.4372 v rebuffer5340/X (sky130_fd_sc_hd__buf_6)
+        1    2.7901    0.0708    0.3544   12.7916 v u_streamer._0794_/X (sky130_fd_sc_hd__a22o_1)
+        1    7.3035    0.1349    0.5713   13.3630 v u_streamer._0795_/X (sky130_fd_sc_hd__a221o_1)
+        1    3.1548    0.0953    0.5417   13.9047 v u_streamer._0796_/X (sky130_fd_sc_hd__a221o_1)
+                       0.0953    0.0001   13.9048 v u_streamer.readout_data[23]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                          13.9048   data arrival time
+                       0.1491    0.0025   15.8254 ^ u_streamer.readout_data[23]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.4000   15.4254   clock uncertainty
+                                 0.0000   15.4254   clock reconvergence pessimism
+                                -0.6507   14.7747   library setup time
+                                          14.7747   data required time
+                                         -13.9048   data arrival time
+                                           0.8699   slack (MET)
+
+The worst hold path is again a lane input, behind a hold buffer:
+
+::
+
+   Startpoint: lane1_data[23] (input port clocked by clk)
+   Endpoint: u_intake1.skid_data[23]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+                       0.0647    0.0006    0.9631 ^ u_bank_router.g_queue[1].u_queue.entry_addr[142]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                 0.0000    0.9631 ^ input external delay
+        1    3.4819    0.0181    0.0069    0.9700 ^ lane1_data[23] (in)
+        2   12.3294    0.1124    0.0992    1.0692 ^ port_lane1_data_23/X (sky130_fd_sc_hd__buf_1)
+        1    2.4862    0.0307    0.0559    1.1251 ^ hold5073/X (sky130_fd_sc_hd__clkbuf_1)
+                       0.0307    0.0000    1.1251 ^ u_intake1.skid_data[23]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)
+                                           1.1251   data arrival time
+                       0.0639    0.0007    1.0702 ^ u_intake1.skid_data[23]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                                 0.0500    1.1202   clock uncertainty
+                                 0.0000    1.1202   clock reconvergence pessimism
+                                -0.1035    1.0167   library hold time
+                                           1.0167   data required time
+                                          -1.1251   data arrival time
+                                           0.1085   slack (MET)
+
+Metal-only revision (M-S3)
+--------------------------
+
+::
+
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  antenna      1 of 1 items passed, 345 s
+   PASS  frozen       6 of 6 items passed, 422 s
+   PASS  rtl          6 of 6 items passed, 463 s
+   PASS  bench        16 of 16 items passed, 466 s
+   PASS  slack        45 of 45 items passed, 530 s
+   PASS  clocks       16 of 16 items passed, 615 s
+   PASS  ir           2 of 2 items passed, 741 s
+   PASS  lvs          10 of 10 items passed, 890 s
+   PASS  drc          3 of 3 items passed, 1582 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shg_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check found no change to the base layers, placement, clock
+tree, outline, ports or pins, and counted 160 nets rerouted. The worst
+setup path is the ECO revision's, 6 ps shorter of slack, since the
+metal-only change leaves the streamer and its port alone and only the
+extraction of the neighbouring wires moved:
+
+::
+
+   Startpoint: readout_ready (input port clocked by clk)
+   Endpoint: u_streamer.readout_data[23]$_DFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+
+                       0.1425    0.0012    2.8169 ^ u_timebase_rx.count_prev[6]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 6.9000    9.7169 v input external delay
+        1   18.5901    0.0737    0.0616    9.7786 v readout_ready (in)
+        1   35.1336    0.0940    0.1240    9.9026 ^ port_readout_ready/Y (sky130_fd_sc_hd__inv_8)
+        1  196.2806    0.1320    0.1307   10.0333 v rebuffer5285/Y (sky130_fd_sc_hd__inv_16)
+        1  292.1524    0.3984    0.3802   10.4135 ^ rebuffer5286/Y (sky130_fd_sc_hd__inv_16)
+        1   18.3596    0.1521    0.3742   10.7877 v remap4997/Y (sky130_fd_sc_hd__nand2_4)
+        1   35.1926    0.1000    0.1650   10.9527 ^ rebuffer4243/Y (sky130_fd_sc_hd__inv_8)
+        1  172.2675    0.0872    0.0935   11.0462 v rebuffer5314/Y (sky130_fd_sc_hd__inv_16)
+        1   10.9562    0.0776    0.2889   11.3351 ^ rebuffer5315/Y (sky130_fd_sc_hd__inv_8)
+        4   37.8096    0.0881    0.1141   11.4492 v rebuffer4244/Y (sky130_fd_sc_hd__inv_4)
+        3   18.8913    0.0896    0.4127   11.8618 v u_streamer._0701_/X (sky130_fd_sc_hd__and4_4)
+        2   13.8742    0.0885    0.3001   12.1619 v rebuffer1874/X (sky130_fd_sc_hd__buf_2)
+       10   46.1924    0.0919    0.2820   12.4439 v rebuffer5340/X (sky130_fd_sc_hd__buf_6)
+        1    2.7901    0.0708    0.3544   12.7984 v u_streamer._0794_/X (sky130_fd_sc_hd__a22o_1)
+        1    7.3035    0.1349    0.5713   13.3697 v u_streamer._0795_/X (sky130_fd_sc_hd__a221o_1)
+        1    3.1548    0.0953    0.5417   13.9114 v u_streamer._0796_/X (sky130_fd_sc_hd__a221o_1)
+                       0.0953    0.0001   13.9116 v u_streamer.readout_data[23]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                          13.9116   data arrival time
+                       0.1491    0.0025   15.8267 ^ u_streamer.readout_data[23]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.4000   15.4267   clock uncertainty
+                                 0.0000   15.4267   clock reconvergence pessimism
+                                -0.6507   14.7760   library setup time
+                                          14.7760   data required time
+                                         -13.9116   data arrival time
+                                           0.8644   slack (MET)
+
+The worst hold path is the ECO revision's too:
+
+::
+
+   Startpoint: lane1_data[23] (input port clocked by clk)
+   Endpoint: u_intake1.skid_data[23]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+                       0.0630    0.0004    0.9641 ^ u_intake0.head_data[12]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                                 0.0000    0.9641 ^ input external delay
+        1    3.4819    0.0181    0.0069    0.9710 ^ lane1_data[23] (in)
+        2   12.3294    0.1124    0.0992    1.0702 ^ port_lane1_data_23/X (sky130_fd_sc_hd__buf_1)
+        1    2.4862    0.0307    0.0559    1.1261 ^ hold5073/X (sky130_fd_sc_hd__clkbuf_1)
+                       0.0307    0.0000    1.1261 ^ u_intake1.skid_data[23]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)
+                                           1.1261   data arrival time
+                       0.0639    0.0007    1.0709 ^ u_intake1.skid_data[23]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+                                 0.0500    1.1209   clock uncertainty
+                                 0.0000    1.1209   clock reconvergence pessimism
+                                -0.1035    1.0174   library hold time
+                                           1.0174   data required time
+                                          -1.1261   data arrival time
+                                           0.1087   slack (MET)
