@@ -141,7 +141,8 @@ worst endpoint is the output ``readout_data[11]``, whose budget counts
 from a reference register. Sign-off's own session picks
 ``u_config.g_frame_table[1].length[9]`` at the fast corner and another
 register at the slow one, and the flow's session takes one register for
-both, with the helper's version for the place-and-route tool. A session
+both, through the place-and-route tool's copy of sign-off's SDC
+procedures. A session
 with the fast corner alone still read +4.124 ns, so the choice of register
 and not the corner count makes the gap. On run 33's ECO the flow and sign-off
 agree within 8 ps at both corners. Fast setup is 4 ns above its limit on

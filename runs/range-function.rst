@@ -82,14 +82,15 @@ with the final one), so part of the difference in wall time is load.
 Registers, rates and the phase unit
 -----------------------------------
 
-``make range-registers RANGE_LAYOUT_NETLIST=/var/cache/shg-release/eco/6_eco.v``
-passed in 4 s::
+With the ECO revision's final netlist of the release 1.0 build as the
+layout netlist (its build folder is shown as ``release-1.0`` below), ``make
+range-registers`` passed in 4 s::
 
    build/synth/shg.v: 3885 flip-flops, 0 latches, 33 clock gates
    build/range/synth/shg.v: 3885 flip-flops, 0 latches, 33 clock gates
-   /var/cache/shg-release/eco/6_eco.v: 3885 flip-flops, 0 latches, 33 clock gates
+   release-1.0/eco/6_eco.v: 3885 flip-flops, 0 latches, 33 clock gates
    build/range/synth/shg.v against build/synth/shg.v: 0 added, 0 removed, 0 of another kind
-   /var/cache/shg-release/eco/6_eco.v against build/synth/shg.v: 0 added, 0 removed, 0 of another kind
+   release-1.0/eco/6_eco.v against build/synth/shg.v: 0 added, 0 removed, 0 of another kind
    check_registers: PASS
 
 It failed on a copy of the RTL patch that registers the same-index test in

@@ -12,10 +12,10 @@ Build
 -----
 
 The build folder started empty. Synthesis and the floorplan were copied
-from the release build of run 27 (``/var/cache/shg-release``), whose input
-checksums equal this branch's for every stage, so that ``make`` took them as
+from the release build of run 27, whose input
+checksums equal this commit's for every stage, so that ``make`` took them as
 built: the netlist, the floorplan and its 45.00% are release 1.0's. Every
-stage from placement on ran on this branch, on 4 threads (``make gds
+stage from placement on ran on this commit, on 4 threads (``make gds
 NUM_THREADS=4``, then ``make eco NUM_THREADS=4 ECO_THREADS=4``). Placement
 to the merged GDS takes about a minute, the ECO about 25 seconds.
 
@@ -167,16 +167,13 @@ not a single cell's place, which equals the earlier ECO's for all
 components, but the detailed routes of 115 nets. The commit message's
 reading, that the first call did not hold, is therefore wrong; the call
 perturbs the router, and the ECO was built and checked again after it.
-The hand-off file ``/var/cache/shg-handoff/spares-ready`` first named
-c108cbd and was rewritten to f3a5bd7 with the rebuilt ECO; the database
-paths did not change.
 
 Whole sign-off
 --------------
 
-S7 is the whole sign-off of run 34's base, on 4 threads under the
-machine's lock (``flock /var/cache/signoff.lock signoff run
-signoff/shg.toml -j 4 --out build/signoff-spares-full``, commit 4592865,
+S7 is the whole sign-off of run 34's base, on 4 threads, with no other
+whole sign-off on the machine (``signoff run signoff/shg.toml -j 4 --out
+build/signoff-spares-full``, commit 4592865,
 whose base layout is c108cbd's). It took 27:25. Every check passed but
 ``record``::
 
