@@ -5,10 +5,13 @@ if {![info exists sdc_mode]} {
 }
 
 # Core clock
+if {![info exists core_period]} {
+  set core_period 13.333
+}
 if {$sdc_mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 13.333
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
