@@ -59,7 +59,7 @@ HOLD_MARGIN ?= 0.1
 
 include tools/flow.mk
 
-export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS
+export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS FLOW_HOOKS
 export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN REPORT_DIR
 export CORE_ROWS CORE_SITES FROZEN_DIE_UM
 
@@ -120,7 +120,7 @@ synth: $(NETLIST)
 # Floorplan: outline, macros, pins, grid, blockages and scan flops
 FLOORPLAN_INPUTS = $(KIT_FILES) $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl \
-  flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
+  flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/floorplan.sha256: FORCE $(NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES))
 
@@ -135,7 +135,7 @@ floorplan: $(FLOORPLAN_DB)
 
 # Placement: global placement, scan chains, repair of slew and load
 PLACE_INPUTS = $(KIT_FILES) $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/run_place.tcl flow/place.tcl flow/spares.tcl flow/port_cells.tcl \
-  flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK)
+  flow/scan_stitch.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/place.sha256: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY))
 
@@ -150,7 +150,7 @@ place: $(PLACE_DB)
 
 # Clock tree: trees of clk and timebase_clk, repair of setup and hold
 CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl \
-  tools/flow.mk $(PNR_HOOK)
+  tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
 	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
 
@@ -165,7 +165,7 @@ cts: $(CTS_DB)
 
 # Routing: global route, antenna repair, detailed route
 ROUTE_INPUTS = $(KIT_FILES) $(CTS_DB) $(SDC_FILES) flow/setup.tcl flow/run_route.tcl flow/route.tcl flow/report.tcl \
-  tools/flow.mk $(PNR_HOOK)
+  tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/route.sha256: FORCE $(CTS_DB)
 	$(call stamp,$(ROUTE_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
 
@@ -180,7 +180,7 @@ route: $(ROUTE_DB)
 
 # Final checks, netlist and DEF
 FINAL_INPUTS = $(KIT_FILES) $(ROUTE_DB) $(SDC_FILES) flow/setup.tcl flow/run_finish.tcl flow/finish.tcl flow/port_cells.tcl flow/report.tcl \
-  tools/flow.mk $(PNR_HOOK)
+  tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/final.sha256: FORCE $(ROUTE_DB)
 	$(call stamp,$(FINAL_INPUTS),)
 
@@ -408,3 +408,4 @@ include eco/eco.mk
 include eco/range.mk
 
 include eco/metal_eco.mk
+include fast/fast.mk

@@ -14,6 +14,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Trunk of clk from its pin to taps in the channels, then trees below the
 # taps and the clock gates, and of timebase_clk
 source flow/clock_trunk.tcl
+flow_hook before_tree
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -clk_nets $tree_nets {*}$tree_options
@@ -61,6 +62,7 @@ save_stage 4_1_tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+flow_hook after_tree
 estimate_parasitics -placement
 
 # Each synchronizer's first stage feeds its second through a bare wire. A

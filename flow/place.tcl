@@ -1,6 +1,7 @@
 # Global placement with scan stitching between two passes
 
 set density $::env(PLACE_DENSITY)
+flow_hook before_placement
 
 # A first pass gives the flops places to order the chains by
 global_placement -density $density -random_seed 1
@@ -20,6 +21,7 @@ source flow/spares.tcl
 place_spares
 save_stage 3_2_spares
 
+flow_hook before_repair
 estimate_parasitics -placement
 buffer_ports
 repair_design

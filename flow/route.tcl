@@ -33,6 +33,7 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 save_stage 5_1_global_route
 
 # Timing on the global routes, then routes for what repair changed
+flow_hook before_route_repair
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

@@ -53,3 +53,16 @@ set tree_options {}
 if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
 }
+
+# Settings of a variant of the block, such as a speed grade: each file may
+# define procedures hook_NAME, which the stages call at their named points
+proc flow_hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
