@@ -1,0 +1,65 @@
+# Speed grade of shg at 100 MHz: the metal-only revision's function, a new
+# layout in the ECO revision's outline and pins, and the grade's own budgets
+include = ["signoff/shg_fast.limits.toml", "signoff/shg_power_sources.toml"]
+name = "shg_fast"
+design = "designs/shg_fast.json"
+
+[vars]
+fast = "build/fast/flow"
+
+[files]
+synth = "build/fast/synth/shg.v"
+def = "$fast/6_final.def"
+gds = "$fast/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["fast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["fast/shift.sdc"]
+
+# Scan ports are timed in shift only; the lanes and readout keep their
+# functional budgets there too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["lane*", "readout*"]
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/fast/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_set*_bank*.u_macro/addr0*", "u_set*_bank*.u_macro/addr1*", "u_set*_bank*.u_macro/wmask0*"]
+reason = "the macro's Liberty limits these pins to 0.04 ns, which no cell of the kit can drive; the SDC's 1.5 ns limit binds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cardiac_trigger", "respiratory_trigger"]
+reason = "asynchronous trigger pins, each through a two-flop synchronizer before its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.count_gray*", "u_timebase.running_flag"]
+reason = "Gray-coded time count and its running flag, each bit through a two-flop synchronizer; a sample is used only on a step of one"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "timebase_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer of its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are added by the layout flow after synthesis"
