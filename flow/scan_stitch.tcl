@@ -133,7 +133,40 @@ proc split_west_to_east {strings parts} {
     }
   }
   lappend groups $group
+
+  # A synchronizer's stages stay together, so a cut can leave parts two or
+  # more flops apart. Strings then move across the cuts, from the largest
+  # part towards the smallest, until every part is within one flop.
+  for {set round 0} {$round < 1000} {incr round} {
+    set sizes [lmap group $groups {flop_count $group}]
+    set largest [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]
+    set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+    if {[lindex $sizes $largest] - [lindex $sizes $smallest] <= 1} {
+      break
+    }
+    if {$largest < $smallest} {
+      for {set index $largest} {$index < $smallest} {incr index} {
+        set moved [lindex $groups $index end]
+        lset groups $index [lrange [lindex $groups $index] 0 end-1]
+        lset groups [expr {$index + 1}] [linsert [lindex $groups [expr {$index + 1}]] 0 $moved]
+      }
+    } else {
+      for {set index $largest} {$index > $smallest} {incr index -1} {
+        set moved [lindex $groups $index 0]
+        lset groups $index [lrange [lindex $groups $index] 1 end]
+        lset groups [expr {$index - 1}] [linsert [lindex $groups [expr {$index - 1}]] end $moved]
+      }
+    }
+  }
   return $groups
+}
+
+proc flop_count {strings} {
+  set count 0
+  foreach string $strings {
+    incr count [llength [lindex $string 2]]
+  }
+  return $count
 }
 
 set chains {}
