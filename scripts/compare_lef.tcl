@@ -1,11 +1,18 @@
 # Two abstracts of the block compared pin by pin
 #
-# tclsh scripts/compare_lef.tcl START.lef FINAL.lef
+# tclsh scripts/compare_lef.tcl [-shapes] START.lef FINAL.lef
 #
 # Every PIN block must be the same text in both, and every other line the
 # same in the same order. Only the order of the PIN blocks may differ: a
 # database read from DEF lists the supply pins first. Exits 1 otherwise.
+# With -shapes, the ANTENNA lines are left out of the pins, for a layout of
+# its own behind the same pins: their figures follow the wiring inside.
 
+set antenna_lines 1
+if {[lindex $argv 0] eq "-shapes"} {
+  set antenna_lines 0
+  set argv [lrange $argv 1 end]
+}
 lassign $argv start_lef final_lef
 
 proc read_abstract {path} {
@@ -20,6 +27,9 @@ proc read_abstract {path} {
       continue
     }
     if {$pin ne ""} {
+      if {!$::antenna_lines && [regexp {^\s*ANTENNA} $line]} {
+        continue
+      }
       lappend block $line
       if {[string trim $line] eq "END $pin"} {
         dict set pins $pin $block
@@ -65,4 +75,5 @@ if {$failures > 0} {
   puts "compare_lef: $failures differences"
   exit 1
 }
-puts "compare_lef: $final_lef equals $start_lef, [dict size $start_pins] pins and the obstructions"
+set compared [expr {$antenna_lines ? "pins" : "pins without their antenna figures"}]
+puts "compare_lef: $final_lef equals $start_lef, [dict size $start_pins] $compared and the obstructions"
