@@ -301,12 +301,13 @@ power-sources: $(FINAL_DB)
 	$(CHECK_ENV) SOURCES_DEF=$(FINAL_DEF) SOURCES_FILE=$(POWER_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
 
 # Layout picture of the routed block
+PICTURE ?= doc/layout.png
 picture: $(FINAL_DB)
-	@rm -f doc/layout.png
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def_file=$(FINAL_DEF) -rd png_file=doc/layout.png \
+	@rm -f $(PICTURE)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def_file=$(FINAL_DEF) -rd png_file=$(PICTURE) \
 	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	@test -s doc/layout.png
+	@test -s $(PICTURE)
 
 # Hand-off views: GDS, abstract, netlist, and Liberty and SPEF at three
 # corners, each corner in a session of its own, then the SDC of each mode
@@ -333,13 +334,15 @@ define write_views
 	@ls -l $(3)
 endef
 
+VIEW_SDC_DIR ?= constraints
 views: $(FINAL_GDS)
-	$(call write_views,$(FINAL_DB),constraints,$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
+	$(call write_views,$(FINAL_DB),$(VIEW_SDC_DIR),$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
-# Sign-off of all three levels: the base's whole run and own checks, the ECO
-# revision's with its pin check, and the metal-only revision's with its
-# comparison against the ECO revision. Between layouts, signoff-quick times
-# the layout and checks its limits alone.
+# Sign-off of all four levels: the base's whole run and own checks, the ECO
+# revision's with its pin check, the metal-only revision's with its
+# comparison against the ECO revision, and the speed grade's with its own
+# checks. Between layouts, signoff-quick times the layout and checks its
+# limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
@@ -354,6 +357,8 @@ signoff: $(FINAL_GDS) power-sources
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 # The four-state reset check and the rate at each queue depth. A script that
@@ -373,7 +378,7 @@ signoff-quick: $(FINAL_GDS) power-sources
 # rate at each queue depth, the four-state reset check, the phase unit bench,
 # the function checks of the metal-only revision's patched sources, and the
 # flow through global placement with its floorplan check, equivalence and
-# the early sign-off of every level
+# the early sign-off of every level, the speed grade's included
 FUNCTION_OUT := $(BUILD)/signoff-function
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
@@ -382,6 +387,7 @@ test:
 	$(MAKE) --no-print-directory phase-bench
 	$(MAKE) --no-print-directory range-function
 	$(MAKE) --no-print-directory ci
+	$(MAKE) --no-print-directory fast-ci
 
 # Phase unit alone, at heart and breath intervals with a tick in every cycle,
 # in the four-state simulator. PHASE_RTL can name a changed copy of the unit.

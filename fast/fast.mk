@@ -16,18 +16,21 @@ FAST_VARS = BUILD=$(FAST_DIR) RTL_DIR=$(FAST_SRC)/rtl SDC_FILE=fast/func.sdc \
   SIGNOFF_CONFIG=$(FAST_CONFIG) FLOW_HOOKS="$(FAST_HOOKS)"
 FAST_HOOKS ?= $(wildcard fast/wire_rc.tcl fast/regions.tcl)
 
-.PHONY: fast-src fast-early fast-function
+.PHONY: fast-src fast-early fast-function fast-ci fast-views fast-power-sources fast-own-checks fast-xcheck fast-rate fast-phase-bench fast-signoff-quick fast-signoff fast-picture
 
-# The patches must apply exactly, with no offset or fuzz
+# The patches must apply exactly, with no offset or fuzz. The sources are
+# patched in a scratch folder and copied over by content, so that a run
+# reading them meanwhile never finds them missing.
+FAST_PATCHED := $(FAST_DIR)/patched
 fast-src:
-	@mkdir -p $(FAST_DIR)
-	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
-	cp -r rtl model tb $(FAST_SRC)/
+	@rm -rf $(FAST_PATCHED) && mkdir -p $(FAST_PATCHED) $(FAST_SRC)
+	cp -r rtl model tb $(FAST_PATCHED)/
 	for patch in $(FAST_PATCHES); do \
-	  patch -d $(FAST_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $(FAST_DIR)/patch.log 2>&1 \
+	  patch -d $(FAST_PATCHED) -p1 -F0 --no-backup-if-mismatch < $$patch > $(FAST_DIR)/patch.log 2>&1 \
 	    || { cat $(FAST_DIR)/patch.log; exit 1; }; \
 	  if grep -Eq 'offset|fuzz|FAILED' $(FAST_DIR)/patch.log; then cat $(FAST_DIR)/patch.log; exit 1; fi; \
 	done
+	rsync -rc --delete $(FAST_PATCHED)/ $(FAST_SRC)/
 
 # Stages and own checks of the speed grade's layout, by the base's targets
 fast-%: fast-src
@@ -40,3 +43,58 @@ fast-early: fast-place
 FAST_FUNCTION_OUT := $(BUILD)/signoff-fast-function
 fast-function: fast-src
 	signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FAST_FUNCTION_OUT)
+
+# Early sign-off on the placed speed grade, and the checks of every landing
+# that fit its time: floorplan check, equivalence and early sign-off. Its
+# function checks run in make signoff, since they repeat the metal-only
+# revision's on the same RTL at another period.
+fast-ci: fast-check-floorplan fast-equivalence fast-early
+
+# Hand-off views from the speed grade's constraints, and its abstract held
+# to the ECO revision's pin by pin. The antenna figures of the pins follow
+# the layout behind them, so they are left out of the comparison.
+FAST_VIEWS_DIR := $(FAST_DIR)/views
+fast-views: eco-views fast-src
+	$(MAKE) --no-print-directory $(FAST_VARS) VIEW_SDC_DIR=fast views
+	tclsh scripts/compare_lef.tcl -shapes $(ECO_LEF) $(FAST_VIEWS_DIR)/$(TOP).lef
+
+# The IR drop feed points of the speed grade's grid must be the released
+# grid's, which the committed list holds
+FAST_SOURCES := $(FAST_DIR)/power_sources.toml
+fast-power-sources: fast-final
+	$(CHECK_ENV) SOURCES_DEF=$(FAST_FLOW_DIR)/6_final.def SOURCES_FILE=$(FAST_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
+	diff $(POWER_SOURCES) $(FAST_SOURCES) > /dev/null \
+	  || { echo "FAIL the speed grade's feed points differ from $(POWER_SOURCES)"; exit 1; }
+	@echo "fast-power-sources: the feed points equal $(POWER_SOURCES)"
+
+# The project's own checks of the speed grade: those of the base on its
+# layout, the reset check, phase unit and rates on its sources, its views
+# and its abstract against the ECO revision's
+FAST_OWN_CHECKS := fast-clock-report fast-scan-flush fast-check-floorplan fast-check-final fast-pipeline-report \
+  fast-spare-report fast-power-sources fast-xcheck fast-phase-bench fast-rate fast-views
+fast-own-checks:
+	@status=0; for check in $(FAST_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "fast-own-checks: $$check failed"; status=1; }; \
+	done; exit $$status
+
+fast-xcheck: fast-src
+	DESIGN=$(FAST_DESIGN) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
+
+fast-rate: fast-src
+	DESIGN=$(FAST_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+
+fast-phase-bench: fast-src
+	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(FAST_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(FAST_DIR)/tb/phase
+
+# Sign-off: the quick checks between layouts, and one whole run at a time
+FAST_QUICK_OUT := $(BUILD)/signoff/fast-quick
+FAST_SIGNOFF_OUT := $(BUILD)/signoff/fast
+fast-signoff-quick: fast-gds
+	signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(FAST_QUICK_OUT)
+
+fast-signoff: fast-gds
+	flock $(SIGNOFF_LOCK) signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Layout picture of the speed grade
+fast-picture: fast-src
+	$(MAKE) --no-print-directory $(FAST_VARS) PICTURE=doc/layout_fast.png picture
