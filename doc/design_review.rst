@@ -196,3 +196,66 @@ was fixed in the plan before the work started.
        on the patched RTL.
      - Sign-off's design and bench checks of ``shg_metal_eco``, and the
        rate at depths 6, 8 and 16 on the patched RTL
+
+Release 1.2: the 100 MHz speed grade
+------------------------------------
+
+The speed grade ``shg_fast`` runs the metal-only revision's RTL at 10 ns in
+a new layout (specification, Speed grade). Its plan was reviewed in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A register stage after the router, whose room counts only the
+       queue's occupancy and this cycle's pop, overruns a full queue. At
+       ``QUEUE_DEPTH`` 6, with all four lanes on bank 0 and the queue at 4,
+       the router takes 3, 4 and 2 entries in three cycles, and the queue
+       ends with eight entries in six slots. Two increments are
+       overwritten, the 3-bit occupancy wraps, and the closed set never
+       drains.
+     - high
+     - The specification states the rule for any such stage: a lane's
+       room counts the stage's entries as taken, and the drained decision
+       counts them in flight. No stage was added, because the routed
+       layout at 10 ns closes the lane-to-queue paths. On run F1 the queue
+       groups read +1.070 ns (``entry_set``), +1.118 ns (``entry_half``),
+       +1.226 ns (``tail``), +1.394 ns (``used``) and +1.421 ns
+       (``entry_addr``).
+     - The locked bench's workload at depths 6, 8 and 16 through
+       ``scripts/queue_depth.sh``, and sign-off's slack check of
+       ``shg_fast``. No stage exists, so the proof of its room count that
+       the review asked for has nothing to prove.
+   * - G2
+     - The first list of paths to close at 10 ns was read from the 75 MHz
+       slack and left out the Gray decode (+1.314 ns at 13.333 ns on run
+       27, so -2.02 ns at 10 ns), the respiratory R-R average (+1.405 ns on
+       run 25, -1.93 ns) and the ECO's readout outputs (+1.149 ns at
+       6.9 ns on E6, -0.48 ns at 5.2 ns).
+     - high
+     - The released layouts were timed at 10 ns with every endpoint group.
+       Synthesis at 10 ns closes all three without RTL work: on run F1 the
+       Gray decode reads +1.115 ns, the respiratory average +1.038 ns and
+       the readout outputs +0.820 ns.
+     - The run record *Speed grade: the released layouts at 10 ns*, and
+       sign-off's slack check of ``shg_fast``
+   * - G3
+     - The plan's clock and region choices repeated trials that had broken
+       limits. Run 16 gave the tree builder extracted wire figures and
+       routed at 3.971 ns of insertion delay, and run 32 fenced the
+       pipelines and gave 0.751 ns of skew and 1,869 tracks of overflow.
+     - medium
+     - Extracted figures go to the placed timing and the placed clock
+       estimate only. The tree builder's setting and every region are
+       accepted only on a routed trial tree with the designed trunk,
+       judged on slack, insertion delay, skew, the port window and
+       overflow together.
+     - The run records *Speed grade: wire figures and correlation* and
+       *Speed grade: floorplan trials*

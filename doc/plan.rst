@@ -740,3 +740,108 @@ leg, such as one to an isolated group or from the middle channel to the
 south strip, needs the ``buf_4`` (1.75 mm of met2) or a ``nand2_2``,
 ``mux2_2`` or ``inv_2`` (0.87 to 1.0 mm). These figures bound slew alone;
 the delay of a long leg still comes off the path's slack.
+
+Speed grade
+-----------
+
+The scanner's next model needs more count rate per sector than 75 MHz
+gives, so the block has a speed grade ``shg_fast`` at 100 MHz. It goes into
+the chip's slot of the integrated revision: it has the ECO revision's
+outline, pins and abstract, and the function of the metal-only revision, so
+a pair whose crystals share a transaxial index is rejected (Bin mapping).
+Its layout is new and built from the same RTL. The three revisions of
+release 1.1 keep their RTL, scripts and layouts.
+
+=================================  ==========================================
+Target                             Limit
+=================================  ==========================================
+``clk``                            10.0 ns at ``ss_100C_1v60``, 0.4 ns setup
+                                   and 0.05 ns hold uncertainty
+``timebase_clk``                   100 ns, asynchronous to ``clk``
+Scan shift                         40 ns on both clocks
+Lane and readout ports             5.2 ns input and output delay in
+                                   ``func``, both directions
+Clock insertion delay              3.5 ns, at ss and ff
+Clock skew, macro pins included    0.6 ns, at ss and ff
+Port registers                     0.5 ns from the mean arrival, at ss and ff
+Static IR drop                     3% per rail, with 8 mW per macro
+Sustained rate                     3 increments per cycle on the workload at
+                                   ``QUEUE_DEPTH`` 6, 8 and 16, that is 300
+                                   million increments a second
+Die area                           5,540,000 to 5,570,000 um2, the outline of
+                                   release 1.1
+Size                               33,000 cells
+=================================  ==========================================
+
+Every rule of release 1.1 on the floorplan, scan, clock gating, spare
+cells and routing layers holds as well.
+
+The port budgets keep the link neighbor's share of the period. In the ECO
+revision the neighbor's final stage takes 6.9 ns, 52% of 13.333 ns. Its
+logic runs on the same clock and scales with it, so its share stays 52%:
+5.18 ns of 10 ns, rounded up to 5.2 ns. The block's own budgets follow as
+in Budgets.
+
+=========================  ============  ===================================
+Item                       Budget        Derivation
+=========================  ============  ===================================
+Lane input path            about 3.5 ns  10.0 ns less the input delay (5.2
+                                         ns), 0.4 ns uncertainty, the
+                                         flop's setup and 5% derate
+Readout output path        about 3.5 ns  The same sum with the output delay
+Stage R, falling edge to   about 3.8 ns  Half a period less the macro's read
+read flop                                time with 10% derate, and 0.4 ns
+Stage M                    9.6 ns        A whole cycle less uncertainty
+=========================  ============  ===================================
+
+At 75 MHz the sum leaves about 1.0 ns for the flop's setup and the derate
+(13.333 - 4.7 - 0.4 - 7.2 ns). The derate shrinks with the period, from
+0.67 to 0.5 ns, so setup and derate take about 0.9 ns at 10 ns, and the
+lane input path keeps 10.0 - 5.2 - 0.4 - 0.9 = 3.5 ns. In the same way the
+macro's read time and the uncertainty take about 1.2 ns of stage R's half
+period at 75 MHz, which leaves about 3.8 ns of the 5.0 ns half period.
+
+The macros are accessed a third more often, so each is analysed at 8 mW,
+the 6 mW of 75 MHz scaled by 100/75, with the feed points of Floorplan.
+
+Against the metal-only revision, the speed grade changes the period and
+budgets of its constraints, the layout and the pins:
+
+=====================  ===============================  ===================================
+Item                   Metal-only revision              Speed grade
+=====================  ===============================  ===================================
+RTL, model, testbench  release 1.1's with the two       the same
+                       same-index patches
+Constraints            13.333 ns, ports 6.9 ns          10.0 ns, ports 5.2 ns
+Layout                 a metal change on the ECO        new, by the base's flow from
+                       revision's routed database       synthesis
+Pins and abstract      the ECO revision's               the ECO revision's pin slots
+Macro power            6 mW                             8 mW
+=====================  ===============================  ===================================
+
+``fast/fast.mk`` copies the RTL, model and testbench, applies the metal-only
+revision's patches ``eco/range_rtl.patch`` and ``eco/range_bench.patch``,
+and then a patch of the speed grade's own, ``fast/rtl.patch``, if one
+exists. None does. It runs the base's flow in a build folder of its own,
+with ``fast/func.sdc`` and ``fast/shift.sdc``, which set the core period
+and the port budgets and then read ``constraints/shg.sdc``, and with the
+ECO revision's pin slots (readout, lanes 0 to 3, free).
+
+The RTL is unchanged, because no path of the layout at 10 ns needs a
+change. Judged from the slack of the 75 MHz netlists, the Gray decode and
+the R-R average looked as if they would need a stage after the
+synchronizer and a carry-save average. Those netlists were synthesized for
+13.333 ns, though. Run F1, synthesized and laid out at 10 ns by the released
+flow, reads +1.115 ns at the Gray decode, +0.968 ns at the cardiac average
+and +0.867 ns at the in-flight count, which stays an adder, and +0.343 ns
+at its worst endpoint (run record *Speed grade: the released layouts at
+10 ns*).
+
+The speed grade adds no register stage between the router and the queues.
+Any later stage there must count its own entries. A lane's room is counted
+from the registered counts with the stage's entries taken, and the drained
+decision counts them in flight. Otherwise a full queue takes more entries
+than it holds. For example, at ``QUEUE_DEPTH`` 6 with all four lanes on
+bank 0 and the queue at 4, a router that counts only the queue's occupancy
+and this cycle's pop takes 3, 4 and 2 entries in three cycles, and the queue
+then holds eight entries in six slots.

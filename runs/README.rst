@@ -49,6 +49,7 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 34     GDS         spares_          +1.140    0      +0.167     17        0       238,899     73 spare groups of 14 cells
 35     ECO         release-1.1_     +0.869    0      +0.109     n/a       0       240,596     run 34's base, ECO on sign-off's SPEF
 M1     metal-only  metal-eco_       +0.876    0      +0.112     n/a       0       n/a         same-index rule on 77 spares
+F1     GDS         fast-timing_     +0.343    0      +0.095     1         0       243,632     speed grade at 10 ns, released flow
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -112,6 +113,13 @@ run 35's ECO at commit bf4e9ac, and recorded in
 :doc:`metal-eco`. Its slack comes from ``eco/metal_timing.tcl`` on 4
 threads, and its DRC from the router's check of the whole layout.
 
+Run F1 is the first layout of the speed grade ``shg_fast``, built at 10 ns
+by the released flow and RTL with the speed grade's constraints and the ECO
+revision's pin slots, and no hook. Its slack and hold come from the flow's
+final report, its overflow is the global router's last figure, and its DRC
+the router's violations. :doc:`fast-timing-list` times it and the layouts of
+runs 34 and 35 at 10 ns, endpoint group by endpoint group.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`, and the function checks of the metal-only revision
 in :doc:`range-function`.
@@ -124,3 +132,4 @@ in :doc:`range-function`.
 .. _metal-eco: metal-eco.rst
 .. _spares: spares.rst
 .. _release-1.1: release-1.1.rst
+.. _fast-timing: fast-timing-list.rst
