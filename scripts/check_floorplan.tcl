@@ -271,8 +271,13 @@ if {$stage in {place final}} {
 
   # The scan flops that a net reaches on its SCD pins, through the buffers
   # and inverters that repair put on the way, each with its inversion
+  # A cell whose output has no net (a dummy load of antenna repair) ends
+  # no chain
   proc chain_loads {net inverted depth} {
     set found {}
+    if {$net eq "NULL"} {
+      return $found
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -292,6 +297,9 @@ if {$stage in {place final}} {
 
   # Whether a net reaches a port through such buffers and inverters
   proc reaches_port {net port inverted depth} {
+    if {$net eq "NULL"} {
+      return no
+    }
     if {[lsearch -exact [$net getBTerms] $port] >= 0} {
       return [expr {$inverted ? "inverted" : "yes"}]
     }
