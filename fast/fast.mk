@@ -14,7 +14,7 @@ FAST_FLOW_DIR := $(FAST_DIR)/flow
 FAST_VARS = BUILD=$(FAST_DIR) RTL_DIR=$(FAST_SRC)/rtl SDC_FILE=fast/func.sdc \
   SDC_FILES="fast/func.sdc fast/shift.sdc constraints/shg.sdc" PIN_SLOTS="$(ECO_PIN_SLOTS)" \
   SIGNOFF_CONFIG=$(FAST_CONFIG) FLOW_HOOKS="$(FAST_HOOKS)"
-FAST_HOOKS ?= $(wildcard fast/wire_rc.tcl fast/regions.tcl)
+FAST_HOOKS ?= fast/wire_rc.tcl fast/clock_trunk.tcl
 
 .PHONY: fast-src fast-early fast-function fast-ci fast-views fast-power-sources fast-own-checks fast-xcheck fast-rate fast-phase-bench fast-signoff-quick fast-signoff fast-picture
 
@@ -61,7 +61,7 @@ fast-views: eco-views fast-src
 # The IR drop feed points of the speed grade's grid must be the released
 # grid's, which the committed list holds
 FAST_SOURCES := $(FAST_DIR)/power_sources.toml
-fast-power-sources: fast-final
+fast-power-sources: fast-final $(SRAM_LEF)
 	$(CHECK_ENV) SOURCES_DEF=$(FAST_FLOW_DIR)/6_final.def SOURCES_FILE=$(FAST_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
 	diff $(POWER_SOURCES) $(FAST_SOURCES) > /dev/null \
 	  || { echo "FAIL the speed grade's feed points differ from $(POWER_SOURCES)"; exit 1; }
