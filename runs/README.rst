@@ -50,6 +50,15 @@ Run    Stage       Record           WNS (ns)  TNS    Hold (ns)  Overflow  DRC   
 35     ECO         release-1.1_     +0.869    0      +0.109     n/a       0       240,596     run 34's base, ECO on sign-off's SPEF
 M1     metal-only  metal-eco_       +0.876    0      +0.112     n/a       0       n/a         same-index rule on 77 spares
 F1     GDS         fast-timing_     +0.343    0      +0.095     1         0       243,632     speed grade at 10 ns, released flow
+W1     route       fast-wire_       +1.043    0      +0.127     2         0       248,242     measured signal and clock RC
+W2     route       fast-wire_       +0.810    0      +0.105     3         0       245,477     route repair on the built tree
+W2b    route       fast-wire_       +0.785    0      +0.106     3         0       245,013     no hook, balanced scan chains
+W3     route       fast-wire_       +0.937    0      +0.122     1         0       246,340     builder on the measured RC
+W4     route       fast-wire_       +0.768    0      +0.133     4         0       245,468     measured signal RC, route repair
+FP1    route       fast-floor_      +0.472    0      +0.003     4         0       247,238     port stages fenced under pins
+FP2    route       fast-floor_      +0.743    0      +0.080     1         0       247,176     FP1, north registers to north tap
+FP3    route       fast-floor_      +0.491    0      +0.111     7         0       246,406     FP1, taps at both edge ends
+FP4    GDS         fast-floor_      +0.764    0      +0.132     3         0       247,993     W4, trunk stage delay_m0 removed
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -120,6 +129,15 @@ final report, its overflow is the global router's last figure, and its DRC
 the router's violations. :doc:`fast-timing-list` times it and the layouts of
 runs 34 and 35 at 10 ns, endpoint group by endpoint group.
 
+Runs W1 to W4 and FP1 to FP4 build the speed grade from the RTL with its
+hook files: W1 to W4 try the wire figures of the placed estimates and the
+route repair on propagated clocks (:doc:`fast-correlation`), and FP1 to
+FP4 the floorplan from the data flow and the clock trunk
+(:doc:`fast-floorplan`). Their figures come from the flow's final report
+and the global router, as F1's. Run FP4 is the speed grade's layout, and
+every build of it from the RTL, on 4 or 8 threads, gives the same final
+DEF.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`, and the function checks of the metal-only revision
 in :doc:`range-function`.
@@ -133,3 +151,5 @@ in :doc:`range-function`.
 .. _spares: spares.rst
 .. _release-1.1: release-1.1.rst
 .. _fast-timing: fast-timing-list.rst
+.. _fast-wire: fast-correlation.rst
+.. _fast-floor: fast-floorplan.rst

@@ -146,18 +146,19 @@ layouts were read from the units' and trunk buffers' positions. Why
 ``u_increment3``'s flops came last in FP2 was not traced beyond the tap
 that the hook placed again.
 
-Run F2: a baseline with the wire figures
+Run W4: a baseline with the wire figures
 ----------------------------------------
 
 The runs below include ``fast/wire_rc.tcl`` in the version that sets the
 measured figures on signal nets only and leaves the clock estimate to the
 extraction rules (see "Speed grade: wire figures and correlation",
-Hooks). F1 ran without that file, so a new baseline was built first. F2 is
+Hooks). F1 ran without that file, so a new baseline was built first. W4 is
 the free placement with the wire RC file as its only hook. Like every run
-below it was built from the RTL on 4 threads in a build folder of its own.
-Its figures stand in the table of FP3.
+below it was built from the RTL on 4 threads in a build folder of its own,
+and its final DEF equals that of the 8-thread W4 of the correlation record
+byte for byte. Its figures stand in the table of FP3.
 
-F2 meets all clock limits, but its skew is set by two taps. The flops of
+W4 meets all clock limits, but its skew is set by two taps. The flops of
 ``middle_0``, behind its delay stage, are the latest sinks, and the north
 tap, which takes every intake, is the earliest (routed, at ss)::
 
@@ -196,7 +197,7 @@ taps. In all, 477 registers changed tap.
 Three forms were judged at the tree stage, on FP3's placement, and the
 third was routed. For that judgement the tree-stage DEF was timed with
 the measured wire figures on the clock nets too. This reads the long
-trunk nets late (F2: 3.462 ns insertion and 0.882 ns skew, against 3.152
+trunk nets late (W4: 3.462 ns insertion and 0.882 ns skew, against 3.152
 and 0.529 ns routed), so the figures served only to compare taps with
 each other.
 
@@ -214,14 +215,14 @@ each other.
 Run FP4: a delay stage fewer
 ----------------------------
 
-FP4 lowers the insertion delay of F2's tree. The trunk holds back four of
+FP4 lowers the insertion delay of W4's tree. The trunk holds back four of
 its taps by a whole ``clkbuf_16`` stage (``delay_1a``, ``delay_2a``,
 ``delay_m0`` and ``delay_m3``), while the gated-branch step of the tree
 stage adds a stage only behind gates that come early. Only ``delay_m0``
 lies on the path to the latest sinks, so ``fast/clock_trunk.tcl`` removes
 that stage alone in a ``before_tree`` hook and hangs ``middle_0`` on
 ``far_west``. Taking out the other stages would lower arrivals that are
-already early and widen the skew. The placement is F2's (the placed DEFs
+already early and widen the skew. The placement is W4's (the placed DEFs
 are equal). The ``middle_0`` flops now arrive at 2.921 to 2.927 ns, and the
 latest sinks are the gated branches at 2.999 ns.
 
@@ -234,7 +235,7 @@ figure and the detailed router's violations. The final congestion report
 shows no overflow in any of the three runs.
 
 =========================  ==========  ==========  ==========
-Figure                     F2          FP3         FP4
+Figure                     W4          FP3         FP4
 =========================  ==========  ==========  ==========
 Setup WNS (ns)             +0.768      +0.491      +0.764
 Hold WNS (ns)              +0.133      +0.111      +0.132
@@ -260,14 +261,14 @@ Worst setup paths at the final stage, in ns:
 ===  =======  ==============================================================
 Run  Slack    Path
 ===  =======  ==============================================================
-F2   +0.768   ``u_intake0.head_data`` to ``u_mapper0.s1_view``
-F2   +0.960   ``readout_ready`` to ``u_streamer.readout_data``
+W4   +0.768   ``u_intake0.head_data`` to ``u_mapper0.s1_view``
+W4   +0.960   ``readout_ready`` to ``u_streamer.readout_data``
 FP3  +0.491   ``readout_ready`` to ``u_streamer.readout_data``
 FP4  +0.764   ``u_intake0.head_data`` to ``u_mapper0.s1_view``
 FP4  +0.802   ``readout_ready`` to ``u_streamer.readout_data``
 ===  =======  ==============================================================
 
-FP3's lane figures from the pipeline report, with F2's in brackets: lane
+FP3's lane figures from the pipeline report, with W4's in brackets: lane
 inputs +5.419 to +5.888 ns (+5.078 to +5.536), intakes 130 to 160 um from
 their slot centres on average (328 to 887 um).
 
@@ -284,26 +285,26 @@ bank router besides ``u_increment3``, and they launch into the macros of
 column 3 and into the centre tap's flops. This is the likely cause, but it
 was not proved. The builder did the same in the first and third forms
 judged at the tree stage and in the one described below, but not in the
-second form or in F2.
+second form or in W4.
 
-Without that tree FP3 would still come later than F2. The regions push
+Without that tree FP3 would still come later than W4. The regions push
 the configuration logic into the middle band, and the gate tap follows
 the clock gates' centre there, to (1252, 680) um from (1590, 1431) um in
-F2. The gated branches end 0.3 ns later than in F2 (up to 3.325 ns).
+W4. The gated branches end 0.3 ns later than in W4 (up to 3.325 ns).
 
 FP3 also lost 0.28 ns of setup on the readout port. The input budget
 counts from the reference register of the built tree, which is clocked at
 3.067 ns in FP3, while the readout flops on ``port_west`` are clocked at
-2.567 ns. In F2 these flops sit on ``middle_1``, 0.195 ns before the
+2.567 ns. In W4 these flops sit on ``middle_1``, 0.195 ns before the
 reference. The logic from ``readout_ready`` also took 0.16 ns longer. One
 more stage ahead of each of the three taps was judged at the tree stage.
 The three taps moved by about 0.2 ns, but ``middle_3`` was held back
 again and the estimated insertion stayed at 3.74 ns, so that form was
 not routed.
 
-FP4 does what it was meant to. Against F2 the insertion delay falls by
+FP4 does what it was meant to. Against W4 the insertion delay falls by
 0.153 ns at ss and 0.068 ns at ff, and the skew by 0.144 and 0.065 ns.
-Setup and hold stay within 4 ps and 1 ps of F2's. The earliest sinks are
+Setup and hold stay within 4 ps and 1 ps of W4's. The earliest sinks are
 still the north tap's flops at 2.614 ns, and the latest the gated branches
 at 2.999 ns. A lower figure would need a faster path to the gates and the
 centre, which have no delay stage to remove.
@@ -312,13 +313,13 @@ Decision
 --------
 
 FP4 improves every clock figure at both corners, and its slack, overflow
-and size stay within 4 ps and 0.04 points of F2's. Its hook is therefore
+and size stay within 4 ps and 0.04 points of W4's. Its hook is therefore
 the speed grade's ``fast/clock_trunk.tcl``, which the make include lists
 after ``fast/wire_rc.tcl``. Builds from the RTL with that file, on 4 and
 on 8 threads, gave FP4's final DEF byte for byte, and FP4 is the speed
 grade's layout.
 
-FP3 breaks the skew limit and loses 0.28 ns of setup against F2, so its
+FP3 breaks the skew limit and loses 0.28 ns of setup against W4, so its
 hook was not kept. The port stages under
 their pins need, besides taps of their own, a tree below ``middle_3`` that
 the builder leaves alone and a reference register for the port budgets
@@ -332,6 +333,6 @@ FP4. No form of FP3 with fewer stages ahead of ``middle_3`` was tried. The
 paths that made the builder hold ``middle_3`` back were listed on FP3's
 tree-stage layout, not traced in the routed one. FP3's tree-stage forms
 were timed with the measured wire figures only, not with the flow's own
-estimate. The stage that FP4 removes was chosen from F2's routed
+estimate. The stage that FP4 removes was chosen from W4's routed
 arrivals, so on another placement ``fast/clock_trunk.tcl`` must be judged
 again.
