@@ -28,6 +28,20 @@ shg_eco,setup_slack_ns,0.869895
 shg_eco,synth_cells,16444
 shg_eco,timed_endpoints,21248
 shg_eco,wire_length_um,1.86401e+06
+shg_fast,bench_increments_per_cycle,3.76
+shg_fast,cell_area_um2,247993
+shg_fast,core_area_um2,5.4485e+06
+shg_fast,die_area_um2,5.55416e+06
+shg_fast,excepted_endpoints,3596
+shg_fast,exceptions,8
+shg_fast,hold_slack_ns,0.133253
+shg_fast,max_delays_ns,50
+shg_fast,period_ns,10
+shg_fast,power_mw,140.049
+shg_fast,setup_slack_ns,0.765638
+shg_fast,synth_cells,16916
+shg_fast,timed_endpoints,21248
+shg_fast,wire_length_um,1.83678e+06
 shg_metal_eco,bench_increments_per_cycle,3.76
 shg_metal_eco,cell_area_um2,240596
 shg_metal_eco,core_area_um2,5.4485e+06
