@@ -845,3 +845,32 @@ than it holds. For example, at ``QUEUE_DEPTH`` 6 with all four lanes on
 bank 0 and the queue at 4, a router that counts only the queue's occupancy
 and this cycle's pop takes 3, 4 and 2 entries in three cycles, and the queue
 then holds eight entries in six slots.
+
+The floorplan is the released one: the same outline, macro rows, channels,
+grid, blockages and spare rule, with the pins in the ECO revision's slots,
+and the placer places the logic freely. We tried to put the port stages
+under their pins (the readout port stage at the west end, each intake under
+its lane) with small fences during global placement. The trunk then hands
+those flops to taps of the middle band, which move over set 0's row, and
+every such layout broke the insertion or skew limit, with taps of their own
+for the port stages too (run record *Speed grade: floorplan trials*). In
+the free placement of run FP4 the lane input paths keep +5.06 ns or more
+and every segment of the bank loops +3.78 ns or more (pipeline report), so
+nothing at the ports asks for the fences.
+
+The clock tree keeps the designed trunk of Clocks. The register tap at the
+west margin loses its delay stage (``fast/clock_trunk.tcl``), because its
+flops were the latest sinks of the routed tree, and this lowers the
+insertion delay at ss from 3.152 to 2.999 ns and the skew from 0.529 to
+0.385 ns. The other stages hold back taps that come early, and taking
+them out would widen the skew. The tree builder keeps the extraction rules
+for its wires.
+
+Placement and the estimate after the tree use the resistance and
+capacitance per micron of signal wires measured on the extracted layout
+(1.80 ohm/um and 0.178 fF/um at ss, ``fast/wire_rc.tcl``), and the route
+repair times with the built tree's clocks and port budgets, as sign-off
+does. One measured figure for the clock wires gives the met3 and met4
+trunk the leaves' resistance and read twice the routed skew, so the clock
+estimate stays on the extraction rules (run record *Speed grade: wire
+figures and correlation*).
