@@ -138,21 +138,9 @@ foreach net [$block getNets] {
   }
 
   # Pin box, for the ratio of routed length to half perimeter
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
   set x0 {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x0 eq ""} {
-      lassign [list $x $x $y $y] x0 x1 y0 y1
-    }
-    set x0 [expr {min($x0, $x)}]
-    set x1 [expr {max($x1, $x)}]
-    set y0 [expr {min($y0, $y)}]
-    set y1 [expr {max($y1, $y)}]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
+  foreach box $boxes {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$x0 eq ""} {
