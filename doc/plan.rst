@@ -854,9 +854,9 @@ its lane) with small fences during global placement. The trunk then hands
 those flops to taps of the middle band, which move over set 0's row, and
 every such layout broke the insertion or skew limit, with taps of their own
 for the port stages too (run record *Speed grade: floorplan trials*). In
-the free placement of run FP4 the lane input paths keep +5.06 ns or more
-and every segment of the bank loops +3.78 ns or more (pipeline report), so
-nothing at the ports asks for the fences.
+the free placement of run FP4 the lane input paths keep +1.23 ns or more
+at 10 ns and every segment of the bank loops +1.25 ns or more (pipeline
+report), so nothing at the ports asks for the fences.
 
 The clock tree keeps the designed trunk of Clocks. The register tap at the
 west margin loses its delay stage (``fast/clock_trunk.tcl``), because its

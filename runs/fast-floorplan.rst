@@ -8,7 +8,12 @@ streamer's port flops and word queue sit in the middle channel at about
 the west end of the north edge, and the intakes of lanes 0 and 3 lie 705
 and 878 um from their pin slots on average. The bank loops are not at
 risk: every segment keeps 3.9 to 7.7 ns in F1's pipeline report, and the
-increment units already lie under their columns. So we guided the port
+increment units already lie under their columns. (The pipeline report
+read the base's constraints until it was changed to read the speed
+grade's, so its slack figures in this record are at 13.333 ns with 4.7 ns
+budgets, 3.333 ns and 0.5 ns easier than the speed grade's. They compare
+the trials with each other. At 10 ns, run FP4's segments keep +1.25 ns
+or more and its lane inputs +1.23 ns or more.) So we guided the port
 stages alone and left the queues, increment units and streamer core to
 the placer.
 

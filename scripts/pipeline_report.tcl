@@ -33,7 +33,11 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] layout_parasitics.tcl]
 set routed [layout_is_routed]
 set ::clock_tree_built $routed
-read_sdc constraints/func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc constraints/func.sdc
+}
 layout_parasitics $routed $::env(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   [file join [file dirname $::env(PIPELINE_DEF)] pipeline_report_ss.spef]
 if {$routed} {

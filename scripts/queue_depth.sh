@@ -22,6 +22,7 @@ mkdir -p "$build"
 
 # Design files, with the top replaced by a copy per depth
 rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
 top=$(printf '%s\n' $rtl | grep -E '(^|/)shg\.sv$' || true)
 if [ -z "$top" ] || [ -z "$bench" ]; then
@@ -59,7 +60,7 @@ for depth in $depths; do
     echo "queue_depth: build failed at depth $depth, see $dir/build.log"
     exit 1
   fi
-  "$dir/obj/Vshg_tb" +test=workload +seed=1 +period_ns=13.333 > "$dir/workload.log" 2>&1 || true
+  "$dir/obj/Vshg_tb" +test=workload +seed=1 +period_ns=$period > "$dir/workload.log" 2>&1 || true
 
   rate=$(awk '$1 == "FIGURE" && $2 == "increments_per_cycle" {print $3}' "$dir/workload.log")
   last=$(grep -E '^(BENCH|- )' "$dir/workload.log" | grep '^BENCH' | tail -1)

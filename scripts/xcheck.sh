@@ -28,6 +28,7 @@ else
   design=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design_file")
 fi
 bench=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design_file")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design_file")
 if [ -z "$design" ] || [ -z "$bench" ]; then
   echo "xcheck: no design or bench files in $design_file"
   exit 1
@@ -44,7 +45,7 @@ fi
 
 # The core reset run resets the core three more times in mid-traffic
 log=$build/corereset.log
-$FOUR_STATE_SIM -f "$build/files.f" --top shg_tb +test=corereset +seed=1 > "$log" 2>&1 || true
+$FOUR_STATE_SIM -f "$build/files.f" --top shg_tb +test=corereset +seed=1 +period_ns=$period > "$log" 2>&1 || true
 grep '^XCHECK' "$log" || true
 if ! grep -q '^XCHECK control outputs known in every cycle after reset' "$log"; then
   echo "xcheck: FAIL, see $log"
