@@ -10,33 +10,42 @@ are derived in :doc:`plan`.
 Revisions
 ---------
 
-The block exists in three revisions. The base is the layout of run 34,
-which carries 73 groups of spare cells in its base layers. The ECO
-revision (run 35) is made from the base's routed database by a change of
-pins, port buffers and wires that moves the readout bus to the west slot
-and meets the link neighbor's final budgets of 6.9 ns. The metal-only
-revision (run M1) is made from the ECO revision's routed database in metal
-alone, with 77 of the spares, and rejects a pair whose crystals share a
-transaxial index (:doc:`plan`, "Bin mapping").
+The block exists in three revisions and a speed grade. The base is the
+layout of run 34, which carries 73 groups of spare cells in its base
+layers. The ECO revision (run 35) is made from the base's routed database
+by a change of pins, port buffers and wires that moves the readout bus to
+the west slot and meets the link neighbor's final budgets of 6.9 ns. The
+metal-only revision (run M1) is made from the ECO revision's routed
+database in metal alone, with 77 of the spares, and rejects a pair whose
+crystals share a transaxial index (:doc:`plan`, "Bin mapping"). The speed
+grade ``shg_fast`` (run FP4) is the metal-only revision's RTL laid out anew
+for a ``clk`` of 10.0 ns (:doc:`plan`, "Speed grade").
 
-==========  ==========================  ====================  ================
-Revision    Readout bus                 Lane and readout      Sign-off
-                                        budgets
-==========  ==========================  ====================  ================
-Base        East slot of the north      4.7 ns                S8, SIGNOFF PASS
-            edge
-ECO         West slot of the north      6.9 ns                E6, SIGNOFF PASS
-            edge
-Metal-only  As the ECO                  6.9 ns                M-S3, SIGNOFF
-                                                              PASS
-==========  ==========================  ====================  ================
+===========  ==========================  =========  ===========  ==================
+Revision     Readout bus                 ``clk``    Lane and     Sign-off
+                                                    readout
+                                                    budgets
+===========  ==========================  =========  ===========  ==================
+Base         East slot of the north      13.333 ns  4.7 ns       S8, SIGNOFF PASS
+             edge
+ECO          West slot of the north      13.333 ns  6.9 ns       E6, SIGNOFF PASS
+             edge
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S3, SIGNOFF
+                                                                 PASS
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S2, SIGNOFF
+                                                                 OPEN
+===========  ==========================  =========  ===========  ==================
 
-The chip integrates the metal-only revision, because only it has the
-neighbor's final pin order and budgets and the range rule of its final
-coincidence sorter. Its pins, abstract, outline, supply straps and cells
+The chip integrates the metal-only revision, because of the 75 MHz
+revisions only it has the neighbor's final pin order and budgets and the
+range rule of its final coincidence sorter. Its pins, abstract, outline, supply straps and cells
 are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
+At 100 MHz the speed grade goes into the same slot (Speed grade, below).
+Its sign-off F-S2 is open only because one run of the locked testbench
+stops at a watchdog that counts core cycles (:doc:`release`, "Known
+limits").
 
 Outline and pins
 ----------------
@@ -66,8 +75,9 @@ west group       met3      west edge, north to south       triggers, time
 
 Each group's pins are spread evenly over its slot, in ascending bit order
 from west to east. In the ECO revision the readout group takes the free
-west slot and the east slot is free. No lane pin, ``clk`` or ``rst_n``
-moves between the revisions.
+west slot and the east slot is free. The metal-only revision and the
+speed grade keep the ECO revision's pins, and no lane pin, ``clk`` or
+``rst_n`` moves between any of them.
 
 Power
 -----
@@ -87,19 +97,22 @@ net has a strap every 180 um. Measured from the south edge of the die, the
 points are where these cross the block's met4 straps of the same net,
 which gives 432 points on 72 ``VPWR`` straps and 401 points on 75 ``VGND``
 straps. Straps that stop at an SRAM get fewer points than those that run
-the full height. The analysis holds every feed point at its ideal voltage
-and counts 6 mW for each macro.
+the full height. The speed grade's grid gives the same points
+(``make fast-power-sources``, run FP4). The analysis holds every feed point
+at its ideal voltage and counts 6 mW for each macro at 75 MHz and 8 mW in
+the speed grade, whose macros are accessed a third more often.
 
-====================  ====================  ====================  ====================
-Rail                  S8 (base)             E6 (ECO)              M-S3 (metal-only)
-====================  ====================  ====================  ====================
-``VPWR``              3.32 mV, 0.18%        3.32 mV, 0.18%        3.32 mV, 0.18%
-``VGND``              2.53 mV, 0.14%        2.53 mV, 0.14%        2.53 mV, 0.14%
-====================  ====================  ====================  ====================
+==========  ==================  ==================  ==================  ==================
+Rail        S8 (base)           E6 (ECO)            M-S3 (metal-only)   F-S2 (speed grade)
+==========  ==================  ==================  ==================  ==================
+``VPWR``    3.32 mV, 0.18%      3.32 mV, 0.18%      3.32 mV, 0.18%      4.43 mV, 0.25%
+``VGND``    2.53 mV, 0.14%      2.53 mV, 0.14%      2.53 mV, 0.14%      3.37 mV, 0.19%
+==========  ==================  ==================  ==================  ==================
 
-The block therefore uses 0.18% of the 3% budget on the worse rail, and the
-chip keeps 2.82% for its own grid, from the supply pads down to the
-crossing points. If the chip's met5 straps end up at another pitch or
+The three revisions therefore use 0.18% of the 3% budget on the worse
+rail, and the chip keeps 2.82% for its own grid, from the supply pads down
+to the crossing points. The speed grade uses 0.25%, which leaves the chip
+2.75%. If the chip's met5 straps end up at another pitch or
 offset, the figure no longer holds. The pitch and offsets must then be
 changed in ``scripts/power_sources.tcl``, the feed points written again
 with ``make power-sources``, and sign-off's drop analysis run again.
@@ -110,9 +123,9 @@ Metal fill
 The block contains standard-cell fill only (``sky130_fd_sc_hd__fill_*``,
 no decap cells) and no metal fill shapes on any layer. The sign-off DRC
 ran the kit's KLayout deck on the merged GDS with its density rules off,
-since the sign-off configurations of all three revisions leave them
-disabled. At sign-offs S8, E6 and M-S3 the deck gave no marker, and each
-notes that density was not checked. The deck's front-end, back-end and
+since the sign-off configurations of all four levels leave them disabled.
+At sign-offs S8, E6, M-S3 and F-S2 the deck gave no marker, and each notes
+that density was not checked. The deck's front-end, back-end and
 grid rules were checked, with pin shapes counted as metal, but neither the
 minimum nor the maximum density of any layer was. The SRAMs were black
 boxes in every run, so their insides were not checked either.
@@ -151,6 +164,27 @@ the mean
 
 The slow corner is ``ss_100C_1v60`` and the fast one ``ff_n40C_1v95``.
 
+The speed grade has a tree of its own, built on its new placement from the
+designed trunk less one delay stage, that of the register tap at the west
+margin. Its figures come from ``make fast-clock-report`` in the own checks
+on run FP4, with the same 308 port registers.
+
+===============================  ==============  ==============
+Figure                           Speed grade ss  Speed grade ff
+===============================  ==============  ==============
+Insertion delay, largest         2.999           1.144
+Skew, macro pins included        0.385           0.144
+Port registers, mean arrival     2.847           1.083
+Port registers, farthest from    0.229           0.080
+the mean
+===============================  ==============  ==============
+
+The speed grade's mean arrival is 30 ps later than the metal-only
+revision's at the slow corner, and its port registers spread almost four
+times as far around it. The farthest is ``u_intake3.head_data[2]`` at
+both corners. A chip that takes the speed grade must balance the
+neighbor's port registers to the speed grade's own mean arrival.
+
 The two clocks are unrelated. The triggers, the time count and both resets
 cross through synchronizers inside the block, so the chip times none of
 them against a clock.
@@ -160,17 +194,18 @@ Port timing
 
 The port budgets count from the mean clock arrival at the port registers.
 
-==========================  ============  ============  =====================
-Ports                       Base          ECO           Kind
-==========================  ============  ============  =====================
-``laneN_data``,             4.7 ns        6.9 ns        input delay
+==========================  ========  ===========  ===========  ==============
+Ports                       Base      ECO and      Speed grade  Kind
+                                      metal-only
+==========================  ========  ===========  ===========  ==============
+``laneN_data``,             4.7 ns    6.9 ns       5.2 ns       input delay
 ``laneN_valid``
-``laneN_ready``             4.7 ns        6.9 ns        output delay
-``readout_data``,           4.7 ns        6.9 ns        output delay
+``laneN_ready``             4.7 ns    6.9 ns       5.2 ns       output delay
+``readout_data``,           4.7 ns    6.9 ns       5.2 ns       output delay
 ``readout_valid``,
 ``readout_last``
-``readout_ready``           4.7 ns        6.9 ns        input delay
-==========================  ============  ============  =====================
+``readout_ready``           4.7 ns    6.9 ns       5.2 ns       input delay
+==========================  ========  ===========  ===========  ==============
 
 The neighbor's final list raises only the lane inputs and the readout
 outputs to 6.9 ns, and keeps 4.7 ns on the handshakes that run the other
@@ -182,6 +217,24 @@ asks for, and the chip may give the neighbor up to 6.9 ns on those paths
 too. Sign-off only requires the constraints to be no easier than the
 list, so the 6.9 ns budgets on the handshakes pass it.
 
+The speed grade keeps the neighbor's share of the period. Its final stage
+takes 6.9 ns of 13.333 ns, 52%, and its logic scales with the clock, so at
+10.0 ns the share is 5.2 ns. The speed grade's constraints apply it to all
+four kinds of port, in both directions. Sign-off F-S2 gave the following
+worst slack at the slow corner.
+
+==========================  ===========  ===============================================
+Ports                       Slack        Worst path
+==========================  ===========  ===============================================
+``laneN_data``,             +1.337 ns    ``lane3_data[31]`` to ``u_intake3.head_data``
+``laneN_valid``
+``laneN_ready``             +2.430 ns    ``u_intake3.ready_q`` to ``lane3_ready``
+``readout_data``,           +1.221 ns    ``u_streamer.readout_data`` to
+``readout_valid``,                       ``readout_data[2]``
+``readout_last``
+``readout_ready``           +0.814 ns    ``readout_ready`` to ``u_streamer.readout_data``
+==========================  ===========  ===============================================
+
 Every input is driven as by a ``sky130_fd_sc_hd__buf_4``, and every output
 carries 20 fF. Each port has its own buffer inside the block.
 
@@ -191,16 +244,20 @@ Test
 Scan has nine chains. Chains 0 to 7 hold the ``clk`` flops (477 or 478
 each) and chain 8 the 67 ``timebase_clk`` flops. Shift runs both clocks at
 40 ns with ``scan_en`` and ``test_mode`` high. In use both are held low.
+The speed grade has the same chains and lengths, and the scan flush of its
+final netlist shifts every chain's pattern without error (run FP4).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the base into ``build/views``,
-``make eco-views`` those of the ECO into ``build/eco/views``, and ``make
-metal-views`` those of the metal-only revision into ``build/metal/views``.
+``make eco-views`` those of the ECO into ``build/eco/views``, ``make
+metal-views`` those of the metal-only revision into ``build/metal/views``,
+and ``make fast-views`` those of the speed grade into ``build/fast/views``.
 The folders hold the same files, made the same way from each revision's
 database and its own constraints (the ECO's with the 6.9 ns budgets, which
-the metal-only revision shares). Each timing model is written in a session
+the metal-only revision shares, and the speed grade's with the 10.0 ns
+clock and the 5.2 ns budgets). Each timing model is written in a session
 of its own with only its corner loaded, from the functional constraints
 without the driving cell, so every view carries its own corner. Arcs
 through the SRAM rest on its typical-only timing view and are estimates.
@@ -223,8 +280,9 @@ typical and fast ones                    and minimum rules
 
 As a check of the models, we read the rising clock-to-output of
 ``readout_valid`` at its smallest clock slew and load from each Liberty
-file. The figures come from the views of the release sign-off of release
-1.1.
+file. The figures of the three revisions come from the views of the
+release sign-off of release 1.1, and the speed grade's from its views in
+the own checks on run FP4.
 
 ==============  ============  ============  ============
 Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
@@ -232,13 +290,16 @@ Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 Base            5.81 ns       3.09 ns       2.00 ns
 ECO             6.08 ns       3.25 ns       2.11 ns
 Metal-only      6.08 ns       3.25 ns       2.11 ns
+Speed grade     5.29 ns       2.85 ns       1.86 ns
 ==============  ============  ============  ============
 
 Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
-0.34 to 0.36 times the slow model's in every revision. The targets stop
-with an error if any output's fast figure exceeds 0.8 of its slow one. The
-ECO's ``readout_valid`` is 0.27 ns slower at the slow corner than the
-base's, since the readout outputs now run to the west end of the block.
+0.34 to 0.36 times the slow model's in every revision, and 0.35 to 0.36
+times in the speed grade. The targets stop with an error if any output's
+fast figure exceeds 0.8 of its slow one. The ECO's ``readout_valid`` is
+0.27 ns slower at the slow corner than the base's, since the readout
+outputs now run to the west end of the block. The speed grade's is 0.79 ns
+faster than the metal-only revision's, on the same pins.
 
 Metal-only revision
 -------------------
@@ -284,3 +345,58 @@ coupling, so the mean clock arrival, from which the port budgets count, is
 balances the neighbor's port registers to the ECO revision's mean arrival
 is off by that much. The figures and the open items are in the run record
 *Metal-only revision: same-index pairs out of range*.
+
+Speed grade
+-----------
+
+Release 1.2 adds ``shg_fast``, which runs ``clk`` at 10.0 ns. It is the
+metal-only revision's RTL, with the same-index rule, laid out anew by the
+base's flow (run FP4) with the speed grade's constraints and the ECO
+revision's pin slots. The placer places the logic freely, and the clock
+tree is the designed trunk with one delay stage fewer. The speed grade's
+figures on this page come from its whole sign-off F-S2 and from the own
+checks on run FP4 (``make fast-own-checks``).
+
+.. image:: layout_fast.png
+   :width: 600
+   :alt: The speed grade's routed block: logic gathered at the middle of
+         the north band and of the middle channel, pins on the north and
+         west edges
+
+For the chip, the outline, the pins, the supply straps and the abstract
+are those of the ECO and metal-only revisions, so the chip swaps views to
+take the speed grade and moves nothing. What changes is timing and power.
+The chip must run ``clk`` at 10.0 ns, give the neighbor 5.2 ns on the lane
+and readout ports in both directions, balance the neighbor's port registers
+to the speed grade's mean arrival (2.847 ns at the slow corner), and count
+8 mW for each macro. ``make fast-views`` fails unless the speed grade's
+abstract equals the ECO revision's pin by pin, with the same obstructions.
+The antenna figures of the pins are left out of that comparison, since
+they follow the wiring behind each pin, and the chip's antenna check must
+therefore read them from the speed grade's own abstract. The chip takes
+these views in place of the metal-only revision's:
+
+==========================================  ====================================
+File in ``build/fast/views``                Differs from the metal-only
+                                            revision's
+==========================================  ====================================
+``shg.lef``                                 the antenna figures of the pins only
+``shg.gds``                                 every layer, a new layout in the
+                                            same outline
+``shg.v``                                   a new netlist, 16,916 cells by
+                                            synthesis
+``shg_*.lib``                               every arc, from the new layout
+``shg_*.spef``                              every net
+``shg_func.sdc``, ``shg_shift.sdc``         a 10.0 ns ``clk`` in ``func``, 5.2 ns
+                                            budgets in both modes, resolved
+                                            against the new tree
+==========================================  ====================================
+
+On the workload at the typical corner the speed grade draws 140.05 mW
+(F-S2), against 104.3 mW for the metal-only revision, most of it the
+macros' estimate. Its static drop is given under Power, and its clock and
+port figures under Clocks and Port timing. Its sign-off is open on the
+locked testbench's ``switches`` run, whose watchdog counts core cycles, so
+its coverage and mutants come from the metal-only revision at 13.333 ns.
+The items are listed in :doc:`release`, "Known limits", and in
+:doc:`verification`.

@@ -1,23 +1,79 @@
-SHG release 1.1
+SHG release 1.2
 ===============
 
-Release 1.1 hands SHG to chip integration in three revisions. The base has
-the readout bus in the east slot of the north edge and port budgets of
-4.7 ns. The ECO revision is made from the base's routed database, moves
-the readout bus to the west slot and meets the link neighbor's final
-budgets of 6.9 ns. The metal-only revision ``shg_metal_eco`` is made from
-the ECO revision's routed database in metal alone, and adds the same-index
-rule of the bin mappers (specification, Bin mapping), which the link
-neighbor's final coincidence sorter needs. The chip integrates the
-metal-only revision. Its pins, abstract and base layers are the ECO
-revision's, so a chip that has placed the ECO revision takes it with new
-metal masks only.
+Release 1.2 hands SHG to chip integration in the three revisions of
+release 1.1 and a 100 MHz speed grade. The three revisions are unchanged.
+They keep their RTL, scripts and layouts, and the sign-off figures with
+which release 1.1 gave them out.
 
-Release 1.1 also designs spare cells into the base layers, 73 groups of 14
-cells (specification, Spare cells), so that both later revisions carry
-them. The metal-only revision uses 77 of them. The three revisions are
-signed off against the release bars by ``make signoff``, and the figures of
-this release come from the run named in the README.
+The base has the readout bus in the east slot of the north edge and port
+budgets of 4.7 ns. The ECO revision is made from the base's routed
+database, moves the readout bus to the west slot and meets the link
+neighbor's final budgets of 6.9 ns. The metal-only revision
+``shg_metal_eco`` is made from the ECO revision's routed database in metal
+alone, and adds the same-index rule of the bin mappers (specification, Bin
+mapping), which the link neighbor's final coincidence sorter needs. The
+chip integrates the metal-only revision. Its pins, abstract and base layers
+are the ECO revision's, so a chip that has placed the ECO revision takes it
+with new metal masks only.
+
+The speed grade ``shg_fast`` runs ``clk`` at 10.0 ns instead of 13.333 ns
+(specification, Speed grade) and goes into the chip's slot of the
+metal-only revision. It has the ECO revision's outline, pins and abstract
+and the metal-only revision's function, so the chip only swaps views to
+take it. Its RTL, model and testbench are the metal-only revision's, with
+no change of their own. Its layout is new (run FP4). The base's flow builds
+it from the RTL with the ECO revision's pin slots, two hook files and the
+speed grade's constraints, which give the lanes and the readout bus
+budgets of 5.2 ns in both directions. ``fast/wire_rc.tcl`` gives
+placement and the estimate after the clock tree the signal wire figures
+measured on the extracted layout, and has route repair time on propagated
+clocks with the port budgets taken from the built tree.
+``fast/clock_trunk.tcl`` takes one delay stage out of the designed clock
+trunk. The placer places the logic freely, as in the released revisions.
+
+Release 1.1 also designed spare cells into the base layers, 73 groups of
+14 cells (specification, Spare cells), so that both later revisions carry
+them. The metal-only revision uses 77 of them. The speed grade's own layout
+carries 66 groups, 924 cells, none of them used.
+
+``make signoff`` now signs off all four levels, the speed grade last
+together with its own checks. The figures of the three revisions come from
+the release sign-off of release 1.1 named in the README. Those of the speed
+grade come from its whole sign-off F-S2 and from the project's own checks
+on run FP4 (``make fast-own-checks``). F-S2 gave SIGNOFF OPEN, with 25
+checks passed and only the bench, coverage, mutants and gate-level checks
+open, all of them through one run of the locked testbench (Known limits).
+
+Speed grade
+-----------
+
+========================================  ==========  ==================================
+Figure                                    Limit       Speed grade, run FP4
+========================================  ==========  ==================================
+Setup slack, ``ss_100C_1v60``             0           +0.766 ns
+Hold slack, ``ff_n40C_1v95``              0           +0.133 ns
+Clock insertion delay, ss and ff          3.5 ns      2.999 ns, 1.144 ns
+Clock skew, macro pins included           0.6 ns      0.385 ns, 0.144 ns
+Port registers from the mean arrival      0.5 ns      0.229 ns, 0.080 ns
+Static IR drop, worse rail                3%          0.25% (``VPWR``), 8 mW per macro
+Power, workload at tt                     none        140.05 mW
+Sustained rate, ``QUEUE_DEPTH`` 16        3           3.76 increments per cycle
+Synthesized cells                         33,000      16,916
+Cell area                                             247,993 um2
+Utilization, routed                                   47.26% (47.10% without spares)
+Wire length                                           1.837 m
+Timed endpoints                                       21,248
+========================================  ==========  ==================================
+
+The slack, drop, power, rate and size come from F-S2, and the clock
+figures and utilization from the own checks. DRC, LVS, antennas, IR drop,
+the electrical and clock checks, the crossings, equivalence with the
+synthesized netlist and with the RTL all passed in F-S2. The earlier whole
+sign-off F-S1, on the first layout of the speed grade (run F1, built
+without hook files), read +0.343 ns setup and +0.095 ns hold. It failed on
+the same ``switches`` run, whose rows were not yet pending, and on the
+record, which had no row for the speed grade yet.
 
 Deliverables
 ------------
@@ -26,44 +82,54 @@ Every view is built from the repository by ``make``, into ``build/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Deliverable
      - Base
      - ECO
      - Metal-only
+     - Speed grade
    * - Merged GDS
      - ``build/views/shg.gds``
      - ``build/eco/views/shg.gds``
      - ``build/metal/views/shg.gds``
+     - ``build/fast/views/shg.gds``
    * - Abstract (LEF)
      - ``build/views/shg.lef``
      - ``build/eco/views/shg.lef``
      - ``build/metal/views/shg.lef``, equal to the ECO's
+     - ``build/fast/views/shg.lef``, equal to the ECO's but for the
+       antenna figures of the pins
    * - Netlist
      - ``build/views/shg.v``
      - ``build/eco/views/shg.v``
      - ``build/metal/views/shg.v``
+     - ``build/fast/views/shg.v``
    * - Liberty at ss, tt and ff
      - ``build/views/shg_*.lib``
      - ``build/eco/views/shg_*.lib``
      - ``build/metal/views/shg_*.lib``
+     - ``build/fast/views/shg_*.lib``
    * - SPEF at ss, tt and ff
      - ``build/views/shg_*.spef``
      - ``build/eco/views/shg_*.spef``
      - ``build/metal/views/shg_*.spef``
+     - ``build/fast/views/shg_*.spef``
    * - SDC of ``func`` and ``shift``
      - 4.7 ns budgets
      - 6.9 ns budgets
      - 6.9 ns budgets
+     - 10.0 ns clock, 5.2 ns budgets
    * - Made by
      - ``make views``
      - ``make eco-views``
      - ``make metal-views``
+     - ``make fast-views``
    * - Sign-off configuration
      - ``signoff/shg.toml``
      - ``signoff/shg_eco.toml``
      - ``signoff/shg_metal_eco.toml``
+     - ``signoff/shg_fast.toml``
 
 The ECO is the script ``eco/eco.tcl`` with its constraints in ``eco/``, run
 by ``make eco`` on the base's final database. ``make eco-check`` compares
@@ -74,13 +140,53 @@ the ECO revision's final database, and the patches ``eco/range_rtl.patch``
 and ``eco/range_bench.patch``, which ``make range-src`` applies to copies of
 the frozen RTL, model and bench. ``make metal-check`` compares its layout
 with the ECO revision's: the spares it used, the wiring of every net, a
-layer-by-layer XOR of the two GDS and the clock figures. The integration
+layer-by-layer XOR of the two GDS and the clock figures.
+
+The speed grade's targets are in ``fast/fast.mk``. ``make fast-src``
+applies the same two patches to copies of the frozen sources, and ``make
+fast-gds`` runs the base's flow on them in ``build/fast`` with
+``fast/func.sdc``, ``fast/shift.sdc`` and the two hook files. ``make fast-views`` fails
+unless the speed grade's abstract equals the ECO revision's pin by pin.
+The antenna figures of the pins are left out of that comparison, because
+they follow the wiring behind each pin, which is new. The integration
 notes (*SHG integration notes*) give the pins, power, clocks, port timing,
 test access and what the block leaves to the chip.
 
 Known limits
 ------------
 
+The speed grade:
+
+* The speed grade is not signed off. In F-S2 the locked testbench's
+  ``switches`` run stops at its watchdog of 110,000 core cycles, 1.100 ms
+  at 10 ns, without a mismatch. The run waits for 11,600 time-base edges
+  (1.160 ms at 100 ns), which took 89,766 cycles at 13.333 ns, and its
+  watchdog counts core cycles. The same run fails the gate-level checks,
+  and coverage and mutants cannot run at 10 ns. These rows stand in
+  ``signoff/pending``.
+* Coverage and mutants of the speed grade's RTL and bench were measured
+  only at 13.333 ns, in the metal-only revision's release sign-off M-S3,
+  which ran the same RTL and bench.
+* The port stages are not under their pins. The placer places them
+  freely, and the intakes lie 328 to 887 um on average from their pin
+  slots. Three trials fenced them under their pins (runs FP1 to FP3), and
+  each broke the insertion delay or skew limit of the clock tree.
+* The trunk stage that ``fast/clock_trunk.tcl`` removes was chosen from
+  the routed arrivals of one placement. Any new placement of the speed
+  grade must be judged again on its routed clock figures before the hook
+  is kept.
+* The spare groups of the speed grade lie farther from the mappers'
+  stage-2 flops than in the base. With three groups for each mapper, taken
+  in turn as for the metal-only revision, the farthest lies 162 to 336 um
+  from its mapper's flop, against 76 to 142 um in the base. A metal change
+  in the speed grade's mappers would need longer wires.
+
+Release 1.1's limits, which still hold:
+
+* The SRAM macro has a typical-corner timing view only. Paths that touch
+  it are timed with that view at every corner and derated, and the macro
+  power is the specification's 6 mW for each macro in the three revisions
+  and 8 mW in the speed grade. These figures are therefore estimates.
 * The metal-only revision's clock figures differ from the ECO revision's
   by up to 3 ps (mean port register arrival 2.817 against 2.814 ns at the
   slow corner), although every clock net keeps its wiring exactly. The new
@@ -90,20 +196,17 @@ Known limits
 * The metal-only change reroutes 83 existing nets whole, and its XOR shows
   every layer from ``mcon`` to ``met4`` changed. A change of eight masks
   costs more than one confined to the lower metals.
-* Near mappers 2 and 3 no complete spare group is left, and the farthest
-  spare that lane 3 uses lies 152 um from its flops. A second change in
-  those mappers would reach further.
+* Near mappers 2 and 3 of the metal-only revision no complete spare group
+  is left, and the farthest spare that lane 3 uses lies 152 um from its
+  flops. A second change in those mappers would reach further.
 * The spare rule covers gates, flops and clock gates. Repeaters and
-  inverters that repair spread along long wires are not covered, and the
-  farthest lies 930 um from a group.
-* The SRAM macro has a typical-corner timing view only. Paths that touch
-  it are timed with that view at every corner and derated, and the macro
-  power is the specification's 6 mW for each macro, so these figures are
-  estimates.
-* The placed estimate of the clock tree reads about 0.6 ns early against
-  the routed and extracted figure, because the routed clock wires carry
-  about twice the capacitance per micron that the estimate assumes. A new
-  placement must therefore be judged on the routed figure.
+  inverters that repair spread along long wires are not covered. The
+  farthest lies 930 um from a group in the base and 1,081 um in the speed
+  grade.
+* The placed clock report reads about 0.6 ns early against the routed and
+  extracted figure, because the routed clock wires carry about twice the
+  capacitance per micron that it assumes. A new placement must therefore
+  be judged on the routed figure.
 * Three mutants of sign-off's default draw survive, and one of its second
   draw, in all three revisions. The verification record gives the reason
   for each.

@@ -555,12 +555,88 @@ fail on a copy of the RTL patch that registers the same-index test (four
 flops ``u_mapper*.s1_same_index`` added), and on copies of the release ECO
 netlist with one flop removed or renamed.
 
-The four-state reset check was not run on this revision.
-``scripts/xcheck.sh`` takes the RTL from ``XCHECK_DESIGN`` but always
-builds the frozen model and bench. Given the patched RTL, its ``XCHECK``
-line passes, but the frozen model bins the same-index pairs of the run's
-sinogram traffic, and the bench fails with ``frame packet 0: packet 0 bin 32 (word 16) is 0,
-expected 8``.
+The four-state reset check runs on this revision's patched RTL, model and
+bench (``make range-xcheck``, with ``designs/shg_metal_eco.json``), and
+passed in the release sign-off of release 1.1. Given only the patched RTL
+through ``XCHECK_DESIGN``, with the frozen model and bench, its ``XCHECK``
+line passes but the bench fails, since the frozen model bins the
+same-index pairs of the run's sinogram traffic (``frame packet 0: packet 0
+bin 32 (word 16) is 0, expected 8``).
+
+Speed grade
+-----------
+
+The speed grade ``shg_fast`` runs the metal-only revision's RTL at 10.0 ns
+in a new layout (*SHG specification*, "Speed grade"). Its sources are
+built by ``make fast-src``, which applies the same two patches to copies of
+the frozen RTL, model and bench, and would apply a patch of the speed
+grade's own if one existed. None does, so the RTL, model and bench are
+exactly the metal-only revision's, and ``designs/shg_fast.json`` names
+them. The bench is locked in sign-off and is not changed for the speed
+grade.
+
+Sign-off runs the bench at the design's clock periods, so F-S2 ran all
+twelve runs with ``clk`` at 10 ns and ``timebase_clk`` at 100 ns, in
+Verilator and at gate level on the synthesized and the final netlist from
+every start. Eleven runs pass. The ``workload`` run gives
+3.76 increments per cycle at 10 ns, the same as at 13.333 ns, and the
+twelve runs took 6.2 s together.
+
+The ``switches`` run stops at its watchdog without a mismatch. Its
+watchdog is 110,000 core cycles, which is 1.100 ms at 10 ns. The run waits
+for 11,600 edges of the time base, 1.160 ms at 100 ns, and at 13.333 ns
+that wait took 89,766 cycles. At 10 ns it needs more than 116,000
+cycles, so the watchdog ends the run first, after 10 frame packets, 10
+switches and one held flip, all checked against the model. The watchdog counts core
+cycles while the wait is set in time-base edges, and only a change of the
+locked bench would let it scale with the period. The run's rows stand in
+``signoff/pending``.
+
+Sign-off measures coverage and mutants only on a bench whose every run
+passes, so neither could run at 10 ns. The speed grade's figures are the
+metal-only revision's at 13.333 ns on the same RTL and bench, from its
+release sign-off M-S3: 660 of 660 lines, 291 of 291 branches, 28 of 30
+mutants over all modules and 19 of 20 in control logic. The period changes
+only how many core cycles fall into a period of the time base (ten at
+10 ns, 7.5 at 13.333 ns), and thereby how ticks and lane words
+interleave. Coverage and mutants at 10 ns were not measured.
+
+The own checks run the project's scripts on the speed grade's sources
+(``make fast-own-checks``, on run FP4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Check
+     - Run
+     - Result
+   * - Sustained rate
+     - ``make fast-rate``, ``scripts/queue_depth.sh`` with
+       ``designs/shg_fast.json``
+     - 3.47, 3.58 and 3.76 increments per cycle at depths 6, 8 and 16, as
+       the metal-only revision
+   * - Four-state reset check
+     - ``make fast-xcheck``, ``scripts/xcheck.sh`` with
+       ``designs/shg_fast.json``
+     - ``xcheck: PASS``, with the speed grade's model and bench
+   * - Phase unit bench
+     - ``make fast-phase-bench``
+     - BENCH PASS, 345 million cycles with 130 cardiac and 66 respiratory
+       gate changes, as in the base
+
+Both scripts run the bench at the first clock period of the design file
+they are given, so the speed grade's rates and four-state check are
+measured at 10 ns. (Until release 1.2 the rate script passed 13.333 ns and
+the four-state check the bench's default of 13.333 ns, whatever the design
+file. The released levels run at 13.333 ns either way.) The phase unit
+bench gives a tick in every cycle and does not depend on the period.
+
+The speed grade changes no RTL, so it needs no new proof. The
+specification's rule for a register stage between the router and the
+queues applies to any such stage, and the speed grade adds none, so the
+rule has nothing to prove here. Equivalence of the speed grade's netlist
+with its RTL is proved by sign-off, as for every level.
 
 What is not verified
 --------------------
@@ -588,3 +664,6 @@ What is not verified
   specification says still flips, is not driven on purpose.
 * The synchronizers' settling is not modelled. The crossings are checked by
   structure in sign-off.
+* The speed grade's ``switches`` run at 10 ns checks the gating only up to
+  its watchdog of 110,000 cycles, and the speed grade's coverage and
+  mutants were measured at 13.333 ns only, on the same RTL and bench.

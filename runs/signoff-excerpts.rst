@@ -7,7 +7,9 @@ base (run 34), E6 on the ECO revision (run 35) and M-S3 on the metal-only
 revision (run M1), each with the release bars. The whole run is recorded in
 *Release 1.1 sign-off*. Each level's worst setup path at the slow corner
 and worst hold path at the fast corner in the ``func`` mode follow, with
-the clock network up to the launching and capturing pins left out.
+the clock network up to the launching and capturing pins left out. The
+last section gives the same lines from F-S2, the whole sign-off of the
+speed grade of release 1.2.
 
 Base (S8)
 ---------
@@ -266,3 +268,95 @@ The worst hold path is the ECO revision's too:
                                            1.0174   data required time
                                           -1.1261   data arrival time
                                            0.1087   slack (MET)
+
+Speed grade (F-S2)
+------------------
+
+F-S2 is the whole sign-off of the speed grade ``shg_fast`` on run FP4,
+with ``--record``, on 8 threads in 23 min 40 s, without the release bars.
+The earlier F-S1 on run F1 read +0.343 ns setup and +0.095 ns hold. It
+stopped on the same run before that run's rows were pending, and failed
+the record, which had no row for the speed grade yet. In F-S2 the bench,
+coverage, mutants and gate-level checks are open on the locked
+testbench's ``switches`` run alone, whose rows stand in
+``signoff/pending``:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  crossings    5 of 5 items passed, 123 s
+   OPEN  coverage     1 of 2 items passed, 257 s
+   PASS  antenna      1 of 1 items passed, 266 s
+   OPEN  bench        15 of 16 items passed, 276 s
+           fail run/test=switches: BENCH FAIL: 1 errors, first: watchdog after 110000 cycles
+   OPEN  mutants      0 of 1 items passed, 410 s
+   PASS  rtl          6 of 6 items passed, 463 s
+   PASS  slack        45 of 45 items passed, 484 s
+   PASS  clocks       16 of 16 items passed, 613 s
+   OPEN  gatesim      22 of 24 items passed, 627 s
+   PASS  ir           2 of 2 items passed, 680 s
+   PASS  lvs          10 of 10 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 1410 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN shg_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path runs from intake 0's head word into mapper 0's
+stage 1 view sum, a ripple of full adders. Both flops hang on the north
+tap, and the capturing flop's leaf comes 0.26 ns before the launching
+one's:
+
+::
+
+   Startpoint: u_intake0.head_data[2]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_mapper0.s1_view[7]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+
+                       0.1489    0.0022    2.6271 ^ u_intake0.head_data[2]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_2)
+        3   40.5482    0.3353    1.3240    3.9510 v u_intake0.head_data[2]$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxtp_2)
+        4   60.1964    0.4449    0.5014    4.4524 ^ _4527_/Y (sky130_fd_sc_hd__inv_2)
+        1    6.0065    0.1552    1.0763    5.5287 v u_mapper0._268_/SUM (sky130_fd_sc_hd__fa_2)
+        1    5.3910    0.1259    0.7616    6.2903 v u_mapper0._271_/COUT (sky130_fd_sc_hd__fa_2)
+        1    6.8527    0.1317    0.7611    7.0514 v u_mapper0._272_/COUT (sky130_fd_sc_hd__fa_2)
+        1   13.9051    0.1700    0.8210    7.8724 v u_mapper0._273_/COUT (sky130_fd_sc_hd__fa_2)
+        1    3.3989    0.1101    0.7425    8.6149 v u_mapper0._274_/COUT (sky130_fd_sc_hd__fa_2)
+        1    5.7211    0.0666    0.1082    8.7231 ^ u_mapper0._275_/Y (sky130_fd_sc_hd__clkinv_1)
+        1    6.6269    0.1406    0.3530    9.0761 ^ u_mapper0._276_/COUT (sky130_fd_sc_hd__fa_1)
+        1   11.7253    0.1497    0.4626    9.5387 ^ u_mapper0._278_/COUT (sky130_fd_sc_hd__fa_2)
+        1    2.6609    0.1313    0.9434   10.4821 v u_mapper0._280_/SUM (sky130_fd_sc_hd__fa_2)
+                       0.1313    0.0001   10.4822 v u_mapper0.s1_view[7]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_4)
+                                          10.4822   data arrival time
+                       0.1422    0.0052   12.3697 ^ u_mapper0.s1_view[7]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_4)
+                                -0.4000   11.9697   clock uncertainty
+                                 0.1679   12.1376   clock reconvergence pessimism
+                                -0.8898   11.2478   library setup time
+                                          11.2478   data required time
+                                         -10.4822   data arrival time
+                                           0.7656   slack (MET)
+
+The worst hold path is a link of a scan chain, from an intake flop to the
+scan input of a frame table flop. The capturing flop sits behind the
+frame table's clock gate and is clocked 0.20 ns after the launching one:
+
+::
+
+   Startpoint: u_intake1.skid_data[12]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_config.g_frame_table[18].length[17]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+                       0.0739    0.0035    0.9154 ^ u_intake1.skid_data[12]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sedfxtp_1)
+        2    7.2143    0.0623    0.2308    1.1462 ^ u_intake1.skid_data[12]$_DFFE_PP_/Q (sky130_fd_sc_hd__sedfxtp_1)
+                       0.0623    0.0001    1.1464 ^ u_config.g_frame_table[18].length[17]$_DFF_PP0_/SCD (sky130_fd_sc_hd__sdfrtp_1)
+                                           1.1464   data arrival time
+                       0.0463    0.0014    1.1187 ^ u_config.g_frame_table[18].length[17]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 0.0500    1.1687   clock uncertainty
+                                -0.0375    1.1312   clock reconvergence pessimism
+                                -0.1181    1.0131   library hold time
+                                           1.0131   data required time
+                                          -1.1464   data arrival time
+                                           0.1333   slack (MET)
