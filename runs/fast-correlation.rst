@@ -165,8 +165,20 @@ scatter. The speed grade keeps both hooks.
 Correlation
 -----------
 
-Sign-off F-S1 timed F1 at +0.34335 ns setup and +0.095025 ns hold, against
-the flow's final report of +0.343 and +0.095.
+The flow's final report against sign-off's timing of the same layout, in
+ns (setup at ``ss_100C_1v60``, hold at ``ff_n40C_1v95``):
+
+=====  ==========  ============  =========  ============
+Run    Flow setup  Sign-off      Flow hold  Sign-off
+                   setup                    hold
+=====  ==========  ============  =========  ============
+F1     +0.343      +0.343 (F-S1) +0.095     +0.095 (F-S1)
+FP4    +0.764      +0.766 (F-S2) +0.132     +0.133 (F-S2)
+=====  ==========  ============  =========  ============
+
+So the flow's final report, which extracts each corner as sign-off does,
+agrees with sign-off within 2 ps on the speed grade, as it did on the base
+in run 33.
 
 W1's final layout was timed again by ``scripts/timing_compare.tcl``
 (step 6) on the SPEF of its final report: one corner loaded per session,
