@@ -168,13 +168,12 @@ Correlation
 The flow's final report against sign-off's timing of the same layout, in
 ns (setup at ``ss_100C_1v60``, hold at ``ff_n40C_1v95``):
 
-=====  ==========  ============  =========  ============
-Run    Flow setup  Sign-off      Flow hold  Sign-off
-                   setup                    hold
-=====  ==========  ============  =========  ============
-F1     +0.343      +0.343 (F-S1) +0.095     +0.095 (F-S1)
-FP4    +0.764      +0.766 (F-S2) +0.132     +0.133 (F-S2)
-=====  ==========  ============  =========  ============
+=====  ==========  ==============  =========  ==============
+Run    Flow setup  Sign-off setup  Flow hold  Sign-off hold
+=====  ==========  ==============  =========  ==============
+F1     +0.343      +0.343 (F-S1)   +0.095     +0.095 (F-S1)
+FP4    +0.764      +0.766 (F-S2)   +0.132     +0.133 (F-S2)
+=====  ==========  ==============  =========  ==============
 
 So the flow's final report, which extracts each corner as sign-off does,
 agrees with sign-off within 2 ps on the speed grade, as it did on the base
