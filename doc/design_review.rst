@@ -252,10 +252,15 @@ same way.
        routed at 3.971 ns of insertion delay, and run 32 fenced the
        pipelines and gave 0.751 ns of skew and 1,869 tracks of overflow.
      - medium
-     - Extracted figures go to the placed timing and the placed clock
-       estimate only. The tree builder's setting and every region are
-       accepted only on a routed trial tree with the designed trunk,
-       judged on slack, insertion delay, skew, the port window and
-       overflow together.
+     - Measured figures go to the placed timing only. The tree builder's
+       setting and every region are accepted only on a routed trial tree
+       with the designed trunk, judged on slack, insertion delay, skew,
+       the port window and overflow together. So judged, the builder on
+       measured figures (run W3, 0.688 ns of skew) and three fenced
+       floorplans (runs FP1 to FP3) were turned down, and one delay stage
+       fewer in the trunk (run FP4) was taken. The placed clock estimate
+       keeps the extraction rules, which came within 0.14 ns of the routed
+       insertion delay, while one measured clock figure read twice the
+       routed skew.
      - The run records *Speed grade: wire figures and correlation* and
        *Speed grade: floorplan trials*
