@@ -26,14 +26,15 @@ Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S8, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S9, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E6, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E7, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S3, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S4, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S2, SIGNOFF
-                                                                 OPEN
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S3, SIGNOFF
+                                                                 FAIL (F-S2
+                                                                 OPEN)
 ===========  ==========================  =========  ===========  ==================
 
 The chip integrates the metal-only revision, because of the 75 MHz
@@ -43,9 +44,11 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-Its sign-off F-S2 is open only because one run of the locked testbench
+Its sign-off is open (F-S2), and fails the release bars (F-S3 in the
+release run of release 1.2), only because one run of the locked testbench
 stops at a watchdog that counts core cycles (:doc:`release`, "Known
-limits").
+limits"). The three 75 MHz revisions passed the release run of release
+1.2 (S9, E7, M-S4) with the figures of release 1.1's (S8, E6, M-S3).
 
 Outline and pins
 ----------------

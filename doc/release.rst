@@ -38,12 +38,16 @@ them. The metal-only revision uses 77 of them. The speed grade's own layout
 carries 66 groups, 924 cells, none of them used.
 
 ``make signoff`` now signs off all four levels, the speed grade last
-together with its own checks. The figures of the three revisions come from
-the release sign-off of release 1.1 named in the README. Those of the speed
-grade come from its whole sign-off F-S2 and from the project's own checks
-on run FP4 (``make fast-own-checks``). F-S2 gave SIGNOFF OPEN, with 25
-checks passed and only the bench, coverage, mutants and gate-level checks
-open, all of them through one run of the locked testbench (Known limits).
+together with its own checks. Its release run (run record *Release 1.2
+sign-off*) rebuilt the three revisions byte for byte and signed them off
+again with release 1.1's figures (S9, E7 and M-S4, SIGNOFF PASS). The
+speed grade's figures come from its whole sign-off F-S2 on run FP4 and from
+the project's own checks on it (``make fast-own-checks``), and the release
+run's F-S3 on the same layout repeated them. F-S2 gave SIGNOFF OPEN, with
+25 checks passed and only the bench, coverage, mutants and gate-level
+checks open, all of them through one run of the locked testbench (Known
+limits). With the release bars, F-S3 fails on those four checks, so the
+speed grade is not signed off.
 
 Speed grade
 -----------

@@ -103,10 +103,23 @@ M-S2   M1      SIGNOFF PASS    none; ``runs/signoff.csv`` written            26:
 S8     34      SIGNOFF PASS    none, with the release bars                   27:37     n/a
 E6     35      SIGNOFF PASS    none, with the release bars                   22:24     n/a
 M-S3   M1      SIGNOFF PASS    none, with the release bars                   26:22     n/a
+F-S1   F1      SIGNOFF FAIL    bench, gatesim (the switches watchdog),       22:39     n/a
+                               coverage, mutants, record
+F-S2   FP4     SIGNOFF OPEN    none but the pending switches rows;           23:40     n/a
+                               ``runs/signoff.csv`` written
+S9     34      SIGNOFF PASS    none, with the release bars                   26:36     n/a
+E7     35      SIGNOFF PASS    none, with the release bars                   23:00     n/a
+M-S4   M1      SIGNOFF PASS    none, with the release bars                   21:18     n/a
+F-S3   FP4     SIGNOFF FAIL    bench, coverage, mutants, gatesim: the        19:46     n/a
+                               pending switches rows, with the release bars
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
-M-S2 on 4), memory the largest process. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+M-S2 on 4), memory the largest process. F-S1 to F-S3 sign off the speed
+grade ``shg_fast``, and S9, E7, M-S4 and F-S3 are the release sign-off of
+:doc:`release-1.2`, from one ``make signoff`` on an empty build folder;
+the speed grade's verdicts are recorded in :doc:`fast-correlation` and
+there. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
