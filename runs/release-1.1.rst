@@ -41,12 +41,12 @@ three, and the ``shift`` mode keeps more than 15 ns of setup.
 Corner         Base setup  Base hold   ECO setup   ECO hold    Metal       Metal hold
                                                                setup
 =============  ==========  ==========  ==========  ==========  ==========  ==========
-ss_100C_1v60   +1.226      +0.542      +0.870      +0.571      +0.864      +0.571
+ss_100C_1v60   +1.226      +0.542      +0.870      +0.578      +0.864      +0.578
 tt_025C_1v80   +4.049      +0.220      +3.262      +0.227      +3.259      +0.226
 ff_n40C_1v95   +4.721      +0.107      +4.346      +0.108      +4.344      +0.109
 =============  ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst paths are quoted in *Sign-off excerpts of release 1.1*. The
+The worst paths are quoted in *Sign-off excerpts*. The
 worst readout output keeps +3.163 ns in the base and +1.149 ns in the ECO
 revision at the slow corner (+1.152 ns in the metal-only revision). Paths
 that touch the SRAM rest on its typical-only view and are estimates.

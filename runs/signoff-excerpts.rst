@@ -1,5 +1,5 @@
-Sign-off excerpts of release 1.1
-================================
+Sign-off excerpts
+=================
 
 Lines from the release sign-off of release 1.1, which one ``make signoff``
 ran on 8 threads from an empty build folder at commit 85b0b8d: S8 on the
@@ -9,7 +9,10 @@ revision (run M1), each with the release bars. The whole run is recorded in
 and worst hold path at the fast corner in the ``func`` mode follow, with
 the clock network up to the launching and capturing pins left out. The
 last section gives the same lines from F-S2, the whole sign-off of the
-speed grade of release 1.2.
+speed grade of release 1.2. The release sign-off of release 1.2 (commit
+dd25eb7, *Release 1.2 sign-off*) rebuilt the same four layouts byte for
+byte, and its S9, E7, M-S4 and F-S3 gave the same worst paths and slacks
+as S8, E6, M-S3 and F-S2.
 
 Base (S8)
 ---------
