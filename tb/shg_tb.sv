@@ -470,17 +470,17 @@ module shg_tb;
   endtask
 
   // No label change for the given number of ticks, triggers included
-  task automatic wait_quiet(int ticks, int limit = 400000);
-    longint deadline;
-    deadline = cycle + limit;
-    while (cycle < deadline) begin
+  task automatic wait_quiet(int ticks, int periods = 53300);
+    realtime deadline;
+    deadline = $realtime + periods * 2 * timebase_half_ns;
+    while ($realtime < deadline) begin
       if (model.ticks_to_change() >= ticks
           && next_trigger_edge[0] - timebase_edges >= ticks
           && next_trigger_edge[1] - timebase_edges >= ticks
           && cycle - model.last_label_change > 2 * model.window + 8) break;
       @(posedge clk);
     end
-    if (cycle >= deadline) fail("label never quiet");
+    if ($realtime >= deadline) fail("label never quiet");
   endtask
 
   // Configuration packets on lane 0
@@ -894,11 +894,16 @@ module shg_tb;
     wait_readout();
   endtask
 
+  // A run that waits on the time base sets its watchdog in time-base periods.
+  // They are counted in simulated time, so that a stopped time base still ends
+  // the run and the limit does not move with the core period.
+  longint watchdog_periods;
+
   // Cardiac and respiratory gating, held flips and takes in the cycle of a switch
   task automatic test_switches();
     int switches_before;
     longint flip_cycle;
-    watchdog_cycles = 110000;
+    watchdog_periods = 14700;
     sector_setup();
     write_register(ADDR_CARDIAC_GATES, 4);
     write_register(ADDR_RESP_GATES, 2);
@@ -946,7 +951,7 @@ module shg_tb;
   // Dynamic frame table, end of table and a stop in mid-frame
   task automatic test_frames();
     int lengths[4] = '{9, 8, 12, 10};
-    watchdog_cycles = 90000;
+    watchdog_periods = 12000;
     sector_setup();
 
     // More respiratory gates while the gate is held at its last one. The next
@@ -1132,7 +1137,7 @@ module shg_tb;
   // Time-base reset alone, in each phase of the core clock, and a stopped time base
   task automatic test_timebase_reset();
     longint edges_base;
-    watchdog_cycles = 140000;
+    watchdog_periods = 18700;
 
 
     sector_setup();
@@ -1277,7 +1282,7 @@ module shg_tb;
 
   // Both resets together, from random states and in each cycle of a time-base transfer
   task automatic test_both_resets();
-    watchdog_cycles = 150000;
+    watchdog_periods = 20000;
     for (int round = 0; round < 8; round++) begin
       int choice;
       sector_setup(288);
@@ -1478,7 +1483,7 @@ module shg_tb;
     int status;
     int frames_before;
     int frames_start;
-    watchdog_cycles = 120000;
+    watchdog_periods = 16000;
     sector_setup();
     write_register(ADDR_FRAME_UNIT, 39);
     write_register(ADDR_FRAME_COUNT, 1);
@@ -1613,7 +1618,7 @@ module shg_tb;
   // banks, so a word taken at cycle t reaches stage A at t + 3.
   task automatic test_bank_loop();
     longint due;
-    watchdog_cycles = 60000;
+    watchdog_periods = 8000;
     sector_setup();
     write_register(ADDR_FRAME_UNIT, 39);
     write_register(ADDR_FRAME_COUNT, 4);
@@ -1653,16 +1658,27 @@ module shg_tb;
     $display("SUMMARY test %s seed %0d: %0d cycles, %0d frame packets, %0d replies, taken %0d %0d %0d %0d, %0d switches, %0d held flips, %0d ambiguous events",
              test_name, seed, cycle, frames_seen, replies_seen, lane_taken[0], lane_taken[1], lane_taken[2], lane_taken[3],
              model.switches, model.held_flips, model.ambiguous_events);
+    if (watchdog_periods > 0) begin
+      $display("WATCHDOG %.0f of %0d time-base periods", $realtime / (2 * timebase_half_ns), watchdog_periods);
+    end else begin
+      $display("WATCHDOG %0d of %0d cycles", cycle, watchdog_cycles);
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
     $finish(0);
   endtask
 
   // Watchdog
+  function automatic bit watchdog_expired();
+    if (watchdog_periods > 0) return $realtime >= watchdog_periods * 2 * timebase_half_ns;
+    return cycle >= watchdog_cycles;
+  endfunction
+
   initial begin
     #1;
-    while (cycle < watchdog_cycles) @(posedge clk);
-    fail($sformatf("watchdog after %0d cycles", cycle));
+    while (!watchdog_expired()) @(posedge clk);
+    if (watchdog_periods > 0) fail($sformatf("watchdog after %0d time-base periods, %0d cycles", watchdog_periods, cycle));
+    else fail($sformatf("watchdog after %0d cycles", cycle));
     finish_run();
   end
 
@@ -1709,6 +1725,7 @@ module shg_tb;
     traffic_stray_percent = 0;
     traffic_depth = 2;
     watchdog_cycles = 400000;
+    watchdog_periods = 0;
     foreach (lane_data[lane]) lane_data[lane] = 0;
     lane_valid = 0;
     readout_ready = 1;
