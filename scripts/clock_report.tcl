@@ -106,73 +106,21 @@ read_sdc [dict get $modes func]
 layout_parasitics $routed $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre \
   [file join [file dirname $::env(CLOCK_DEF)] clock_report_$corner.spef]
 
-# Late rising arrival of clk at a pin
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
+# Figures of each mode
+source [file join [file dirname [info script]] clock_figures.tcl]
 foreach {mode sdc} $modes {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-
-  # Sinks of clk: register clock pins, and the macros' clk0 and clk1
-  set registers {}
-  set macro_pins {}
-  set register_of {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-      lappend macro_pins $pin
-    } else {
-      lappend registers $pin
-      dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
-    }
-  }
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]] {
-    if {[get_property $pin is_clock] && [lsearch -exact $macro_pins $pin] < 0} {
-      lappend macro_pins $pin
-    }
-  }
-  if {[llength $registers] == 0 || [llength $macro_pins] != 16} {
-    puts "FAIL $corner $mode: [llength $registers] registers and [llength $macro_pins] macro clock pins on clk"
+  try {
+    set figures [clock_figures]
+  } trap CLOCK_FIGURES message {
+    puts "FAIL $corner $mode: $message"
     exit 1
   }
+  dict with figures {}
 
-  set register_times [lmap pin $registers {arrival $pin}]
-  set all_times [concat $register_times [lmap pin $macro_pins {arrival $pin}]]
-  set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-  set insertion [tcl::mathfunc::max {*}$all_times]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
-
-  # Port registers: the first registers behind the lane and readout_ready
-  # inputs, and the last ahead of the lane ready and readout outputs
-  set port_cells {}
-  foreach pin [get_fanout -from [get_ports {lane*_data[*] lane*_valid readout_ready}] -endpoints_only -flat] {
-    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
-  }
-  foreach pin [get_fanin -to [get_ports {lane*_ready readout_data[*] readout_valid readout_last}] -startpoints_only -flat] {
-    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
-  }
-  set port_offset 0.0
-  set port_count 0
-  set worst ""
-  foreach name [lsort -unique $port_cells] {
-    if {[dict exists $register_of $name]} {
-      set pin [dict get $register_of $name]
-      set offset [expr {abs([arrival $pin] - $mean)}]
-      incr port_count
-      if {$offset > $port_offset} {
-        set port_offset $offset
-        set worst [get_full_name $pin]
-      }
-    }
-  }
-  if {$port_count == 0} {
-    puts "FAIL $corner $mode: no port registers found"
-    exit 1
-  }
-
-  puts "farthest port register in $mode: $worst"
-  puts "FIGURES [list corner $corner mode $mode sinks [llength $all_times] macro_pins [llength $macro_pins] \
-    insertion [format %.3f $insertion] skew [format %.3f $skew] port_registers $port_count \
+  puts "farthest port register in $mode: $farthest"
+  puts "FIGURES [list corner $corner mode $mode sinks $sinks macro_pins $macro_pins \
+    insertion [format %.3f $insertion] skew [format %.3f $skew] port_registers $port_registers \
     mean [format %.3f $mean] port_offset [format %.3f $port_offset]]"
 }

@@ -4,6 +4,7 @@
 # PLACED_CORNER (ss_100C_1v60 or ff_n40C_1v95), SDC_FILE and the kit's
 # files set as in the Makefile. With WIRE_RC_FILE, the wires take the
 # figures of that hook file's set_measured_wire_rc, else the flow's own.
+# Exits 1 if clk lacks registers, macro clock pins or port registers.
 
 set corner $::env(PLACED_CORNER)
 set library [dict get {ss_100C_1v60 SLOW_LIB ff_n40C_1v95 FAST_LIB} $corner]
@@ -38,43 +39,15 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Sinks of clk: registers and the macros' clock pins
-set registers {}
-set register_of {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-    lappend registers $pin
-    dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
-  }
+# Figures of clk, as in the clock report
+source [file join [file dirname [info script]] clock_figures.tcl]
+try {
+  set figures [clock_figures]
+} trap CLOCK_FIGURES message {
+  puts "FAIL $corner $wire_rc: $message"
+  exit 1
 }
-set macro_pins {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]] {
-  if {[get_property $pin is_clock]} {
-    lappend macro_pins $pin
-  }
-}
-
-set register_times [lmap pin $registers {get_property $pin arrival_max_rise}]
-set all_times [concat $register_times [lmap pin $macro_pins {get_property $pin arrival_max_rise}]]
-set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set insertion [tcl::mathfunc::max {*}$all_times]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_times]}]
-
-# Port registers, as in the clock report
-set port_cells {}
-foreach pin [get_fanout -from [get_ports {lane*_data[*] lane*_valid readout_ready}] -endpoints_only -flat] {
-  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
-}
-foreach pin [get_fanin -to [get_ports {lane*_ready readout_data[*] readout_valid readout_last}] -startpoints_only -flat] {
-  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
-}
-set port_offset 0.0
-foreach name [lsort -unique $port_cells] {
-  if {[dict exists $register_of $name]} {
-    set offset [expr {abs([get_property [dict get $register_of $name] arrival_max_rise] - $mean)}]
-    set port_offset [expr {max($port_offset, $offset)}]
-  }
-}
+dict with figures {}
 
 puts [format "PLACED %s %s sinks %d macro %d insertion %.3f skew %.3f mean %.3f port_offset %.3f" $corner $wire_rc \
-  [llength $all_times] [llength $macro_pins] $insertion $skew $mean $port_offset]
+  $sinks $macro_pins $insertion $skew $mean $port_offset]
