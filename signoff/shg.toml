@@ -65,3 +65,13 @@ reason = "the scan flops and chains are added by the layout flow after synthesis
 patch = "tests/faults/trigger_single_stage.patch"
 build = "make final"
 fails = "crossings"
+
+# Watchdogs: a run that waits on the time base, and one that waits on the
+# readout, must each end by its watchdog when that never comes
+[[fault]]
+patch = "tests/faults/timebase_stopped.patch"
+fails = "bench:run/test=switches"
+
+[[fault]]
+patch = "tests/faults/readout_stalled.patch"
+fails = "bench:run/test=workload"

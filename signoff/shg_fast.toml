@@ -63,3 +63,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are added by the layout flow after synthesis"
+
+# Watchdogs at 10 ns: the speed grade's bench is a patched copy, so the
+# faulty bench is copied and patched again before the runs
+[[fault]]
+patch = "tests/faults/timebase_stopped.patch"
+build = "make fast-src"
+fails = "bench:run/test=switches"
+
+[[fault]]
+patch = "tests/faults/readout_stalled.patch"
+build = "make fast-src"
+fails = "bench:run/test=workload"
