@@ -26,15 +26,14 @@ Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S9, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S10, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E7, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E8, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S4, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S5, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S3, SIGNOFF
-                                                                 FAIL (F-S2
-                                                                 OPEN)
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S4, SIGNOFF
+                                                                 PASS
 ===========  ==========================  =========  ===========  ==================
 
 The chip integrates the metal-only revision, because of the 75 MHz
@@ -44,11 +43,10 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-Its sign-off is open (F-S2), and fails the release bars (F-S3 in the
-release run of release 1.2), only because one run of the locked testbench
-stops at a watchdog that counts core cycles (:doc:`release`, "Known
-limits"). The three 75 MHz revisions passed the release run of release
-1.2 (S9, E7, M-S4) with the figures of release 1.1's (S8, E6, M-S3).
+All four levels passed the release run of release 1.2.1 (S10, E8, M-S5
+and F-S4) on the layouts of release 1.2, rebuilt byte for byte. Release
+1.2.1 changes the testbench and the project's own checks alone, so no
+view that the chip reads has changed since release 1.2.
 
 Outline and pins
 ----------------
@@ -358,7 +356,9 @@ base's flow (run FP4) with the speed grade's constraints and the ECO
 revision's pin slots. The placer places the logic freely, and the clock
 tree is the designed trunk with one delay stage fewer. The speed grade's
 figures on this page come from its whole sign-off F-S2 and from the own
-checks on run FP4 (``make fast-own-checks``).
+checks on run FP4 (``make fast-own-checks``). The release run of release
+1.2.1 rebuilt FP4 byte for byte and repeated them, with SIGNOFF PASS under
+the release bars (F-S4).
 
 .. image:: layout_fast.png
    :width: 600
@@ -396,10 +396,30 @@ File in ``build/fast/views``                Differs from the metal-only
 ==========================================  ====================================
 
 On the workload at the typical corner the speed grade draws 140.05 mW
-(F-S2), against 104.3 mW for the metal-only revision, most of it the
-macros' estimate. Its static drop is given under Power, and its clock and
-port figures under Clocks and Port timing. Its sign-off is open on the
-locked testbench's ``switches`` run, whose watchdog counts core cycles, so
-its coverage and mutants come from the metal-only revision at 13.333 ns.
-The items are listed in :doc:`release`, "Known limits", and in
-:doc:`verification`.
+(F-S2, and F-S4 again), against 104.3 mW for the metal-only revision,
+most of it the macros' estimate. Its static drop is given under Power, and
+its clock and port figures under Clocks and Port timing. It is signed off
+in F-S4, with its bench, gate-level runs, coverage and mutants at 10 ns.
+
+The speed grade carries 66 spare groups of 14 cells, placed by the same
+rule as the base's 73, but its logic is packed closer around the middle
+of the north band, so fewer groups lie near the bin mappers. Mappers 1
+and 2 have one group within 150 um of their ``s2_in_range`` flop, against
+five to nine in the base. With three groups for each mapper, taken in turn
+as for the metal-only revision, the farthest lies 162 to 336 um from its
+mapper's flop, against 76 to 142 um in the base (``make
+fast-spare-report`` and ``make spare-report``).
+
+A metal change in the speed grade's mappers is therefore possible, but
+its wires are longer. Within the SDC's 1.5 ns slew limit at the slow
+corner, a spare ``xor2_2`` drives about 330 um of met2 and an ``xnor2_2``
+about 300 um, and a ``nor4_2`` only about 100 um (:doc:`plan`, "Spare
+cells"). Such a change would take its reduction gates (``nor4_2``,
+``nand4_2``) from the group nearest each flop, and run the legs to and
+from the far groups on met3, where the compare gates reach 410 to 440 um,
+or through a group's ``buf_4``. The delay of those legs comes
+off the flop's setup slack at 10 ns, which is 2.91 to 4.75 ns on the four
+``s2_in_range`` flops (``scripts/endpoint_groups.tcl`` on FP4 with
+sign-off's slow-corner parasitics), so a leg of up to 340 um fits with
+room to spare. The change would need its own route and sign-off, as the
+metal-only revision had.

@@ -1,10 +1,17 @@
-SHG release 1.2
-===============
+SHG release 1.2.1
+=================
 
-Release 1.2 hands SHG to chip integration in the three revisions of
-release 1.1 and a 100 MHz speed grade. The three revisions are unchanged.
-They keep their RTL, scripts and layouts, and the sign-off figures with
-which release 1.1 gave them out.
+Release 1.2.1 hands SHG to chip integration in the same four levels as
+release 1.2: the three revisions of release 1.1 and the 100 MHz speed
+grade. It changes the testbench alone. Each run's watchdog is now set in
+what the run waits for, time-base periods or core cycles, so that the
+speed grade's ``switches`` run, which the watchdog of release 1.2 ended at
+10 ns, passes. The RTL, constraints, scripts of the flow and layouts of all
+four levels are those of release 1.2, and the release run rebuilt every
+layout byte for byte. No view or abstract that the chip reads changes, so
+a chip that has taken release 1.2's views keeps them. The speed grade is
+now signed off (F-S4), with its bench, gate-level runs, coverage and
+mutants at 10 ns, and its figures are those of release 1.2.
 
 The base has the readout bus in the east slot of the north edge and port
 budgets of 4.7 ns. The ECO revision is made from the base's routed
@@ -37,17 +44,20 @@ Release 1.1 also designed spare cells into the base layers, 73 groups of
 them. The metal-only revision uses 77 of them. The speed grade's own layout
 carries 66 groups, 924 cells, none of them used.
 
-``make signoff`` now signs off all four levels, the speed grade last
-together with its own checks. Its release run (run record *Release 1.2
-sign-off*) rebuilt the three revisions byte for byte and signed them off
-again with release 1.1's figures (S9, E7 and M-S4, SIGNOFF PASS). The
-speed grade's figures come from its whole sign-off F-S2 on run FP4 and from
-the project's own checks on it (``make fast-own-checks``), and the release
-run's F-S3 on the same layout repeated them. F-S2 gave SIGNOFF OPEN, with
-25 checks passed and only the bench, coverage, mutants and gate-level
-checks open, all of them through one run of the locked testbench (Known
-limits). With the release bars, F-S3 fails on those four checks, so the
-speed grade is not signed off.
+``make signoff`` signs off all four levels, the speed grade last
+together with its own checks. Its release run of release 1.2.1 (run
+record *Release 1.2.1 sign-off*) rebuilt the four layouts byte for byte
+and gave SIGNOFF PASS with the release bars for each (S10, E8, M-S5 and
+F-S4), with the figures of release 1.2. Release 1.2's own release run had
+signed off the three revisions (S9, E7, M-S4) but failed the speed grade
+(F-S3) on the one testbench run whose watchdog counted core cycles.
+
+Besides the watchdogs, release 1.2.1 adds two faults to the sign-off of
+the base and of the speed grade (a stopped time base and a stalled
+readout), each of which must end its run by the run's watchdog, and
+takes the clock figures of ``scripts/clock_report.tcl`` and
+``scripts/placed_clock.tcl`` from one shared script, with the figures
+unchanged.
 
 Speed grade
 -----------
@@ -70,10 +80,13 @@ Wire length                                           1.837 m
 Timed endpoints                                       21,248
 ========================================  ==========  ==================================
 
-The slack, drop, power, rate and size come from F-S2, and the clock
-figures and utilization from the own checks. DRC, LVS, antennas, IR drop,
-the electrical and clock checks, the crossings, equivalence with the
-synthesized netlist and with the RTL all passed in F-S2. The earlier whole
+The slack, drop, power, rate and size come from F-S2, and F-S4 repeated
+them, and the clock figures and utilization from the own checks. DRC, LVS,
+antennas, IR drop, the electrical and clock checks, the crossings,
+equivalence with the synthesized netlist and with the RTL all passed in
+F-S2 and F-S4. F-S4 also passed the bench, gate-level runs, coverage (660
+of 660 lines, 291 of 291 branches) and mutants (28 of 30, and 19 of 20 in
+control logic) at 10 ns. The earlier whole
 sign-off F-S1, on the first layout of the speed grade (run F1, built
 without hook files), read +0.343 ns setup and +0.095 ns hold. It failed on
 the same ``switches`` run, whose rows were not yet pending, and on the
@@ -161,16 +174,6 @@ Known limits
 
 The speed grade:
 
-* The speed grade is not signed off. In F-S2 the locked testbench's
-  ``switches`` run stops at its watchdog of 110,000 core cycles, 1.100 ms
-  at 10 ns, without a mismatch. The run waits for 11,600 time-base edges
-  (1.160 ms at 100 ns), which took 89,766 cycles at 13.333 ns, and its
-  watchdog counts core cycles. The same run fails the gate-level checks,
-  and coverage and mutants cannot run at 10 ns. These rows stand in
-  ``signoff/pending``.
-* Coverage and mutants of the speed grade's RTL and bench were measured
-  only at 13.333 ns, in the metal-only revision's release sign-off M-S3,
-  which ran the same RTL and bench.
 * The port stages are not under their pins. The placer places them
   freely, and the intakes lie 328 to 887 um on average from their pin
   slots. Three trials fenced them under their pins (runs FP1 to FP3), and
@@ -180,10 +183,19 @@ The speed grade:
   grade must be judged again on its routed clock figures before the hook
   is kept.
 * The spare groups of the speed grade lie farther from the mappers'
-  stage-2 flops than in the base. With three groups for each mapper, taken
-  in turn as for the metal-only revision, the farthest lies 162 to 336 um
-  from its mapper's flop, against 76 to 142 um in the base. A metal change
-  in the speed grade's mappers would need longer wires.
+  stage-2 flops than in the base. It carries 66 groups, and mappers 1 and
+  2 have one group within 150 um of their flop. With three groups for each
+  mapper, taken in turn as for the metal-only revision, the farthest lies
+  162 to 336 um from its mapper's flop, against 76 to 142 um in the base.
+  A metal change in the speed grade's mappers would take its reduction
+  gates from the nearest group and run the legs to the far groups on met3
+  or through a group's ``buf_4``, since a ``nor4_2`` drives only about
+  100 um within the slew limit. The four flops have 2.91 to 4.75 ns of
+  setup slack at 10 ns for those legs (*SHG integration notes*, "Speed
+  grade").
+* The testbench's watchdogs set in time-base periods hold for a core
+  period of 13.333 ns or less. A slower grade would need them checked
+  again, since the core work of those runs would take longer.
 
 Release 1.1's limits, which still hold:
 

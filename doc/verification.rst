@@ -11,7 +11,7 @@ every reply. The bench itself checks the handshakes: no port is ready or
 valid in reset or during the clear, ``readout_valid`` never falls and the
 readout word never changes before it has moved, ``readout_last`` marks the
 last word of each packet, and no control output is unknown after the first
-reset. Every run has its own watchdog.
+reset. Every run has its own watchdog (see "Watchdogs" below).
 
 Sign-off builds the bench in Verilator and runs it once for each of the
 twelve ``+test`` arguments below. The same bench runs in the team's
@@ -161,6 +161,128 @@ are Verilator's wall time for each run in the last sign-off.
      - 0.10 s
 
 All twelve runs take 6.0 s together. The limit is 40 s.
+
+Watchdogs
+---------
+
+A run ends with ``BENCH FAIL`` when its watchdog expires. The watchdog is
+set in the unit of what the run waits for. A run that waits on the time
+base at all (a count of ``timebase_clk`` edges, frame ends, or trigger
+trains timed in time-base edges) has its limit in time-base periods of
+100 ns. They are counted in simulated time, not in edges, so that a
+stopped ``timebase_clk`` still ends the run. Such a run also does core
+work, which only takes less time at a shorter core period, so one limit
+serves 13.333 ns and 10 ns. A run that waits on core work alone has its
+limit in core cycles, which do not depend on the period. Each time-base
+limit is the cycle limit that the run had until release 1.2, taken at
+13.333 ns, so the released levels' runs have the same time as before.
+The metal-only revision and the speed grade run a patched copy of this
+bench (``eco/range_bench.patch``), which applies to it unchanged, so they
+have the same watchdogs.
+
+The figures below come from sign-off's bench logs of release 1.2.1 (S10
+for 13.333 ns, F-S4 for 10 ns), where every run prints its use as a
+``WATCHDOG`` line. The ``config`` run of the metal-only revision and the
+speed grade is longer than the base's, since the same-index pairs join
+it, and its figure at 13.333 ns comes from M-S5. The other runs of M-S5
+use within 1% of the base's, and its ``bothresets`` run 9,180 periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 19 19
+
+   * - Run
+     - Waits on
+     - Watchdog
+     - Used at 13.333 ns
+     - Used at 10 ns
+   * - ``workload``
+     - core work
+     - 90,000 cycles
+     - 29,780 (33%)
+     - 29,789 (33%)
+   * - ``config``
+     - core work
+     - 120,000 cycles
+     - 18,733 (16%), 31,640 (26%) with the same-index pairs
+     - 31,648 (26%)
+   * - ``collisions``
+     - core work
+     - 240,000 cycles
+     - 143,876 (60%)
+     - 143,965 (60%)
+   * - ``switches``
+     - 11,600 time-base edges, trigger trains
+     - 14,700 periods (1.47 ms)
+     - 11,969 (81%)
+     - 11,824 (80%)
+   * - ``frames``
+     - frame ends, trigger trains
+     - 12,000 periods
+     - 7,308 (61%)
+     - 6,296 (52%)
+   * - ``stopwrite``
+     - core work
+     - 60,000 cycles
+     - 17,984 (30%)
+     - 17,993 (30%)
+   * - ``corereset``
+     - core work
+     - 90,000 cycles
+     - 31,012 (34%)
+     - 30,806 (34%)
+   * - ``tbreset``
+     - frame ends, time-base edges, trigger trains
+     - 18,700 periods
+     - 13,488 (72%)
+     - 12,082 (65%)
+   * - ``bothresets``
+     - frame ends, time-base edges
+     - 20,000 periods
+     - 8,909 (45%)
+     - 6,859 (34%)
+   * - ``backpressure``
+     - core work
+     - 120,000 cycles
+     - 41,304 (34%)
+     - 41,624 (35%)
+   * - ``handover``
+     - frame ends, trigger trains
+     - 16,000 periods
+     - 7,663 (48%)
+     - 5,899 (37%)
+   * - ``bankloop``
+     - frame ends
+     - 8,000 periods
+     - 1,661 (21%)
+     - 1,566 (20%)
+
+A few waits inside the runs have limits of their own, which fail the run
+with a message that names the wait: 200,000 cycles for the lanes to
+drain and 60,000 cycles for an expected packet or reply, both core work,
+and 53,300 time-base periods for the label to stay quiet before a
+configuration packet, which depends on the frame table and the triggers.
+
+Two faults show the watchdogs at work in each sign-off. Each is a patch of
+the bench in ``tests/faults``, which sign-off's ``faults`` check plants in a
+copy of the project, once at 13.333 ns in ``shg`` and once at 10 ns in
+``shg_fast``. The named run must then fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Fault
+     - Stall
+     - Run that must fail, and how it ends
+   * - ``timebase_stopped.patch``
+     - ``timebase_clk`` stops before the ``switches`` run waits for its
+       edges
+     - ``switches``, by its watchdog of 14,700 time-base periods
+   * - ``readout_stalled.patch``
+     - ``readout_ready`` held low
+     - ``workload``, by its watchdog of 90,000 cycles, after the wait for
+       the first reply has failed
 
 Murphi models and their replays
 -------------------------------
@@ -572,34 +694,37 @@ built by ``make fast-src``, which applies the same two patches to copies of
 the frozen RTL, model and bench, and would apply a patch of the speed
 grade's own if one existed. None does, so the RTL, model and bench are
 exactly the metal-only revision's, and ``designs/shg_fast.json`` names
-them. The bench is locked in sign-off and is not changed for the speed
-grade.
+them.
 
-Sign-off runs the bench at the design's clock periods, so F-S2 ran all
+Sign-off runs the bench at the design's clock periods, so F-S4 ran all
 twelve runs with ``clk`` at 10 ns and ``timebase_clk`` at 100 ns, in
 Verilator and at gate level on the synthesized and the final netlist from
-every start. Eleven runs pass. The ``workload`` run gives
-3.76 increments per cycle at 10 ns, the same as at 13.333 ns, and the
-twelve runs took 6.2 s together.
+every start, and all of them pass. The ``workload`` run gives 3.76
+increments per cycle at 10 ns, the same as at 13.333 ns. The ``switches``
+run waits for 11,600 time-base edges and takes 118,239 cycles at 10 ns.
+Until release 1.2.1 its watchdog was 110,000 cycles, which ended it at
+1.100 ms without a mismatch (F-S1 to F-S3). Its watchdog is now 14,700
+time-base periods, of which it uses 11,824 (see "Watchdogs").
 
-The ``switches`` run stops at its watchdog without a mismatch. Its
-watchdog is 110,000 core cycles, which is 1.100 ms at 10 ns. The run waits
-for 11,600 edges of the time base, 1.160 ms at 100 ns, and at 13.333 ns
-that wait took 89,766 cycles. At 10 ns it needs more than 116,000
-cycles, so the watchdog ends the run first, after 10 frame packets, 10
-switches and one held flip, all checked against the model. The watchdog counts core
-cycles while the wait is set in time-base edges, and only a change of the
-locked bench would let it scale with the period. The run's rows stand in
-``signoff/pending``.
+Coverage and mutants at 10 ns, from F-S4, equal the metal-only revision's
+at 13.333 ns on the same RTL and bench:
 
-Sign-off measures coverage and mutants only on a bench whose every run
-passes, so neither could run at 10 ns. The speed grade's figures are the
-metal-only revision's at 13.333 ns on the same RTL and bench, from its
-release sign-off M-S3: 660 of 660 lines, 291 of 291 branches, 28 of 30
-mutants over all modules and 19 of 20 in control logic. The period changes
-only how many core cycles fall into a period of the time base (ten at
-10 ns, 7.5 at 13.333 ns), and thereby how ticks and lane words
-interleave. Coverage and mutants at 10 ns were not measured.
+=======================================  ============  ============
+Figure                                   Speed grade   Sign-off bar
+=======================================  ============  ============
+RTL lines reached                        660 of 660    90%
+RTL branches reached                     291 of 291    90%
+Mutants caught, drawn over all modules   28 of 30      85%
+Mutants caught in control logic          19 of 20      70%
+=======================================  ============  ============
+
+The same three mutants of the default draw survive as in the three
+revisions (queue of bank 0 ``push[0]``, ``m_valid`` of bank 1's pipeline
+without its reset, and the streamer's port 1 read enable), for the
+reasons given under "Coverage and mutants". The period changes only how
+many core cycles fall into a period of the time base (ten at 10 ns, 7.5
+at 13.333 ns), and so how ticks and lane words interleave, and none of
+the three depends on that.
 
 The own checks run the project's scripts on the speed grade's sources
 (``make fast-own-checks``, on run FP4).
@@ -664,6 +789,6 @@ What is not verified
   specification says still flips, is not driven on purpose.
 * The synchronizers' settling is not modelled. The crossings are checked by
   structure in sign-off.
-* The speed grade's ``switches`` run at 10 ns checks the gating only up to
-  its watchdog of 110,000 cycles, and the speed grade's coverage and
-  mutants were measured at 13.333 ns only, on the same RTL and bench.
+* A run whose watchdog is set in time-base periods would need its limit
+  checked again for a core period longer than 13.333 ns, since its core
+  work then takes longer. No level runs slower than 13.333 ns.

@@ -112,12 +112,18 @@ E7     35      SIGNOFF PASS    none, with the release bars                   23:
 M-S4   M1      SIGNOFF PASS    none, with the release bars                   21:18     n/a
 F-S3   FP4     SIGNOFF FAIL    bench, coverage, mutants, gatesim: the        19:46     n/a
                                pending switches rows, with the release bars
+S10    34      SIGNOFF PASS    none, with the release bars                   23:04     n/a
+E8     35      SIGNOFF PASS    none, with the release bars                   23:16     n/a
+M-S5   M1      SIGNOFF PASS    none, with the release bars                   25:20     n/a
+F-S4   FP4     SIGNOFF PASS    none, with the release bars                   27:35     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
-M-S2 on 4), memory the largest process. F-S1 to F-S3 sign off the speed
+M-S2 on 4), memory the largest process. F-S1 to F-S4 sign off the speed
 grade ``shg_fast``, and S9, E7, M-S4 and F-S3 are the release sign-off of
-:doc:`release-1.2`, from one ``make signoff`` on an empty build folder;
+:doc:`release-1.2`, from one ``make signoff`` on an empty build folder.
+S10, E8, M-S5 and F-S4 are the release sign-off of :doc:`release-1.2.1`,
+the same four layouts with the testbench's new watchdogs;
 the speed grade's verdicts are recorded in :doc:`fast-correlation` and
 there. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's

@@ -9,10 +9,12 @@ revision (run M1), each with the release bars. The whole run is recorded in
 and worst hold path at the fast corner in the ``func`` mode follow, with
 the clock network up to the launching and capturing pins left out. The
 last section gives the same lines from F-S2, the whole sign-off of the
-speed grade of release 1.2. The release sign-off of release 1.2 (commit
-dd25eb7, *Release 1.2 sign-off*) rebuilt the same four layouts byte for
-byte, and its S9, E7, M-S4 and F-S3 gave the same worst paths and slacks
-as S8, E6, M-S3 and F-S2.
+speed grade of release 1.2. The release sign-offs of release 1.2 (commit
+dd25eb7, *Release 1.2 sign-off*) and of release 1.2.1 (commit 8862389,
+*Release 1.2.1 sign-off*) rebuilt the same four layouts byte for byte, and
+their S9, E7, M-S4, F-S3 and S10, E8, M-S5, F-S4 gave the same worst paths
+and slacks as S8, E6, M-S3 and F-S2. The speed grade's checks with the
+release bars in F-S4 close the page.
 
 Base (S8)
 ---------
@@ -363,3 +365,28 @@ frame table's clock gate and is clocked 0.20 ns after the launching one:
                                            1.0131   data required time
                                           -1.1464   data arrival time
                                            0.1333   slack (MET)
+
+Speed grade with the release bars (F-S4)
+----------------------------------------
+
+F-S4 is the speed grade's whole sign-off in the release run of release
+1.2.1, on the same layout, with the testbench's new watchdogs. The bench,
+coverage, mutants and gate-level checks that F-S2 left open pass at 10 ns,
+and the faults check plants the stopped time base and the stalled readout:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  crossings    5 of 5 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 368 s
+   PASS  bench        16 of 16 items passed, 375 s
+   PASS  slack        45 of 45 items passed, 529 s
+   PASS  clocks       16 of 16 items passed, 624 s
+   PASS  gatesim      24 of 24 items passed, 646 s
+   PASS  ir           2 of 2 items passed, 681 s
+   PASS  lvs          10 of 10 items passed, 725 s
+   PASS  mutants      2 of 2 items passed, 741 s
+   PASS  drc          3 of 3 items passed, 1423 s
+   PASS  faults       2 of 2 items passed, 232 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shg_fast: 31 passed; not applicable: frozen, rebuilt, levels
