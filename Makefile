@@ -52,7 +52,18 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CORE_ROWS := 607
 CORE_SITES := 7174
 FROZEN_DIE_UM := 3320.28 1672.80
+CORE_UTILIZATION ?= 0.45
+CORE_ASPECT ?= 2.0
 PIN_SLOTS ?= free lane0 lane1 lane2 lane3 readout
+
+# Floorplan scripts, one for each step of the stage (outline, macros, pins,
+# grid, blockages), and the macro rows that the floorplan check holds them
+# to: set 0's orientation then set 1's, and the three channels between the
+# columns
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl
+MACRO_ORIENTATIONS ?= MX R0
+MACRO_GAPS_UM ?= 150 150 150
+CLOCK_TRUNK_SCRIPT ?= flow/clock_trunk.tcl
 PLACE_DENSITY ?= 0.6
 SETUP_MARGIN ?= 0.2
 HOLD_MARGIN ?= 0.1
@@ -61,7 +72,7 @@ include tools/flow.mk
 
 export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS FLOW_HOOKS
 export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN REPORT_DIR
-export CORE_ROWS CORE_SITES FROZEN_DIE_UM
+export CORE_ROWS CORE_SITES FROZEN_DIE_UM CORE_UTILIZATION CORE_ASPECT FLOORPLAN_SCRIPTS MACRO_ORIENTATIONS MACRO_GAPS_UM CLOCK_TRUNK_SCRIPT
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
@@ -119,10 +130,9 @@ synth: $(NETLIST)
 
 # Floorplan: outline, macros, pins, grid, blockages and scan flops
 FLOORPLAN_INPUTS = $(KIT_FILES) $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl \
-  flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
+  $(FLOORPLAN_SCRIPTS) flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/floorplan.sha256: FORCE $(NETLIST)
-	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES) $(CORE_UTILIZATION) $(CORE_ASPECT))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
 	@mkdir -p $(LOG_DIR)
@@ -149,7 +159,7 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha256
 place: $(PLACE_DB)
 
 # Clock tree: trees of clk and timebase_clk, repair of setup and hold
-CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl \
+CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl $(CLOCK_TRUNK_SCRIPT) flow/report.tcl \
   tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
 	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))

@@ -13,7 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Trunk of clk from its pin to taps in the channels, then trees below the
 # taps and the clock gates, and of timebase_clk
-source flow/clock_trunk.tcl
+source $::env(CLOCK_TRUNK_SCRIPT)
 flow_hook before_tree
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

@@ -15,9 +15,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core at the starting utilization, twice as wide as high, on whole rows and sites
-set utilization 0.45
-set aspect 2.0
+# Core at the starting utilization and aspect ratio, on whole rows and sites
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
 set site_width 0.46
 set row_height 2.72
 set core_area [expr {($cell_area + $macro_area) / $utilization}]

@@ -2,20 +2,16 @@
 
 source flow/setup.tcl
 
-source flow/floorplan.tcl
-save_stage 2_1_outline
-
-source flow/macros.tcl
-save_stage 2_2_macros
-
-source flow/pins.tcl
-save_stage 2_3_pins
-
-source flow/pdn.tcl
-save_stage 2_4_pdn
-
-source flow/blockages.tcl
-save_stage 2_5_blockages
+# Outline, macros, pins, grid and blockages, one script and one saved stage each
+set floorplan_stages {2_1_outline 2_2_macros 2_3_pins 2_4_pdn 2_5_blockages}
+set floorplan_scripts $::env(FLOORPLAN_SCRIPTS)
+if {[llength $floorplan_scripts] != [llength $floorplan_stages]} {
+  error "FLOORPLAN_SCRIPTS names [llength $floorplan_scripts] scripts, not one for each of $floorplan_stages"
+}
+foreach floorplan_stage $floorplan_stages floorplan_script $floorplan_scripts {
+  source $floorplan_script
+  save_stage $floorplan_stage
+}
 
 # Constraints are checked on the netlist as synthesized, since the scan
 # inputs of the new flops stay open until the chains are stitched.

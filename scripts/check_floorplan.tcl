@@ -15,7 +15,7 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-foreach variable {CHECK_DEF CHECK_STAGE TECH_LEF CELL_LEF SRAM_LEF PIN_SLOTS} {
+foreach variable {CHECK_DEF CHECK_STAGE TECH_LEF CELL_LEF SRAM_LEF PIN_SLOTS CORE_UTILIZATION CORE_ASPECT MACRO_ORIENTATIONS MACRO_GAPS_UM} {
   if {![info exists ::env($variable)]} {
     puts "FAIL $variable is not set"
     exit 1
@@ -51,14 +51,23 @@ if {$stage eq "floorplan"} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+  set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
   puts [format "utilization %.2f %%" $utilization]
-  if {abs($utilization - 45.0) > 2.0} {
-    fail [format "utilization %.2f %% is not within 45 +- 2 %%" $utilization]
+  if {abs($utilization - $target) > 2.0} {
+    fail [format "utilization %.2f %% is not within %.0f +- 2 %%" $utilization $target]
   }
 }
 
-# Macros: set 0 mirrored in the northern row, set 1 unmirrored in the
-# southern row, bank b in column b from the west, all fixed
+# Aspect ratio of the core
+set aspect [expr {double([$core dx]) / [$core dy]}]
+puts [format "aspect ratio %.3f" $aspect]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.05} {
+  fail [format "core aspect ratio %.3f is not within %.2f +- 0.05" $aspect $::env(CORE_ASPECT)]
+}
+
+# Macros: set 0 in the northern row, set 1 in the southern row, each in
+# its orientation of MACRO_ORIENTATIONS, bank b in column b from the west,
+# all fixed
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -69,7 +78,7 @@ foreach inst [$block getInsts] {
     dict set srams $set_index $bank $inst
   }
 }
-foreach set_index {0 1} orientation {MX R0} {
+foreach set_index {0 1} orientation $::env(MACRO_ORIENTATIONS) {
   if {![dict exists $srams $set_index] || [dict size [dict get $srams $set_index]] != 4} {
     fail "set $set_index does not have four macros"
     continue
@@ -109,6 +118,22 @@ if {[dict size $srams] == 2} {
       fail "bank $bank of the two sets is not in one column"
     }
   }
+}
+
+# Channels between the columns, each within a site of MACRO_GAPS_UM
+if {[dict size $srams] == 2 && [llength $::env(MACRO_GAPS_UM)] == 3} {
+  foreach set_index {0 1} {
+    foreach bank {1 2 3} gap $::env(MACRO_GAPS_UM) {
+      set west [[dict get $srams $set_index [expr {$bank - 1}]] getBBox]
+      set east [[dict get $srams $set_index $bank] getBBox]
+      set width [microns [expr {[$east xMin] - [$west xMax]}]]
+      if {abs($width - $gap) > 0.46} {
+        fail [format "channel west of bank %d in set %d is %.2f um, not %.2f um" $bank $set_index $width $gap]
+      }
+    }
+  }
+} elseif {[llength $::env(MACRO_GAPS_UM)] != 3} {
+  fail "MACRO_GAPS_UM does not give three channel widths"
 }
 
 # Keep-outs: no row within the macros' halo, soft blockages in the three
@@ -250,7 +275,7 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach script [glob flow/*.tcl] {
+foreach script [glob flow/*.tcl {*}[glob -nocomplain eco/*.tcl fast/*.tcl compact/*.tcl]] {
   set file [open $script]
   set text [read $file]
   close $file
