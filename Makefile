@@ -73,6 +73,7 @@ include tools/flow.mk
 export NUM_THREADS TOP TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES PNR_HOOK DONT_USE_CELLS FLOW_HOOKS
 export RTL_DIR RTL_FILES SDC_FILE SIGNOFF_SDC_DIR PIN_SLOTS PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN REPORT_DIR
 export CORE_ROWS CORE_SITES FROZEN_DIE_UM CORE_UTILIZATION CORE_ASPECT FLOORPLAN_SCRIPTS MACRO_ORIENTATIONS MACRO_GAPS_UM CLOCK_TRUNK_SCRIPT
+export MACRO_WEST_UM MACRO_BANDS_UM
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
@@ -130,9 +131,9 @@ synth: $(NETLIST)
 
 # Floorplan: outline, macros, pins, grid, blockages and scan flops
 FLOORPLAN_INPUTS = $(KIT_FILES) $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/run_floorplan.tcl \
-  $(FLOORPLAN_SCRIPTS) flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
+  $(FLOORPLAN_SCRIPTS) flow/macro_rules.tcl flow/scan_swap.tcl flow/report.tcl tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/floorplan.sha256: FORCE $(NETLIST)
-	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES) $(CORE_UTILIZATION) $(CORE_ASPECT))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PIN_SLOTS) $(CORE_ROWS) $(CORE_SITES) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_GAPS_UM) $(MACRO_WEST_UM) $(MACRO_BANDS_UM) $(MACRO_ORIENTATIONS))
 
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha256
 	@mkdir -p $(LOG_DIR)
@@ -425,3 +426,4 @@ include eco/range.mk
 
 include eco/metal_eco.mk
 include fast/fast.mk
+include compact/compact.mk
