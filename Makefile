@@ -73,7 +73,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -258,6 +258,22 @@ scan-flush: $(FINAL_DB)
 clock-report: $(FINAL_DB)
 	$(CHECK_ENV) CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(REPORT_DIR)/clock_report.txt; exit $$status
+
+# The clock report must fail, with exit 1, on a copy of the routed layout
+# whose first SRAM has clk1 off the tree
+CLOCK_TEST_DIR := $(BUILD)/tests/clock
+CLOCK_TEST_DEF ?= $(FINAL_DEF)
+clock-report-test: $(FINAL_DB)
+	@mkdir -p $(CLOCK_TEST_DIR)
+	$(CHECK_ENV) CLOCK_TEST_DEF=$(CLOCK_TEST_DEF) BAD_DEF=$(CLOCK_TEST_DIR)/clock_pin_off.def \
+	  $(PNR_RUN) tests/cases/clock_pin_off.tcl > $(CLOCK_TEST_DIR)/clock_pin_off.log 2>&1 || { tail -5 $(CLOCK_TEST_DIR)/clock_pin_off.log; exit 1; }
+	@grep '^clock_pin_off' $(CLOCK_TEST_DIR)/clock_pin_off.log
+	@$(CHECK_ENV) CLOCK_DEF=$(CLOCK_TEST_DIR)/clock_pin_off.def \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_TEST_DIR)/clock_report.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|clock_report)' $(CLOCK_TEST_DIR)/clock_report.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL .*/clk1 is not connected' $(CLOCK_TEST_DIR)/clock_report.txt; then \
+	    echo "clock-report-test: FAIL the report gave exit $$status and no failure of clk1"; exit 1; fi; \
+	  echo "clock-report-test: the report fails on clk1 with exit $$status, as it must"
 
 # Loop and port paths of each bank and lane, and where their cells lie
 PIPELINE_DEF ?= $(FINAL_DEF)

@@ -1,28 +1,55 @@
 # Clock figures of clk on a timed design
 
 # Returns a dict of sinks, macro_pins, insertion, skew, mean, port_registers,
-# port_offset and farthest. Missing registers, macro clock pins or port
-# registers raise an error with the code CLOCK_FIGURES, so that each caller
-# can report it as a failure of its own.
+# port_offset and farthest. Missing registers or port registers, and a macro
+# clock pin that is missing, unconnected or not reached by clk, raise an
+# error with the code CLOCK_FIGURES, so that each caller can report it as a
+# failure of its own.
 proc clock_figures {} {
   set macro sky130_sram_2kbyte_1rw1r_32x512_8
 
-  # Sinks: register clock pins, and the macros' clk0 and clk1
+  # Register clock pins
   set registers {}
-  set macro_pins {}
   set register_of {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro} {
-      lappend macro_pins $pin
-    } else {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $macro} {
       lappend registers $pin
       dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
     }
   }
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"]] {
-    if {[get_property $pin is_clock] && [lsearch -exact $macro_pins $pin] < 0} {
-      lappend macro_pins $pin
+
+  # Macro clock pins, by the names of the master's terminals rather than by
+  # the Liberty clock attribute, so that a pin left off the tree is reported
+  # as such and not as a skew at zero arrival
+  set master [[ord::get_db] findMaster $macro]
+  if {$master eq "NULL"} {
+    return -code error -errorcode CLOCK_FIGURES "no master $macro"
+  }
+  foreach name {clk0 clk1} {
+    if {[$master findMTerm $name] eq "NULL"} {
+      return -code error -errorcode CLOCK_FIGURES "$macro has no terminal $name"
     }
+  }
+  set clock [get_clocks clk]
+  set macro_pins {}
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    foreach name {clk0 clk1} {
+      set pin_name [$inst getName]/$name
+      if {[[$inst findITerm $name] getNet] eq "NULL"} {
+        lappend faults "$pin_name is not connected"
+      } elseif {[lsearch -exact [get_property [get_pins $pin_name] clocks] $clock] < 0} {
+        lappend faults "$pin_name is not reached by clk"
+      } else {
+        lappend macro_pins [get_pins $pin_name]
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    return -code error -errorcode CLOCK_FIGURES [join $faults ", "]
   }
   if {[llength $registers] == 0 || [llength $macro_pins] != 16} {
     return -code error -errorcode CLOCK_FIGURES \
