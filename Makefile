@@ -255,8 +255,10 @@ scan-flush: $(FINAL_DB)
 	  || { grep -v warning $(SCAN_DIR)/scan_flush.log | tail -20; exit 1; }
 	@grep -E '^chain|^scan flush' $(SCAN_DIR)/scan_flush.log
 
+# Clock figures, timed with the level's own modes
+CLOCK_SDC_DIR ?= constraints
 clock-report: $(FINAL_DB)
-	$(CHECK_ENV) CLOCK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
+	$(CHECK_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(REPORT_DIR)/clock_report.txt; exit $$status
 
 # The clock report must fail, with exit 1, on a copy of the routed layout
@@ -268,7 +270,7 @@ clock-report-test: $(FINAL_DB)
 	$(CHECK_ENV) CLOCK_TEST_DEF=$(CLOCK_TEST_DEF) BAD_DEF=$(CLOCK_TEST_DIR)/clock_pin_off.def \
 	  $(PNR_RUN) tests/cases/clock_pin_off.tcl > $(CLOCK_TEST_DIR)/clock_pin_off.log 2>&1 || { tail -5 $(CLOCK_TEST_DIR)/clock_pin_off.log; exit 1; }
 	@grep '^clock_pin_off' $(CLOCK_TEST_DIR)/clock_pin_off.log
-	@$(CHECK_ENV) CLOCK_DEF=$(CLOCK_TEST_DIR)/clock_pin_off.def \
+	@$(CHECK_ENV) CLOCK_DEF=$(CLOCK_TEST_DIR)/clock_pin_off.def CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) \
 	  openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_TEST_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL|clock_report)' $(CLOCK_TEST_DIR)/clock_report.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL .*/clk1 is not connected' $(CLOCK_TEST_DIR)/clock_report.txt; then \

@@ -63,7 +63,7 @@ eco-views: $(ECO_GDS)
 
 # Own checks of the ECO layout, as of the base: clock figures and scan shift
 eco-clock-report: $(ECO_DB)
-	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(ECO_REPORT_DIR)/clock_report.txt 2>&1; \
+	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) CLOCK_SDC_DIR=eco openroad -no_init -exit scripts/clock_report.tcl > $(ECO_REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(ECO_REPORT_DIR)/clock_report.txt; exit $$status
 
 # Spare groups of the ECO: the same checks as the base's

@@ -83,8 +83,8 @@ metal-xor: $(METAL_GDS) $(ECO_GDS)
 
 # Clock figures at both corners, equal to the ECO revision's
 metal-clock-report: $(METAL_DB)
-	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report_start.txt 2>&1; \
-	  $(CHECK_ENV) CLOCK_DEF=$(METAL_DEF) openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report.txt 2>&1; \
+	$(CHECK_ENV) CLOCK_DEF=$(ECO_DEF) CLOCK_SDC_DIR=eco openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report_start.txt 2>&1; \
+	  $(CHECK_ENV) CLOCK_DEF=$(METAL_DEF) CLOCK_SDC_DIR=eco openroad -no_init -exit scripts/clock_report.tcl > $(METAL_REPORT_DIR)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(corner|ss_|ff_|FAIL|clock_report)' $(METAL_REPORT_DIR)/clock_report.txt; \
 	  grep -E '^(ss_|ff_)' $(METAL_REPORT_DIR)/clock_report_start.txt > $(METAL_REPORT_DIR)/clock_start.txt; \
 	  grep -E '^(ss_|ff_)' $(METAL_REPORT_DIR)/clock_report.txt > $(METAL_REPORT_DIR)/clock_metal.txt; \

@@ -13,7 +13,7 @@ FAST_FLOW_DIR := $(FAST_DIR)/flow
 # Settings of the flow for the speed grade, passed to a make of its own
 FAST_VARS = BUILD=$(FAST_DIR) RTL_DIR=$(FAST_SRC)/rtl SDC_FILE=fast/func.sdc \
   SDC_FILES="fast/func.sdc fast/shift.sdc constraints/shg.sdc" PIN_SLOTS="$(ECO_PIN_SLOTS)" \
-  SIGNOFF_CONFIG=$(FAST_CONFIG) FLOW_HOOKS="$(FAST_HOOKS)"
+  SIGNOFF_CONFIG=$(FAST_CONFIG) FLOW_HOOKS="$(FAST_HOOKS)" CLOCK_SDC_DIR=fast
 FAST_HOOKS ?= fast/wire_rc.tcl fast/clock_trunk.tcl
 
 .PHONY: fast-src fast-early fast-function fast-ci fast-views fast-power-sources fast-own-checks fast-xcheck fast-rate fast-phase-bench fast-signoff-quick fast-signoff fast-picture

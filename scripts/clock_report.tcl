@@ -1,9 +1,10 @@
 # Clock tree figures of a layout at each corner and mode, held to their targets
 #
 # openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_DEF naming the
-# layout and the kit's files set as in the Makefile. Each corner is timed in
-# an openroad session of its own, which this script starts on itself with
-# CLOCK_CORNER set. A routed layout is extracted with the corner's rules, a
+# layout, CLOCK_SDC_DIR the folder of its level's func.sdc and shift.sdc
+# (constraints if unset), and the kit's files set as in the Makefile. Each
+# corner is timed in an openroad session of its own, which this script
+# starts on itself with CLOCK_CORNER set. A routed layout is extracted with the corner's rules, a
 # placed one is estimated. Exits 1 if a figure is over its target or a
 # session gives no figures.
 
@@ -11,7 +12,13 @@ set corners {
   ss_100C_1v60 {SLOW_LIB max}
   ff_n40C_1v95 {FAST_LIB min}
 }
-set modes {func constraints/func.sdc shift constraints/shift.sdc}
+
+# Modes of the layout's own level
+set sdc_dir constraints
+if {[info exists ::env(CLOCK_SDC_DIR)]} {
+  set sdc_dir $::env(CLOCK_SDC_DIR)
+}
+set modes [list func $sdc_dir/func.sdc shift $sdc_dir/shift.sdc]
 
 # Targets in ns; CLOCK_TARGETS overrides them as "insertion skew port"
 set targets {3.5 0.6 0.5}
@@ -29,6 +36,12 @@ foreach variable {CLOCK_DEF TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LI
 if {![file exists $::env(CLOCK_DEF)]} {
   puts "FAIL no layout $::env(CLOCK_DEF)"
   exit 1
+}
+foreach {mode sdc} $modes {
+  if {![file exists $sdc]} {
+    puts "FAIL no constraints $sdc for $mode"
+    exit 1
+  }
 }
 
 # Driver: one session a corner, then the table
@@ -60,6 +73,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   }
   unset ::env(CLOCK_CORNER)
 
+  puts "clock_report: modes from [join [dict values $modes] { and }]"
   puts [format "%-14s %-6s %7s %6s %8s %8s %10s %10s %8s" corner mode sinks macro insertion skew port_regs port_mean port_off]
   foreach row $rows {
     dict with row {
