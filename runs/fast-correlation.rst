@@ -192,3 +192,71 @@ Not checked
 Sign-off did not run on W1 to W4. F1's global-route slack was not
 measured, since F1 had no hook. Each setting ran on one placement. A run
 with per-layer clock figures for the trunk and the leaves was not made.
+
+Placed clock estimate with the measured wire figures
+----------------------------------------------------
+
+``scripts/placed_clock.tcl`` with ``WIRE_RC_FILE=fast/wire_rc.tcl`` read
+the speed grade's tree stage earlier than the flow's own setting, where
+the clock estimate table above has the measured setting later (3.430 ns
+on F1). We ran the script on release 1.2.1's tree-stage database of the
+speed grade (``4_1_tree``), first as committed (runs P1 and P2 at both
+corners), then with one wire setting changed at a time in a copy of the
+script (runs P3 to P7 and P10, ss only). P8 and P9 are the changed
+script, and P11 a session set up as the flow's tree stage.
+
+The order of the wire settings explains it. The flow sets met2 for the
+signal wires and met4 for the clock wires, and the tool settings in
+``tools/`` then read the extraction rules, which replace both.
+``set_measured_wire_rc`` names only ``-signal`` and only the corner that
+the session defines, as its comment says. Any ``set_wire_rc`` after the
+rules ends them for both kinds of wire, though, so the clock wires fall
+back to the met4 figures set ahead of the rules. Setting met2 again for
+the signal wires after the rules (P5) gives exactly the estimate without
+rules (P4), and the measured signal figures give the same 2.454 ns whether
+the rules were read first (P2) or not at all (P3). The last 0.025 ns
+between P2 and P4 comes from a few nets of the clock path that the
+estimate counts as signal wires. Doubling the signal capacitance moved
+the insertion by 0.04 ns (run P10).
+
+Reading the rules after the measured figures (P6) gives the flow's
+estimate to the picosecond, so the rules then hold for the signal wires
+as well, and the two cannot be had in one estimate. F1's 3.430 ns came
+from the first version of the hook file, which also set the measured
+clock figure (P7 here).
+
+The same holds in the flow. A session set up as ``flow/setup.tcl`` does,
+with both corners defined, read 2.903 ns at ss before ``hook_after_tree``
+and 2.454 ns after it (run P11). So the speed grade's repair after the
+tree works on clock arrivals 0.45 ns earlier and a skew 0.05 ns smaller
+than the extraction rules give, and the comment in ``fast/wire_rc.tcl``
+that the clock keeps the rules does not hold.
+
+The script now says what it does. Its header and the comment on the
+measured setting state that the clock wires take met4's figures with
+``WIRE_RC_FILE``, and the printed label is ``measured_signal_met4_clock``
+instead of the hook file's name. Its figures are unchanged (P8, P9).
+Insertion delay, skew and the farthest port register from the mean, in ns:
+
+=====  ===============================  ===================  ===================
+Run    Wire setting                     ss                   ff
+=====  ===============================  ===================  ===================
+P1     Extraction rules (flow's own)    2.903  0.406  0.206  1.157  0.158  0.079
+P2     Rules, then measured signal      2.454  0.360  0.185  0.957  0.123  0.070
+P3     Measured signal, no rules        2.454  0.360  0.185  n/a
+P4     met2 and met4, no rules          2.429  0.375  0.192  n/a
+P5     Rules, then met2 signal          2.429  0.375  0.192  n/a
+P6     Measured signal, then rules      2.903  0.406  0.206  n/a
+P7     Rules, then measured signal      3.346  0.793  0.308  n/a
+       and measured clock
+P8     Rules (changed script)           2.903  0.406  0.206  1.157  0.158  0.079
+P9     Rules, then measured signal      2.454  0.360  0.185  0.957  0.123  0.070
+       (changed script)
+1.2.1  Routed (release clock report)    2.999  0.385  0.229  1.144  0.144  0.080
+=====  ===============================  ===================  ===================
+
+The hook file was not changed, and no layout was built, so we do not
+know what the repair after the tree gains with the rules on the clock
+wires. That needs either a clock figure per layer or a setting of the
+tool in ``tools/`` that keeps the rules for clock wires. P3 to P7, P10
+and P11 ran at ss only.

@@ -2,9 +2,11 @@
 #
 # Run in the place-and-route tool with DB_IN (a tree-stage database),
 # PLACED_CORNER (ss_100C_1v60 or ff_n40C_1v95), SDC_FILE and the kit's
-# files set as in the Makefile. With WIRE_RC_FILE, the wires take the
-# figures of that hook file's set_measured_wire_rc, else the flow's own.
-# Exits 1 if clk lacks registers, macro clock pins or port registers.
+# files set as in the Makefile. Without WIRE_RC_FILE, the wires take the
+# flow's own setting, which is the extraction rules for both kinds. With
+# it, the signal wires take that hook file's set_measured_wire_rc and the
+# clock wires met4's figures, as after the speed grade's tree hook. Exits 1
+# if clk lacks registers or port registers, or a macro clock pin is off clk.
 
 set corner $::env(PLACED_CORNER)
 set library [dict get {ss_100C_1v60 SLOW_LIB ff_n40C_1v95 FAST_LIB} $corner]
@@ -26,11 +28,15 @@ if {[info exists ::env(PNR_HOOK)]} {
   source $::env(PNR_HOOK)
 }
 set wire_rc flow
+
+# Measured signal figures. A set_wire_rc after the extraction rules ends
+# them for the clock wires too, although it names only -signal, so the
+# clock falls back to the met4 figures set above.
 if {[info exists ::env(WIRE_RC_FILE)]} {
   source $::env(WIRE_RC_FILE)
   set ::measured_wire_rc [dict filter $::measured_wire_rc key $flow_corner]
   set_measured_wire_rc
-  set wire_rc [file tail $::env(WIRE_RC_FILE)]
+  set wire_rc measured_signal_met4_clock
 }
 
 set ::test_pins_free 1
