@@ -85,7 +85,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds channel-count own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -160,7 +160,7 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha256
 place: $(PLACE_DB)
 
 # Clock tree: trees of clk and timebase_clk, repair of setup and hold
-CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl $(CLOCK_TRUNK_SCRIPT) flow/report.tcl \
+CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl $(CLOCK_TRUNK_SCRIPT) flow/trunk_places.tcl flow/trunk_build.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
 	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN))
@@ -320,6 +320,15 @@ spare-reach:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/spare_reach.py $(SLOW_LIB) $(RC_RULES) 0.5 1.5 4 > $(REPORT_DIR)/spare_reach.txt
 	@cat $(REPORT_DIR)/spare_reach.txt
+
+# Nets and tracks of the macro channels and bands of a routed layout, and
+# their fill at the widths of a new outline: CHANNEL_PLAN gives the west
+# margin, the three channels and the east margin, then the south strip,
+# middle channel and north band, in um
+CHANNEL_DEF ?= $(FINAL_DEF)
+CHANNEL_PLAN ?=
+channel-count: $(SRAM_LEF)
+	$(CHECK_ENV) CHANNEL_DEF=$(CHANNEL_DEF) CHANNEL_PLAN="$(CHANNEL_PLAN)" openroad -no_init -exit scripts/channel_count.tcl
 
 check-final: $(FINAL_DB)
 	CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl

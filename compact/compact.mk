@@ -16,16 +16,16 @@ COMPACT_OUTLINE = CORE_UTILIZATION=0.60 CORE_ASPECT=2.2 CORE_ROWS=501 CORE_SITES
 
 # West margin, channels between the columns, and the south strip and middle
 # channel, sized from the net counts of the routed base
-COMPACT_WEST_UM := 48
-COMPACT_GAPS_UM := 48 80 48
-COMPACT_BANDS_UM := 64 196
+COMPACT_WEST_UM := 44
+COMPACT_GAPS_UM := 48 100 68
+COMPACT_BANDS_UM := 30 244.4
 
 COMPACT_VARS = BUILD=$(COMPACT_DIR) RTL_DIR=$(COMPACT_SRC)/rtl SDC_FILE=eco/func.sdc \
   SDC_FILES="eco/func.sdc eco/shift.sdc constraints/shg.sdc" PIN_SLOTS="$(ECO_PIN_SLOTS)" \
   SIGNOFF_CONFIG=$(COMPACT_CONFIG) $(COMPACT_OUTLINE) MACRO_GAPS_UM="$(COMPACT_GAPS_UM)" \
   MACRO_WEST_UM=$(COMPACT_WEST_UM) MACRO_BANDS_UM="$(COMPACT_BANDS_UM)" \
   FLOORPLAN_SCRIPTS="flow/floorplan.tcl compact/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl" \
-  CLOCK_TRUNK_SCRIPT=flow/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)"
+  CLOCK_TRUNK_SCRIPT=compact/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)"
 COMPACT_HOOKS ?=
 
 .PHONY: compact-src compact-early compact-function compact-ci

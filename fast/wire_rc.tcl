@@ -10,8 +10,10 @@ set ::measured_wire_rc {
 
 # Signal nets only. One figure for the clock gives the met3 and met4 trunk
 # the leaves' resistance: in run W1 the tree stage then read 0.36 ns more
-# insertion and twice the routed skew, so the clock estimate keeps the
-# extraction rules, which come within 0.14 ns of the routed insertion.
+# insertion and twice the routed skew. Note that any set_wire_rc after the
+# extraction rules ends them for the clock wires as well, which then take
+# the met4 figures of flow/setup.tcl, so after hook_after_tree the clock
+# estimate reads about 0.45 ns less insertion at ss than the rules give.
 proc set_measured_wire_rc {} {
   foreach {corner kinds} $::measured_wire_rc {
     lassign [dict get $kinds signal] resistance capacitance

@@ -461,6 +461,28 @@ proc all_nets {counts} {
   return $sum
 }
 
+# Fill of a region: macro-input nets over met2 alone in a gap, all nets
+# over both layers
+proc region_fill {kind counts available} {
+  set total [all_nets $counts]
+  if {$kind eq "gap"} {
+    set lower [dict get $available met2]
+    set upper [dict get $available met4]
+  } else {
+    set lower [dict get $available met1]
+    set upper [dict get $available met3]
+  }
+  set fills {}
+  foreach {nets tracks} [list $total [expr {$lower + $upper}] [expr {$kind eq "gap" ? [macro_nets $counts] : 0}] $lower] {
+    if {$tracks > 0} {
+      lappend fills [expr {100.0 * $nets / $tracks}]
+    } elseif {$nets > 0} {
+      lappend fills 1e9
+    }
+  }
+  return [expr {[llength $fills] ? [tcl::mathfunc::max 0.0 {*}$fills] : 0.0}]
+}
+
 # Gaps: macro-input nets on met2 alone, the rest on met2 and met4
 set strap_total 0
 set strap_width 0
@@ -470,13 +492,7 @@ dict for {name region} $regions {
   if {$kind ne "gap"} {
     continue
   }
-  set counts [category_counts [expr {[info exists in_region($name)] ? $in_region($name) : {}}]]
-  set peak 0
-  for {set cut 0} {$cut < [cut_count $y_lo $y_hi]} {incr cut} {
-    if {[info exists across($name,$cut)]} {
-      set peak [expr {max($peak, [llength [lsort -unique $across($name,$cut)]])}]
-    }
-  }
+  set present [llength [lsort -unique [expr {[info exists in_region($name)] ? $in_region($name) : {}}]]]
   set tap_intervals [expr {[dict exists $taps $name] ? [dict get $taps $name] : {}}]
   set available {}
   foreach layer_name {met2 met4} {
@@ -491,12 +507,27 @@ dict for {name region} $regions {
     dict set available $layer_name [expr {$tracks - [llength [lsort -unique $lost]]}]
     dict set grid_tracks $name $layer_name $tracks
   }
+
+  # Demand on the vertical tracks: the nets across the cut of highest fill.
+  # Nets of cells that the base placed in its wide gaps leave a narrow one,
+  # so the nets present anywhere in the gap are reported, not counted.
+  set counts {}
+  set worst_fill -1
+  for {set cut 0} {$cut < [cut_count $y_lo $y_hi]} {incr cut} {
+    set cut_counts [category_counts [expr {[info exists across($name,$cut)] ? $across($name,$cut) : {}}]]
+    set cut_fill [region_fill gap $cut_counts $available]
+    if {$cut_fill > $worst_fill} {
+      set counts $cut_counts
+      set worst_fill $cut_fill
+    }
+  }
+
   set strap_count [expr {[dict exists $straps $name] ? [dict size [dict get $straps $name]] : 0}]
   incr strap_total $strap_count
   incr strap_width [expr {$x_hi - $x_lo}]
   set halo [expr {($x_hi - $x_lo) - [covered_width [expr {[dict exists $row_cover $name] ? [dict get $row_cover $name] : {}}]]}]
   dict set result $name [dict create kind gap size [expr {$x_hi - $x_lo}] counts $counts available $available \
-    tap [covered_width $tap_intervals] halo $halo strap_count $strap_count peak $peak]
+    tap [covered_width $tap_intervals] halo $halo strap_count $strap_count present $present]
 }
 
 # Bands: the cut of highest fill, against met1 and met3
@@ -527,28 +558,6 @@ dict for {name region} $regions {
   dict set result $name [dict merge $worst [dict create kind band size [expr {$y_hi - $y_lo}]]]
 }
 
-# Fill of a region: macro-input nets over met2 alone in a gap, all nets
-# over both layers
-proc region_fill {kind counts available} {
-  set total [all_nets $counts]
-  if {$kind eq "gap"} {
-    set lower [dict get $available met2]
-    set upper [dict get $available met4]
-  } else {
-    set lower [dict get $available met1]
-    set upper [dict get $available met3]
-  }
-  set fills {}
-  foreach {nets tracks} [list $total [expr {$lower + $upper}] [expr {$kind eq "gap" ? [macro_nets $counts] : 0}] $lower] {
-    if {$tracks > 0} {
-      lappend fills [expr {100.0 * $nets / $tracks}]
-    } elseif {$nets > 0} {
-      lappend fills 1e9
-    }
-  }
-  return [expr {[llength $fills] ? [tcl::mathfunc::max 0.0 {*}$fills] : 0.0}]
-}
-
 proc fill_text {fill} {
   return [expr {$fill >= 1e9 ? "no tracks" : [format %.1f $fill]}]
 }
@@ -570,7 +579,7 @@ dict for {name row} $result {
   }
   if {$kind eq "gap"} {
     set tracks "[dict get $available met2]+[dict get $available met4]"
-    set note "peak $peak across, $strap_count straps, rows [format %.2f [um $halo]] um off"
+    set note "$present nets in the gap, $strap_count straps, rows [format %.2f [um $halo]] um off"
     set tap_text [format %.2f [um $tap]]
   } else {
     set tracks "[dict get $available met1]+[dict get $available met3]"
