@@ -19,3 +19,25 @@ proc keep_below_met4 {nets} {
 proc keep_on_upper_layers {nets} {
   set_net_routing -layers met3-met4 $nets
 }
+
+# Nets with a length cap route ahead of all others and give way last. The
+# cap is the net's pin box half-perimeter with room for a detour, so it
+# ranks the nets without bending them.
+proc route_first {nets} {
+  foreach net $nets {
+    set x_lo ""
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {$x_lo eq ""} {
+        lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x_lo y_lo x_hi y_hi
+      } else {
+        set x_lo [expr {min($x_lo, [$pin xMin])}]
+        set y_lo [expr {min($y_lo, [$pin yMin])}]
+        set x_hi [expr {max($x_hi, [$pin xMax])}]
+        set y_hi [expr {max($y_hi, [$pin yMax])}]
+      }
+    }
+    set length [expr {1.5 * [ord::dbu_to_microns [expr {($x_hi - $x_lo) + ($y_hi - $y_lo)}]] + 100.0}]
+    set_net_routing -max_length $length [get_nets [$net getName]]
+  }
+}
