@@ -448,6 +448,20 @@ model:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/lib
 
+# A copy of rtl, model and tb in the scratch folder (1) with the patches (3)
+# applied exactly, with no offset or fuzz, then copied over by content into
+# (2), so that a run reading the sources meanwhile never finds them missing
+define patched_copy
+	@rm -rf $(1) && mkdir -p $(1) $(2)
+	cp -r rtl model tb $(1)/
+	for patch in $(3); do \
+	  patch -d $(1) -p1 -F0 --no-backup-if-mismatch < $$patch > $(1).log 2>&1 \
+	    || { cat $(1).log; exit 1; }; \
+	  if grep -Eq 'offset|fuzz|FAILED' $(1).log; then cat $(1).log; exit 1; fi; \
+	done
+	rsync -rc --delete $(1)/ $(2)/
+endef
+
 include eco/eco.mk
 include eco/range.mk
 

@@ -44,3 +44,10 @@ set trunk [list \
   pin_3s    column_3  $x3 $south_pin_y     pins]
 
 source flow/trunk_build.tcl
+
+# The hubs' wires are routed ahead of the write buses that share their
+# channels, so that the buses detour and the trunk does not. The taps' nets
+# are left out, because the trees below them take over their settings.
+if {[info commands route_first] ne ""} {
+  route_first $trunk_nets
+}

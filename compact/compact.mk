@@ -25,24 +25,15 @@ COMPACT_VARS = BUILD=$(COMPACT_DIR) RTL_DIR=$(COMPACT_SRC)/rtl SDC_FILE=eco/func
   SIGNOFF_CONFIG=$(COMPACT_CONFIG) $(COMPACT_OUTLINE) MACRO_GAPS_UM="$(COMPACT_GAPS_UM)" \
   MACRO_WEST_UM=$(COMPACT_WEST_UM) MACRO_BANDS_UM="$(COMPACT_BANDS_UM)" \
   FLOORPLAN_SCRIPTS="flow/floorplan.tcl compact/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl" \
-  CLOCK_TRUNK_SCRIPT=compact/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)"
+  CLOCK_TRUNK_SCRIPT=compact/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)" CLOCK_SDC_DIR=eco
 COMPACT_HOOKS ?=
 
-.PHONY: compact-src compact-early compact-function compact-ci
+.PHONY: compact-src compact-early compact-function compact-ci compact-power-sources compact-signoff-quick compact-signoff \
+  compact-views compact-own-checks compact-xcheck compact-rate compact-phase-bench compact-picture compact-floorplan-test
 
-# The patches must apply exactly, with no offset or fuzz. The sources are
-# patched in a scratch folder and copied over by content, so that a run
-# reading them meanwhile never finds them missing.
 COMPACT_PATCHED := $(COMPACT_DIR)/patched
 compact-src:
-	@rm -rf $(COMPACT_PATCHED) && mkdir -p $(COMPACT_PATCHED) $(COMPACT_SRC)
-	cp -r rtl model tb $(COMPACT_PATCHED)/
-	for patch in $(COMPACT_PATCHES); do \
-	  patch -d $(COMPACT_PATCHED) -p1 -F0 --no-backup-if-mismatch < $$patch > $(COMPACT_DIR)/patch.log 2>&1 \
-	    || { cat $(COMPACT_DIR)/patch.log; exit 1; }; \
-	  if grep -Eq 'offset|fuzz|FAILED' $(COMPACT_DIR)/patch.log; then cat $(COMPACT_DIR)/patch.log; exit 1; fi; \
-	done
-	rsync -rc --delete $(COMPACT_PATCHED)/ $(COMPACT_SRC)/
+	$(call patched_copy,$(COMPACT_PATCHED),$(COMPACT_SRC),$(COMPACT_PATCHES))
 
 # Stages and own checks of the derivative's layout, by the base's targets
 compact-%: compact-src
@@ -57,3 +48,64 @@ compact-function: compact-src
 	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(COMPACT_FUNCTION_OUT)
 
 compact-ci: compact-check-floorplan compact-equivalence compact-early
+
+# Feed points of the derivative's own grid for the IR drop analysis. The
+# committed list must equal the one made from the final layout; make
+# compact-power-sources COMPACT_SOURCES_UPDATE=1 writes it anew.
+COMPACT_POWER_SOURCES := signoff/shg_compact_power_sources.toml
+COMPACT_SOURCES := $(COMPACT_DIR)/power_sources.toml
+compact-power-sources: compact-final
+	$(CHECK_ENV) SOURCES_DEF=$(COMPACT_FLOW_DIR)/6_final.def SOURCES_FILE=$(COMPACT_SOURCES) openroad -no_init -exit scripts/power_sources.tcl
+	@if [ -n "$(COMPACT_SOURCES_UPDATE)" ]; then cp $(COMPACT_SOURCES) $(COMPACT_POWER_SOURCES); fi
+	diff $(COMPACT_POWER_SOURCES) $(COMPACT_SOURCES) > /dev/null \
+	  || { echo "FAIL the derivative's feed points differ from $(COMPACT_POWER_SOURCES)"; exit 1; }
+	@echo "compact-power-sources: the feed points equal $(COMPACT_POWER_SOURCES)"
+
+# Sign-off: the quick checks between layouts, and one whole run at a time
+COMPACT_QUICK_OUT := $(BUILD)/signoff/compact-quick
+COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/compact
+compact-signoff-quick: compact-gds
+	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(COMPACT_QUICK_OUT)
+
+compact-signoff: compact-gds compact-power-sources
+	flock $(SIGNOFF_LOCK) signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Hand-off views from the ECO revision's constraints, and the abstract's pin
+# edges, layers and order held to the ECO revision's
+COMPACT_VIEWS_DIR := $(COMPACT_DIR)/views
+compact-views: eco-views compact-src
+	$(MAKE) --no-print-directory $(COMPACT_VARS) VIEW_SDC_DIR=eco views
+	tclsh scripts/compare_pin_order.tcl $(ECO_LEF) $(COMPACT_VIEWS_DIR)/$(TOP).lef
+
+# The project's own checks of the derivative: those of the base on its
+# layout, the reset check, phase unit and rates on its sources, its feed
+# points, its views and its pin order against the ECO revision's
+COMPACT_OWN_CHECKS := compact-clock-report compact-scan-flush compact-check-floorplan compact-check-final \
+  compact-pipeline-report compact-spare-report compact-power-sources compact-xcheck compact-phase-bench \
+  compact-rate compact-views compact-floorplan-test
+compact-own-checks:
+	@status=0; for check in $(COMPACT_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "compact-own-checks: $$check failed"; status=1; }; \
+	done; exit $$status
+
+compact-xcheck: compact-src
+	DESIGN=$(COMPACT_DESIGN) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
+
+compact-rate: compact-src
+	DESIGN=$(COMPACT_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+
+compact-phase-bench: compact-src
+	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(COMPACT_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(COMPACT_DIR)/tb/phase
+
+# The floorplan check must fail on the base's floorplan held to the
+# derivative's outline, utilization and channels
+compact-floorplan-test: floorplan
+	@mkdir -p $(COMPACT_DIR)
+	@if $(COMPACT_OUTLINE) MACRO_GAPS_UM="$(COMPACT_GAPS_UM)" CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(COMPACT_DIR)/floorplan_test.log 2>&1; then \
+	  echo "compact-floorplan-test: FAIL the check passed the base's floorplan"; exit 1; fi
+	@grep -E '^FAIL' $(COMPACT_DIR)/floorplan_test.log
+	@echo "compact-floorplan-test: the check fails on the base's floorplan, as it must"
+
+compact-picture: compact-src
+	$(MAKE) --no-print-directory $(COMPACT_VARS) PICTURE=doc/layout_compact.png picture

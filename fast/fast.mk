@@ -18,19 +18,9 @@ FAST_HOOKS ?= fast/wire_rc.tcl fast/clock_trunk.tcl
 
 .PHONY: fast-src fast-early fast-function fast-ci fast-views fast-power-sources fast-own-checks fast-xcheck fast-rate fast-phase-bench fast-signoff-quick fast-signoff fast-picture
 
-# The patches must apply exactly, with no offset or fuzz. The sources are
-# patched in a scratch folder and copied over by content, so that a run
-# reading them meanwhile never finds them missing.
 FAST_PATCHED := $(FAST_DIR)/patched
 fast-src:
-	@rm -rf $(FAST_PATCHED) && mkdir -p $(FAST_PATCHED) $(FAST_SRC)
-	cp -r rtl model tb $(FAST_PATCHED)/
-	for patch in $(FAST_PATCHES); do \
-	  patch -d $(FAST_PATCHED) -p1 -F0 --no-backup-if-mismatch < $$patch > $(FAST_DIR)/patch.log 2>&1 \
-	    || { cat $(FAST_DIR)/patch.log; exit 1; }; \
-	  if grep -Eq 'offset|fuzz|FAILED' $(FAST_DIR)/patch.log; then cat $(FAST_DIR)/patch.log; exit 1; fi; \
-	done
-	rsync -rc --delete $(FAST_PATCHED)/ $(FAST_SRC)/
+	$(call patched_copy,$(FAST_PATCHED),$(FAST_SRC),$(FAST_PATCHES))
 
 # Stages and own checks of the speed grade's layout, by the base's targets
 fast-%: fast-src
