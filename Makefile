@@ -85,7 +85,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds channel-count own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds channel-count own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test function rate xcheck phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -376,10 +376,10 @@ VIEW_SDC_DIR ?= constraints
 views: $(FINAL_GDS)
 	$(call write_views,$(FINAL_DB),$(VIEW_SDC_DIR),$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
-# Sign-off of all four levels: the base's whole run and own checks, the ECO
+# Sign-off of all five levels: the base's whole run and own checks, the ECO
 # revision's with its pin check, the metal-only revision's with its
-# comparison against the ECO revision, and the speed grade's with its own
-# checks. Between layouts, signoff-quick times the layout and checks its
+# comparison against the ECO revision, and the speed grade's and the
+# derivative's with their own checks. Between layouts, signoff-quick times the layout and checks its
 # limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
@@ -397,6 +397,8 @@ signoff: $(FINAL_GDS) power-sources
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # The four-state reset check and the rate at each queue depth. A script that
@@ -416,16 +418,22 @@ signoff-quick: $(FINAL_GDS) power-sources
 # rate at each queue depth, the four-state reset check, the phase unit bench,
 # the function checks of the metal-only revision's patched sources, and the
 # flow through global placement with its floorplan check, equivalence and
-# the early sign-off of every level, the speed grade's included
+# the early sign-off of every level, the speed grade and the derivative
+# included. The jobs are independent, each with build folders of its own,
+# and run four at a time.
 FUNCTION_OUT := $(BUILD)/signoff-function
+TEST_JOBS := function rate xcheck phase-bench range-function ci fast-ci compact-ci
 test:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(TEST_JOBS)
+
+function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
+
+rate:
 	THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
+
+xcheck:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
-	$(MAKE) --no-print-directory phase-bench
-	$(MAKE) --no-print-directory range-function
-	$(MAKE) --no-print-directory ci
-	$(MAKE) --no-print-directory fast-ci
 
 # Phase unit alone, at heart and breath intervals with a tick in every cycle,
 # in the four-state simulator. PHASE_RTL can name a changed copy of the unit.

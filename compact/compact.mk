@@ -47,7 +47,11 @@ COMPACT_FUNCTION_OUT := $(BUILD)/signoff-compact-function
 compact-function: compact-src
 	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(COMPACT_FUNCTION_OUT)
 
-compact-ci: compact-check-floorplan compact-equivalence compact-early
+# The checks of every landing, in one make of the derivative's flow so that
+# its stages are built once when jobs run side by side
+compact-ci: compact-src
+	$(MAKE) --no-print-directory $(COMPACT_VARS) check-floorplan equivalence
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW_DIR)/3_place.def
 
 # Feed points of the derivative's own grid for the IR drop analysis. The
 # committed list must equal the one made from the final layout; make

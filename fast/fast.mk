@@ -38,7 +38,9 @@ fast-function: fast-src
 # that fit its time: floorplan check, equivalence and early sign-off. Its
 # function checks run in make signoff, since they repeat the metal-only
 # revision's on the same RTL at another period.
-fast-ci: fast-check-floorplan fast-equivalence fast-early
+fast-ci: fast-src
+	$(MAKE) --no-print-directory $(FAST_VARS) check-floorplan equivalence
+	signoff run $(FAST_CONFIG) --early $(FAST_FLOW_DIR)/3_place.def
 
 # Hand-off views from the speed grade's constraints, and its abstract held
 # to the ECO revision's pin by pin. The antenna figures of the pins follow
