@@ -385,7 +385,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
 QUICK_OUT := $(BUILD)/signoff-quick
-OWN_CHECKS := clock-report scan-flush check-floorplan check-final pipeline-report spare-report
+OWN_CHECKS := clock-report clock-report-test scan-flush check-floorplan check-final pipeline-report spare-report
 signoff: $(FINAL_GDS) power-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

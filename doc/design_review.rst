@@ -258,9 +258,69 @@ same way.
        the port window and overflow together. So judged, the builder on
        measured figures (run W3, 0.688 ns of skew) and three fenced
        floorplans (runs FP1 to FP3) were turned down, and one delay stage
-       fewer in the trunk (run FP4) was taken. The placed clock estimate
-       keeps the extraction rules, which came within 0.14 ns of the routed
-       insertion delay, while one measured clock figure read twice the
-       routed skew.
+       fewer in the trunk (run FP4) was taken. The tree stage's clock
+       estimate keeps the extraction rules, which came within 0.14 ns of
+       the routed insertion delay, while one measured clock figure read
+       twice the routed skew. After the tree, though, the measured signal
+       figures end the rules for the clock wires too, and the repair sees
+       the insertion about 0.45 ns early at ss.
      - The run records *Speed grade: wire figures and correlation* and
        *Speed grade: floorplan trials*
+   * - K1
+     - At 60% and 2.0:1 the core is about 2,858 um by 1,431 um and leaves
+       about 125 um beside the four columns, and the 4.20 mm2 cap allows
+       at most about 134 um. The trunk's pin taps take about 29 um in each
+       inner channel and 19 um at the west end. Each inner channel then
+       carries its bank's write bus and seven bits of the next bank's
+       ``addr1``, all macro inputs that the route keeps off met4, and the
+       plan's count of met2 and met4 tracks overstated their room by half.
+     - high
+     - The outline is 2.2:1. Every channel and band is sized from the
+       nets across it on the routed base, with macro-input nets against
+       met2 alone and the width of a clock tap taken off, to a fill of
+       70% at most: 44, 48, 100, 68 and 6.8 um across, 30, 244.4 and
+       255.3 um down. The 2.0:1 plan fails in twelve of thirteen regions.
+     - The channel table in the specification (Compact derivative,
+       Channels and bands), ``make channel-count``, and global routing
+       with no overflow on runs C3 to C5 (run record *Compact derivative:
+       floorplan runs*)
+   * - K2
+     - At 2.2:1 the readout stage at the west end would lie about 958 um
+       from its nearest register tap, and intakes 0 and 3 about 762 um.
+       The speed grade's trial FP1, whose taps moved over set 0's row, gave
+       4.093 ns of insertion, 1.580 ns of skew and 0.904 ns at the port
+       registers, and FP2 and FP3 failed too.
+     - high
+     - The port stages keep the free placement, and the derivative's
+       trunk is tuned on its routed layout. No stage was moved toward its
+       pins, so no trial tree with north taps by band was needed.
+     - The clock report at ss and ff on run C5: insertion 3.138 and
+       1.199 ns, skew 0.479 and 0.182 ns, port registers 0.295 and 0.106 ns
+       from the mean
+   * - K3
+     - The floorplan stage had no hook, ``flow/macros.tcl`` fixed 150 um
+       channels (at a core of 3,000 um the column margin is -91 um), the
+       floorplan check failed any utilization outside 45 +- 2% and any
+       orientation but MX and R0, and the released feed points reach
+       y = 1,620 um, above a die of 1,384 um.
+     - medium
+     - The floorplan stage takes its scripts, the outline its utilization
+       and aspect ratio, the tree stage its trunk script, and the
+       floorplan check its utilization, aspect, channels and orientations,
+       from variables whose defaults are the released values. The
+       derivative has its own feed points.
+     - The four released layouts rebuilt after the change with their
+       final DEFs equal to release 1.2.1's, ``make compact-floorplan-test``
+       (the check fails on the base's floorplan held to the derivative's
+       outline), and sign-off's IR check on the derivative's own feed
+       points
+   * - K4
+     - CI took 22.5 minutes with four levels, and the derivative adds a
+       synthesis, a placement, a floorplan check, equivalence and an early
+       sign-off, about 2 minutes more.
+     - medium
+     - The landing checks run as independent jobs, four at a time, and
+       each level's checks run in one make of its own flow.
+     - The recorded dry run of ``.ci/run`` in a fresh clone with an empty
+       ``HOME`` (run record *Release 1.3 sign-off*)
+

@@ -871,6 +871,179 @@ capacitance per micron of signal wires measured on the extracted layout
 (1.80 ohm/um and 0.178 fF/um at ss, ``fast/wire_rc.tcl``), and the route
 repair times with the built tree's clocks and port budgets, as sign-off
 does. One measured figure for the clock wires gives the met3 and met4
-trunk the leaves' resistance and read twice the routed skew, so the clock
-estimate stays on the extraction rules (run record *Speed grade: wire
-figures and correlation*).
+trunk the leaves' resistance and read twice the routed skew, so no clock
+figure is set. Note that the signal figures still end the extraction rules
+for the clock wires, which then take met4's figures, so the repair after
+the tree sees the insertion delay about 0.45 ns early at ss (run record
+*Speed grade: wire figures and correlation*, section "Placed clock
+estimate with the measured wire figures").
+
+Compact derivative
+------------------
+
+The released outline follows from a 45% starting utilization, and its
+routed layouts leave most of the core between the macro columns empty. The
+derivative ``shg_compact`` gives the chip back a quarter of that area. It
+has the integrated revision's function (the metal-only revision's patched
+RTL, so same-index pairs are rejected), the ECO revision's pin order and
+final port budgets, the same clocks and modes, and an outline at 60%
+starting utilization. Its layout is new and built from the RTL by the
+base's flow, with the floorplan, macro rows and clock trunk of its own. The
+four released levels keep their RTL, scripts and layouts.
+
+=================================  ==========================================
+Target                             Limit
+=================================  ==========================================
+``clk``                            13.333 ns at ``ss_100C_1v60``, 0.4 ns
+                                   setup and 0.05 ns hold uncertainty
+``timebase_clk``, scan shift       100 ns asynchronous, 40 ns
+Lane and readout ports             6.9 ns on the lane inputs and readout
+                                   outputs, 4.7 ns on ``laneN_ready`` and
+                                   ``readout_ready``
+Clock                              3.5 ns insertion, 0.6 ns skew with the
+                                   macro pins, port registers within 0.5 ns
+                                   of the mean, at ss and ff
+Outline                            60% starting utilization, 2.2:1, die
+                                   area 4,100,000 to 4,200,000 um2
+Static IR drop                     3% per rail, 6 mW per macro, on the
+                                   derivative's own feed points
+Sustained rate                     3 increments per cycle at ``QUEUE_DEPTH``
+                                   6, 8 and 16
+Size                               33,000 cells
+=================================  ==========================================
+
+Nine scan chains, clock gating, spare groups within 150 um of every logic
+cell, routing on met1 to met4, and clean DRC, LVS and antennas hold as in
+the released levels.
+
+Outline
+~~~~~~~
+
+The patched RTL's synthesis has 175,901 um2 of cells with scan flops, and
+the macros take 2,276,308 um2, so cells and macros make 2.452 mm2 and 60%
+gives a core of 4.087 mm2. At 2.2:1 that is 2,999 um by 1,363 um, which
+the floorplan rounds to 6,520 sites and 501 rows.
+
+================  ======================  ====================================
+Item              Size                    Derivation
+================  ======================  ====================================
+Core              2,999.20 um by          6,520 sites of 0.46 um, 501 rows of
+                  1,362.72 um             2.72 um, 60.00% full at the
+                                          floorplan
+Die               3,019.44 um by          The base's margins of 10.12 um and
+                  1,384.48 um             10.88 um for the pins and the
+                                          grid's ends: 4,180,354 um2, 24.7%
+                                          less than 5,554,164 um2
+Across            266.8 um                Core width less four columns of
+                                          683.1 um, for three channels and
+                                          two end margins
+Down              529.64 um               Core height less two rows of
+                                          416.54 um, for three bands
+================  ======================  ====================================
+
+At 2.0:1 the same core is about 2,860 um by 1,430 um, and only about
+125 um are left across the columns. That cannot carry the nets of the
+channels (below), and the die area cap leaves no room to widen them, so
+the outline is 2.2:1.
+
+Channels and bands
+~~~~~~~~~~~~~~~~~~
+
+The macros block met1 to met4, so every net between the north band, the
+middle channel and the south strip runs beside the columns. Each macro has
+``clk0``, ``csb0``, ``web0`` and seven address bits of port 0 on its west
+side, ``csb1`` and five address bits of port 1 on its east side, and the
+write data on its outer long side, so each column's write bus goes round
+its macros through a channel. We sized every channel and band from the
+nets that cross it on the routed base (run 34's layout of release 1.2.1),
+not by scaling the released widths. For a channel beside a macro row the
+demand is the number of nets across the horizontal cut of highest fill,
+and for a band the number across the vertical cut of highest fill. Nets
+into macro inputs count against met2 alone, because the route keeps them
+off met4 to protect the antennas, and the rest against met2 and met4 (met1
+and met3 in a band). The tracks are those left by the supply straps, and a
+channel that holds a pin tap of the clock trunk also loses the width of
+its buffer, 9.2 um. ``make channel-count`` measures a layout and, with
+``CHANNEL_PLAN``, holds a new outline's widths to a fill of 70%. With the
+2.0:1 plan it fails in twelve of thirteen regions.
+
+The widths below are the derivative's, and the counts the routed base's.
+The write column counts the write bus (``din0``, ``addr0`` and ``csb0``),
+and the macro-input column all nets into macro pins.
+
+==========================  =======  =======  ==========  ======  ===========  =====
+Region                      Base um  Width    Nets (cut)  Write   Macro input  Fill
+==========================  =======  =======  ==========  ======  ===========  =====
+West margin, set 0 row      58.88    44       48          42      42           62%
+Channel 0-1, set 0 row      149.96   48       67          25      25           59%
+Channel 1-2, set 0 row      149.96   100      172         15      16           65%
+Channel 2-3, set 0 row      149.96   68       112         20      20           66%
+East margin, set 0 row      58.88    6.8      8           0       4            57%
+West margin, set 1 row      58.88    44       49          21      21           50%
+Channel 0-1, set 1 row      149.96   48       52          28      34           46%
+Channel 1-2, set 1 row      149.96   100      51          30      37           21%
+Channel 2-3, set 1 row      149.96   68       54          23      27           32%
+East margin, set 1 row      58.88    6.8      4           0       4            40%
+South strip                 127.84   30       33          33      33           33%
+Middle channel              277.06   244.4    571         0       1            70%
+North band                  413.06   255.24   505         0       0            60%
+==========================  =======  =======  ==========  ======  ===========  =====
+
+The set 0 row's channels bind, because the configuration, readout and
+queue traffic of the north band reaches the middle channel there, and
+channel 1-2 takes the clock trunk from the pin as well. The set 1 row's
+channels carry little more than the write buses. So the centre channel is
+twice as wide as its neighbours, and the east margin, which holds only
+column 3's port 1 address pins and no clock tap, is 6.8 um wide and has no
+rows. The middle channel takes the read data of all eight macros and is
+the fullest band. The south strip carries set 1's write buses along the
+macros' edge.
+
+The macros sit 44 um from the west edge of the core, in columns with
+channels of 48, 100 and 68 um. Set 1 stands on the row 29.92 um above the
+core's south edge, and set 0 244.42 um above set 1. Set 0's north edge,
+where its write data pins are, then lies 0.5 um above a multiple of the
+router's 6.9 um cell. With that edge 4.48 um above, global routing
+overflowed on 56 cell edges along it, and 0.7 um above it routed clean
+(run record *Compact derivative: floorplan runs*). The bands are 29.92 um
+(south strip), 244.42 um (middle channel) and 255.30 um (north band).
+
+Both rows keep the released orientations: set 0 mirrored about the x axis,
+set 1 unmirrored, so both read ports face the middle channel and each
+column holds one bank. A mirror about the y axis would move the write data
+from the west half of the outer edge to the east half and shorten no bus,
+since a column's write bus can take either channel.
+
+``compact/macros.tcl`` places the rows from the west margin, the three
+channels and the two lower bands (``MACRO_WEST_UM``, ``MACRO_GAPS_UM`` and
+``MACRO_BANDS_UM`` in ``compact/compact.mk``), and the floorplan check holds
+the layout to the outline, the aspect ratio, the 60% utilization, the
+channel widths and the orientations.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the ECO revision's slot list, from west to east the
+readout bus, lanes 0 to 3 and a free slot, on six slots of 503.24 um along
+the 3,019.44 um north edge, with ``clk`` and ``rst_n`` at its middle. The
+west edge keeps its order. The port stages are placed freely, as in every
+released level. An intake fenced under its pins would hand its flops to a
+tap of the north band far from the trunk, which broke the clock limits in
+the speed grade's trials, and the free placement already keeps every lane
+input path above +2.2 ns.
+
+The grid is the released one (``flow/pdn.tcl``): met1 rails, met4 straps
+over each macro's supply bars, found from the macro positions, and
+1.6 um straps every 50 um. The feed points of the IR analysis lie every
+180 um along the derivative's own straps (``signoff/shg_compact_power_sources.toml``,
+made by ``make compact-power-sources``), since the released list reaches
+above this die.
+
+The clock trunk keeps the structure of Clocks, with its places found from
+the new channels and bands (``compact/clock_trunk.tcl``). Distances are
+shorter, and with the released stages the north band's flops came 0.7 ns
+ahead of the median sink and the port registers 0.585 ns from the mean. So
+the north tap gets two delay stages, and the centre tap and column 2's pin
+taps one each. The east margin has no rows and no tap. The hub nets of the
+trunk are routed ahead of all other nets, so the write buses in the same
+channels give way to them.

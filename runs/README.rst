@@ -59,6 +59,12 @@ FP1    route       fast-floor_      +0.472    0      +0.003     4         0     
 FP2    route       fast-floor_      +0.743    0      +0.080     1         0       247,176     FP1, north registers to north tap
 FP3    route       fast-floor_      +0.491    0      +0.111     7         0       246,406     FP1, taps at both edge ends
 FP4    GDS         fast-floor_      +0.764    0      +0.132     3         0       247,993     W4, trunk stage delay_m0 removed
+C1     global      compact-floor_   +1.197    0      +0.104     268       n/a     239,306     derivative, channels even
+       route
+C2     route       compact-floor_   +0.801    0      +0.093     56        0       242,112     centre channel 80 um
+C3     GDS         compact-floor_   +0.586    0      +0.078     0         0       243,119     set 0's edge on the 6.9 um grid
+C4     GDS         compact-floor_   +1.048    0      +0.087     0         0       242,813     channels from the net counts
+C5     GDS         compact-floor_   +1.050    0      +0.110     0         0       241,562     the derivative's clock trunk
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -157,6 +163,14 @@ and the global router, as F1's. Run FP4 is the speed grade's layout, and
 every build of it from the RTL, on 4 or 8 threads, gives the same final
 DEF.
 
+Runs C1 to C5 build the compact derivative ``shg_compact`` from its
+patched RTL on 8 threads (:doc:`compact-floorplan`). C1 stopped in global
+routing on its overflow, so its slack, hold and area are the tree stage's.
+The others' figures come from the flow's final report and the global
+router. Run C4 was built a second time on 8 threads to read its area, and
+gave the same slack, hold and clock figures. Run C5 is the derivative's
+layout.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`, and the function checks of the metal-only revision
 in :doc:`range-function`.
@@ -172,3 +186,4 @@ in :doc:`range-function`.
 .. _fast-timing: fast-timing-list.rst
 .. _fast-wire: fast-correlation.rst
 .. _fast-floor: fast-floorplan.rst
+.. _compact-floor: compact-floorplan.rst

@@ -64,8 +64,9 @@ for layer_index in layout.layer_indexes():
     if 68 <= info.layer <= 71 and info.datatype == 16:
         for shape in top.shapes(layer_index).each():
             box = shape.bbox()
-            # the supply pins are the full-height met4 straps
-            if box.height() > 100000:
+            # the supply pins are the met4 straps, full height or cut short
+            # by a macro row
+            if box.height() > 100000 or str(shape.property("NET")) in ("VPWR", "VGND"):
                 continue
             canvas.shapes(pins).insert(box.enlarged(12000, 12000))
 
