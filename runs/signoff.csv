@@ -13,6 +13,20 @@ shg,setup_slack_ns,1.22564
 shg,synth_cells,16444
 shg,timed_endpoints,21248
 shg,wire_length_um,1.77576e+06
+shg_compact,bench_increments_per_cycle,3.76
+shg_compact,cell_area_um2,241562
+shg_compact,core_area_um2,4.08707e+06
+shg_compact,die_area_um2,4.18035e+06
+shg_compact,excepted_endpoints,3596
+shg_compact,exceptions,8
+shg_compact,hold_slack_ns,0.109526
+shg_compact,max_delays_ns,53.333
+shg_compact,period_ns,13.333
+shg_compact,power_mw,105.069
+shg_compact,setup_slack_ns,1.05205
+shg_compact,synth_cells,16441
+shg_compact,timed_endpoints,21248
+shg_compact,wire_length_um,1.83621e+06
 shg_eco,bench_increments_per_cycle,3.78
 shg_eco,cell_area_um2,240596
 shg_eco,core_area_um2,5.4485e+06
