@@ -10,7 +10,8 @@ are derived in :doc:`plan`.
 Revisions
 ---------
 
-The block exists in three revisions and a speed grade. The base is the
+The block exists in three revisions, a speed grade and a compact
+derivative. The base is the
 layout of run 34, which carries 73 groups of spare cells in its base
 layers. The ECO revision (run 35) is made from the base's routed database
 by a change of pins, port buffers and wires that moves the readout bus to
@@ -19,7 +20,9 @@ metal-only revision (run M1) is made from the ECO revision's routed
 database in metal alone, with 77 of the spares, and rejects a pair whose
 crystals share a transaxial index (:doc:`plan`, "Bin mapping"). The speed
 grade ``shg_fast`` (run FP4) is the metal-only revision's RTL laid out anew
-for a ``clk`` of 10.0 ns (:doc:`plan`, "Speed grade").
+for a ``clk`` of 10.0 ns (:doc:`plan`, "Speed grade"), and the compact
+derivative ``shg_compact`` (run C5) the same RTL laid out at 75 MHz on an
+outline a quarter smaller (:doc:`plan`, "Compact derivative").
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
@@ -34,6 +37,8 @@ Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S5, SIGNOFF
                                                                  PASS
 Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S4, SIGNOFF
                                                                  PASS
+Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S1, SIGNOFF
+             north edge                                          PASS
 ===========  ==========================  =========  ===========  ==================
 
 The chip integrates the metal-only revision, because of the 75 MHz
@@ -423,3 +428,78 @@ off the flop's setup slack at 10 ns, which is 2.91 to 4.75 ns on the four
 sign-off's slow-corner parasitics), so a leg of up to 340 um fits with
 room to spare. The change would need its own route and sign-off, as the
 metal-only revision had.
+
+Compact derivative
+------------------
+
+The derivative ``shg_compact`` has the metal-only revision's function and
+port behaviour, the ECO revision's pin order and budgets, and its own
+outline of 3,019.44 um by 1,384.48 um (4,180,354 um2, 24.7% less than the
+released 5,554,164 um2). It is a new layout with new base layers, so a chip
+takes it in place of the metal-only revision only at a new placement of
+the block, not by a change of masks. Its north edge is 300.84 um shorter
+and its west edge 288.32 um shorter, and the neighbor's port registers and
+wiring must follow the new pin positions.
+
+===============  ========  ==============================  =================
+Group            Layer     Position, x from the west edge  Order
+===============  ========  ==============================  =================
+readout          met2      0 to 503.2 um (north)           data 0..31, valid,
+                                                           last, ready
+lane 0           met2      503.2 to 1,006.5 um (north)     data 0..31, valid,
+                                                           ready
+lane 1           met2      1,006.5 to 1,509.7 um (north)   as lane 0
+lane 2           met2      1,509.7 to 2,013.0 um (north)   as lane 0
+lane 3           met2      2,013.0 to 2,516.2 um (north)   as lane 0
+free slot        met2      2,516.2 to 3,019.4 um (north)   none
+``clk``          met2      1,508.1 um (north)              at the middle
+``rst_n``        met2      1,511.3 um (north)              at the middle
+west group       met3      west edge, 1,329.1 um down to   as the ECO
+                           55.4 um
+===============  ========  ==============================  =================
+
+``make compact-views`` writes its views into ``build/compact/views`` from
+the ECO revision's constraints, and holds its abstract to the ECO
+revision's: every pin is on the same edge and layer, and the pins of each
+edge come in the same order (``scripts/compare_pin_order.tcl``). The pin
+positions differ, since the slots divide the shorter edge.
+
+Its supply pins are its own met4 straps. The IR drop was analysed on 266
+``VPWR`` and 207 ``VGND`` feed points, where met5 straps every 180 um, as
+in Power, cross them (``signoff/shg_compact_power_sources.toml``). Sign-off
+K-S1 gave a static drop of 3.47 mV (0.19%) on ``VPWR`` and 3.13 mV (0.17%)
+on ``VGND``, with 6 mW for each macro, and 105.1 mW on the workload at tt.
+
+The tree is the derivative's own. The clock report on run C5 gave:
+
+================================  ==========  ==========
+Figure                            Compact ss  Compact ff
+================================  ==========  ==========
+Insertion delay, largest          3.138       1.199
+Skew, macro pins included         0.479       0.182
+Port registers, mean arrival      2.955       1.123
+Port registers, farthest from     0.295       0.106
+mean
+================================  ==========  ==========
+
+The mean arrival at the port registers is 0.14 ns later at ss than the
+metal-only revision's (2.817 ns), and the neighbor balances its own port
+registers to it. Sign-off K-S1 measured the port registers against the
+mean of all 319 of them, 0.281 ns at ss.
+
+At the slow corner the readout outputs keep +1.908 ns at 6.9 ns (against
++1.152 ns in the metal-only revision), the lane inputs +2.256 ns
+(``lane3_valid``, pipeline report) and the ``laneN_ready`` outputs +3.715
+ns. The block's worst setup slack is +1.052 ns, from stage W of bank 0 to
+the set manager's in-flight count, and its worst hold slack +0.110 ns at
+the fast corner.
+
+The scan chains, their lengths and the scan ports are the ECO revision's,
+and the scan flush of the derivative's final netlist shifts every chain's
+pattern without error. It carries 65 spare groups of 14 cells (910 cells),
+with every logic cell within 121.7 um of a group. The mappers' third
+nearest groups lie up to 276.8 um (mapper 2) and 624.5 um (mapper 3) from
+their stage-2 flops, since the placer put 57 of the groups in the middle
+channel, so a metal change in those mappers needs longer legs than in the
+base.
+

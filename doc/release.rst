@@ -1,17 +1,18 @@
-SHG release 1.2.1
-=================
+SHG release 1.3
+===============
 
-Release 1.2.1 hands SHG to chip integration in the same four levels as
-release 1.2: the three revisions of release 1.1 and the 100 MHz speed
-grade. It changes the testbench alone. Each run's watchdog is now set in
-what the run waits for, time-base periods or core cycles, so that the
-speed grade's ``switches`` run, which the watchdog of release 1.2 ended at
-10 ns, passes. The RTL, constraints, scripts of the flow and layouts of all
-four levels are those of release 1.2, and the release run rebuilt every
-layout byte for byte. No view or abstract that the chip reads changes, so
-a chip that has taken release 1.2's views keeps them. The speed grade is
-now signed off (F-S4), with its bench, gate-level runs, coverage and
-mutants at 10 ns, and its figures are those of release 1.2.
+Release 1.3 adds a fifth level to the four of release 1.2.1: the compact
+derivative ``shg_compact``, which gives the chip back a quarter of the
+block's area. It has the metal-only revision's function, the ECO
+revision's pin order and final port budgets, the same clocks and modes,
+and a new outline at 60% starting utilization, 3,019.44 um by 1,384.48 um
+(4,180,354 um2, against 5,554,164 um2). Its layout is new (run C5), built
+from the RTL by the base's flow with its own macro rows, channels and
+clock trunk (specification, Compact derivative). The four released levels
+keep their RTL, constraints and layouts: the floorplan stage, its check
+and the tree stage now take their scripts and settings from variables
+whose defaults are the released values, and the release run rebuilt the
+four layouts byte for byte. No view that the chip reads for them changes.
 
 The base has the readout bus in the east slot of the north edge and port
 budgets of 4.7 ns. The ECO revision is made from the base's routed
@@ -44,8 +45,10 @@ Release 1.1 also designed spare cells into the base layers, 73 groups of
 them. The metal-only revision uses 77 of them. The speed grade's own layout
 carries 66 groups, 924 cells, none of them used.
 
-``make signoff`` signs off all four levels, the speed grade last
-together with its own checks. Its release run of release 1.2.1 (run
+``make signoff`` signs off all five levels, the derivative last together
+with its own checks. Release 1.3's release run is recorded in the run
+record *Release 1.3 sign-off*. Release 1.2.1 changed the testbench's
+watchdogs, and release 1.2 added the speed grade. Its release run of release 1.2.1 (run
 record *Release 1.2.1 sign-off*) rebuilt the four layouts byte for byte
 and gave SIGNOFF PASS with the release bars for each (S10, E8, M-S5 and
 F-S4), with the figures of release 1.2. Release 1.2's own release run had
@@ -92,6 +95,39 @@ without hook files), read +0.343 ns setup and +0.095 ns hold. It failed on
 the same ``switches`` run, whose rows were not yet pending, and on the
 record, which had no row for the speed grade yet.
 
+Compact derivative
+------------------
+
+========================================  ==============  ==================================
+Figure                                    Limit           Derivative, run C5
+========================================  ==============  ==================================
+Setup slack, ``ss_100C_1v60``             0               +1.052 ns
+Hold slack, ``ff_n40C_1v95``              0               +0.110 ns
+Readout outputs at 6.9 ns, ss             0               +1.908 ns
+Clock insertion delay, ss and ff          3.5 ns          3.138 ns, 1.199 ns
+Clock skew, macro pins included           0.6 ns          0.479 ns, 0.182 ns
+Port registers from the mean arrival      0.5 ns          0.295 ns, 0.106 ns
+Static IR drop, worse rail                3%              0.19% (``VPWR``), 6 mW per macro
+Power, workload at tt                     none            105.07 mW
+Sustained rate, ``QUEUE_DEPTH`` 16        3               3.76 increments per cycle
+Die area                                  4.10 to 4.20    4,180,354 um2
+                                          mm2
+Utilization, floorplan and routed         60%             60.00%, 62.29% routed (62.07%
+                                                          without spares)
+Global route overflow                     0               0
+Synthesized cells                         33,000          16,441
+Cell area                                                 241,562 um2
+Wire length                                               1.836 m
+========================================  ==============  ==================================
+
+The slack, drop, power, rate and size come from sign-off K-S1, which gave
+SIGNOFF PASS with ``--record`` on run C5, and the clock figures, the
+readout slack aside, and the utilization from the own checks. DRC, LVS,
+antennas, the electrical and clock checks, the crossings, equivalence
+with the synthesized netlist and with the RTL, the bench, gate-level
+runs, coverage and mutants all passed in K-S1, and the two watchdog
+faults were caught.
+
 Deliverables
 ------------
 
@@ -99,54 +135,64 @@ Every view is built from the repository by ``make``, into ``build/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 17 17 17 17 16
 
    * - Deliverable
      - Base
      - ECO
      - Metal-only
      - Speed grade
+     - Derivative
    * - Merged GDS
      - ``build/views/shg.gds``
      - ``build/eco/views/shg.gds``
      - ``build/metal/views/shg.gds``
      - ``build/fast/views/shg.gds``
+     - ``build/compact/views/shg.gds``
    * - Abstract (LEF)
      - ``build/views/shg.lef``
      - ``build/eco/views/shg.lef``
      - ``build/metal/views/shg.lef``, equal to the ECO's
      - ``build/fast/views/shg.lef``, equal to the ECO's but for the
        antenna figures of the pins
+     - ``build/compact/views/shg.lef``, the ECO's pin order, edges and
+       layers on its own outline
    * - Netlist
      - ``build/views/shg.v``
      - ``build/eco/views/shg.v``
      - ``build/metal/views/shg.v``
      - ``build/fast/views/shg.v``
+     - ``build/compact/views/shg.v``
    * - Liberty at ss, tt and ff
      - ``build/views/shg_*.lib``
      - ``build/eco/views/shg_*.lib``
      - ``build/metal/views/shg_*.lib``
      - ``build/fast/views/shg_*.lib``
+     - ``build/compact/views/shg_*.lib``
    * - SPEF at ss, tt and ff
      - ``build/views/shg_*.spef``
      - ``build/eco/views/shg_*.spef``
      - ``build/metal/views/shg_*.spef``
      - ``build/fast/views/shg_*.spef``
+     - ``build/compact/views/shg_*.spef``
    * - SDC of ``func`` and ``shift``
      - 4.7 ns budgets
      - 6.9 ns budgets
      - 6.9 ns budgets
      - 10.0 ns clock, 5.2 ns budgets
+     - 6.9 ns budgets
    * - Made by
      - ``make views``
      - ``make eco-views``
      - ``make metal-views``
      - ``make fast-views``
+     - ``make compact-views``
    * - Sign-off configuration
      - ``signoff/shg.toml``
      - ``signoff/shg_eco.toml``
      - ``signoff/shg_metal_eco.toml``
      - ``signoff/shg_fast.toml``
+     - ``signoff/shg_compact.toml``
 
 The ECO is the script ``eco/eco.tcl`` with its constraints in ``eco/``, run
 by ``make eco`` on the base's final database. ``make eco-check`` compares
@@ -158,6 +204,14 @@ and ``eco/range_bench.patch``, which ``make range-src`` applies to copies of
 the frozen RTL, model and bench. ``make metal-check`` compares its layout
 with the ECO revision's: the spares it used, the wiring of every net, a
 layer-by-layer XOR of the two GDS and the clock figures.
+
+The derivative's targets are in ``compact/compact.mk``. ``make
+compact-gds`` applies the same two patches to copies of the frozen sources
+and runs the base's flow on them in ``build/compact`` with the ECO
+revision's constraints and pin slots, ``compact/macros.tcl`` and
+``compact/clock_trunk.tcl``. ``make compact-views`` fails unless every pin
+of its abstract lies on the ECO revision's edge and layer, in the same
+order along the edge.
 
 The speed grade's targets are in ``fast/fast.mk``. ``make fast-src``
 applies the same two patches to copies of the frozen sources, and ``make
@@ -171,6 +225,24 @@ test access and what the block leaves to the chip.
 
 Known limits
 ------------
+
+The derivative:
+
+* It is a new layout with its own outline and pin positions, so the chip
+  takes it only at a new placement of the block, with the neighbor's
+  port registers and wiring moved to its pins.
+* Its spare groups lie mostly in the middle channel (57 of 65). With three
+  groups for each mapper, the farthest lies 109.3 to 141.7 um from the
+  stage-2 flops of mappers 0 and 1, but 276.8 um for mapper 2 and 624.5 um
+  for mapper 3, so a metal change in those mappers needs long legs.
+* The clock trunk's delay stages were set from the routed arrivals of run
+  C4's placement. A new placement of the derivative must be judged again
+  on its routed clock figures.
+* Its channels were sized from the nets of the released base. On its own
+  routed layout the channel count reads up to 74% in the channel between
+  columns 0 and 1 beside set 0 and 72% in the middle channel, above the
+  70% of the plan, though global routing has no overflow and the router
+  no violation.
 
 The speed grade:
 

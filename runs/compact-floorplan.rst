@@ -10,21 +10,21 @@ figures (ss setup, ff hold), the overflow is global routing's final count
 of congested cell edges, and the clock figures come from
 ``scripts/clock_report.tcl`` at ss on the routed layout.
 
-=====  ======================  =================  ======  =====  ========  ====  ==========================
+=====  ======================  ==================  ======  =====  ========  ====  ==========================
 Run    Channels, west to east  South, middle (um)  WNS     Hold   Overflow  DRC   Clock at ss (ins, skew,
        (um)                                        (ns)    (ns)                   port offset, ns)
-=====  ======================  =================  ======  =====  ========  ====  ==========================
-C1     52, 56, 56, 56, 46.8    64, 220            n/a     n/a    268       n/a   not built
-C2     48, 48, 80, 48, 42.8    64, 220            +0.801  0.093  56        0     not measured
-C3     48, 48, 80, 48, 42.8    64, 196            +0.586  0.078  0         0     3.540, 1.095, 0.482
-C4     44, 48, 100, 68, 6.8    30, 244.4          +1.048  0.087  0         0     3.213, 0.927, 0.585
-C5     44, 48, 100, 68, 6.8    30, 244.4          +1.050  0.110  0         0     3.138, 0.479, 0.295
-=====  ======================  =================  ======  =====  ========  ====  ==========================
+=====  ======================  ==================  ======  =====  ========  ====  ==========================
+C1     52, 56, 56, 56, 46.8    64, 220             n/a     n/a    268       n/a   not built
+C2     48, 48, 80, 48, 42.8    64, 220             +0.801  0.093  56        0     not measured
+C3     48, 48, 80, 48, 42.8    64, 196             +0.586  0.078  0         0     3.540, 1.095, 0.482
+C4     44, 48, 100, 68, 6.8    30, 244.4           +1.048  0.087  0         0     3.213, 0.927, 0.585
+C5     44, 48, 100, 68, 6.8    30, 244.4           +1.050  0.110  0         0     3.138, 0.479, 0.295
+=====  ======================  ==================  ======  =====  ========  ====  ==========================
 
-C1 and C2: the centre channel
+C1 and C2: the centre channel 
 -----------------------------
 
-C1 split the 266.8 um across the columns evenly. Global routing stopped
+C1 split the 266.8 um across the columns evenly.  Global routing stopped
 with 268 congested cell edges (``GRT-0116``), 189 of them in channel 1-2
 beside the set 0 row and none beside set 1. That channel takes the clock
 trunk from the pin and the traffic between the north band and the middle
@@ -34,7 +34,7 @@ of the block::
     comment: capacity:26 usage:28 congestion:2
     bbox = (1518.0000, 710.7000) - (1524.9000, 717.6000) on Layer -
 
-C2 widened the centre channel to 80 um at the cost of the others and
+C2 widened the centre channel to 80 um at the co st of the others and
 routed clean in the detailed router, but global routing still left 56
 congested cell edges, all vertical and all along set 0's north edge, in
 the cell row from 1,124.7 um to 1,131.6 um that the macro edge at
