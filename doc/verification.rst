@@ -763,6 +763,36 @@ queues applies to any such stage, and the speed grade adds none, so the
 rule has nothing to prove here. Equivalence of the speed grade's netlist
 with its RTL is proved by sign-off, as for every level.
 
+Compact derivative
+------------------
+
+The derivative ``shg_compact`` runs the metal-only revision's RTL at
+13.333 ns in a new layout on a smaller outline (*SHG specification*,
+"Compact derivative"). ``make compact-src`` applies the same two patches
+to copies of the frozen RTL, model and bench, so they are exactly the
+metal-only revision's, and ``designs/shg_compact.json`` names them.
+
+Sign-off K-S1 on run C5 ran all twelve runs in Verilator, and at gate
+level on the synthesized and the final netlist from three random starts
+and from all ones, and every one passed. The two watchdog faults (a
+stopped time base and a stalled readout) were caught by the ``switches``
+and ``workload`` runs. Coverage and mutants equal the metal-only
+revision's, with the same three survivors:
+
+=======================================  ============  ============
+Figure                                   Derivative    Sign-off bar
+=======================================  ============  ============
+RTL lines reached                        660 of 660    90%
+RTL branches reached                     291 of 291    90%
+Mutants caught, drawn over all modules   28 of 30      85%
+Mutants caught in control logic          19 of 20      70%
+=======================================  ============  ============
+
+``make compact-rate`` gives 3.47, 3.58 and 3.76 increments per cycle at
+depths 6, 8 and 16, and ``make compact-xcheck`` passes (``xcheck: PASS``),
+both on the derivative's sources. The derivative changes no RTL, so it
+needs no new proof, and sign-off proves its netlists equal to its RTL.
+
 What is not verified
 --------------------
 

@@ -122,6 +122,7 @@ S10    34      SIGNOFF PASS    none, with the release bars                   23:
 E8     35      SIGNOFF PASS    none, with the release bars                   23:16     n/a
 M-S5   M1      SIGNOFF PASS    none, with the release bars                   25:20     n/a
 F-S4   FP4     SIGNOFF PASS    none, with the release bars                   27:35     n/a
+K-S1   C5      SIGNOFF PASS    none; ``runs/signoff.csv`` written            18:58     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -131,7 +132,8 @@ grade ``shg_fast``, and S9, E7, M-S4 and F-S3 are the release sign-off of
 S10, E8, M-S5 and F-S4 are the release sign-off of :doc:`release-1.2.1`,
 the same four layouts with the testbench's new watchdogs;
 the speed grade's verdicts are recorded in :doc:`fast-correlation` and
-there. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+there. K-S1 signs off the compact derivative ``shg_compact`` on run C5
+(its time includes the make steps ahead of it). The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole

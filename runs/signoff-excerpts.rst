@@ -390,3 +390,89 @@ and the faults check plants the stopped time base and the stalled readout:
    PASS  faults       2 of 2 items passed, 232 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS shg_fast: 31 passed; not applicable: frozen, rebuilt, levels
+
+Compact derivative (K-S1)
+-------------------------
+
+K-S1 signed off the derivative ``shg_compact`` on run C5 with ``--record``
+with the configuration of commit 7b678e2, on 8 threads in about 19 minutes.
+
+::
+
+   PASS  crossings    5 of 5 items passed, 229 s
+   PASS  slack        45 of 45 items passed, 240 s
+   PASS  antenna      1 of 1 items passed, 280 s
+   PASS  clocks       16 of 16 items passed, 354 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  lvs          10 of 10 items passed, 492 s
+   PASS  ir           2 of 2 items passed, 622 s
+   PASS  drc          3 of 3 items passed, 900 s
+   PASS  faults       2 of 2 items passed, 232 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shg_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst setup path at the slow corner runs from stage W of bank 0 to
+the set manager's count of increments in flight, as in the base, through
+the same chain of full adders:
+
+::
+
+   Startpoint: u_increment0.w_set$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_set_manager.in_flight[7]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+
+                       0.1363    0.0008    3.0180 ^ u_increment0.w_set$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+        1    4.8619    0.0963    0.7140    3.7320 ^ u_increment0.w_set$_DFF_P_/Q (sky130_fd_sc_hd__sdfxtp_1)
+        1   25.4790    0.1124    0.1435    3.8755 v rebuffer3026/Y (sky130_fd_sc_hd__inv_2)
+        7  271.9670    0.4599    0.3683    4.2438 ^ rebuffer3025/Y (sky130_fd_sc_hd__inv_12)
+        2   38.2896    0.1200    0.6925    4.9363 v _3668_/X (sky130_fd_sc_hd__and2b_4)
+        1    6.5151    0.1155    1.2071    6.1434 ^ u_set_manager._0706_/SUM (sky130_fd_sc_hd__fa_2)
+        2    5.3459    0.1518    0.9582    7.1017 v u_set_manager._0707_/SUM (sky130_fd_sc_hd__fa_2)
+        2    5.1517    0.1056    0.1587    7.2604 ^ u_set_manager._0708_/Y (sky130_fd_sc_hd__nand2_1)
+        1    5.5424    0.0619    0.1065    7.3669 v u_set_manager._0714_/Y (sky130_fd_sc_hd__inv_1)
+        1    3.9015    0.1068    1.0748    8.4416 ^ u_set_manager._0715_/SUM (sky130_fd_sc_hd__fa_1)
+        2    5.0180    0.0580    0.1037    8.5453 v u_set_manager._0716_/Y (sky130_fd_sc_hd__inv_1)
+        3    9.1938    0.3036    0.2833    8.8286 ^ u_set_manager._0717_/Y (sky130_fd_sc_hd__nor2_1)
+        1    7.8352    0.1257    0.2862    9.1147 ^ u_set_manager._0718_/X (sky130_fd_sc_hd__a21o_1)
+        1    5.5998    0.1537    0.9647   10.0794 v u_set_manager._0720_/SUM (sky130_fd_sc_hd__fa_2)
+        1    5.7621    0.1274    0.7640   10.8434 v u_set_manager._0721_/COUT (sky130_fd_sc_hd__fa_2)
+        2    7.3611    0.1345    0.7660   11.6094 v u_set_manager._0726_/COUT (sky130_fd_sc_hd__fa_2)
+        1    3.1599    0.0888    0.1270   11.7365 ^ u_set_manager._0728_/Y (sky130_fd_sc_hd__nand2_1)
+        1    5.9492    0.0627    0.1013   11.8378 v u_set_manager._0729_/Y (sky130_fd_sc_hd__inv_1)
+        1    5.2121    0.1237    0.7207   12.5584 v u_set_manager._0731_/COUT (sky130_fd_sc_hd__fa_2)
+        2    9.2119    0.1428    0.7796   13.3380 v u_set_manager._0732_/COUT (sky130_fd_sc_hd__fa_2)
+        1    3.1363    0.0545    0.1018   13.4398 ^ u_set_manager._0735_/Y (sky130_fd_sc_hd__clkinv_1)
+        1    6.1142    0.1378    0.3240   13.7638 ^ u_set_manager._0736_/X (sky130_fd_sc_hd__maj3_1)
+        1    2.2080    0.0929    0.1468   13.9106 v u_set_manager._0738_/X (sky130_fd_sc_hd__xor2_1)
+                       0.0929    0.0001   13.9107 v u_set_manager.in_flight[7]$_DFF_PP0_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                          13.9107   data arrival time
+                       0.1415    0.0012   15.9760 ^ u_set_manager.in_flight[7]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.4000   15.5760   clock uncertainty
+                                 0.0384   15.6143   clock reconvergence pessimism
+                                -0.6516   14.9627   library setup time
+                                           1.0521   slack (MET)
+
+The worst hold path at the fast corner is a scan connection inside the
+configuration registers:
+
+::
+
+   Startpoint: u_config.g_frame_table[1].length[17]$_DFF_PP0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_config.write_data[21]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+
+                       0.0547    0.0012    1.0523 ^ u_config.g_frame_table[1].length[17]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+        3   13.1573    0.0896    0.2234    1.2756 ^ u_config.g_frame_table[1].length[17]$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+                       0.0896    0.0004    1.2760 ^ u_config.write_data[21]$_DFF_P_/SCD (sky130_fd_sc_hd__sdfxtp_1)
+                                           1.2760   data arrival time
+                       0.0987    0.0051    1.1987 ^ u_config.write_data[21]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                 0.0500    1.2487   clock uncertainty
+                                -0.0153    1.2334   clock reconvergence pessimism
+                                -0.0669    1.1665   library hold time
+                                           0.1095   slack (MET)
