@@ -109,6 +109,21 @@ ns, hold +0.110 ns). The channel count on C5's own routed layout reads
 fills of 30% to 74% beside the rows and 72% in the middle channel, where
 the detailed router left no violation.
 
+Paths to watch
+--------------
+
+The smaller outline could lengthen the half-cycle read of stage R and the
+readout outputs at 6.9 ns, so we read those first. On C5 the pipeline
+report gives stage R (the falling edge at ``clk1`` through ``dout1`` to
+the read flop) +2.999 ns at worst (bank 1) and the merge and add +2.228
+ns (bank 2), and sign-off K-S1 gives the readout outputs +1.908 ns at ss,
+against +1.152 ns in the metal-only revision. The worst setup path of the
+block is the set manager's in-flight count (+1.052 ns), the same path as
+in the base. The picture shows the logic in the middle channel and in the
+north band above channel 1-2, with the channels beside the rows holding
+only repair buffers and clock taps. No path failed at routing, so no ECO
+stage on the routed database was needed.
+
 Not tried
 ---------
 
