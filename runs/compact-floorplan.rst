@@ -120,8 +120,8 @@ ns (bank 2), and sign-off K-S1 gives the readout outputs +1.908 ns at ss,
 against +1.152 ns in the metal-only revision. The worst setup path of the
 block is the set manager's in-flight count (+1.052 ns), the same path as
 in the base. The picture shows the logic in the middle channel and in the
-north band above channel 1-2, with the channels beside the rows holding
-only repair buffers and clock taps. No path failed at routing, so no ECO
+north band above channel 1-2, and the spare report counts five logic
+cells in the channels beside the set 0 row and none beside set 1. No path failed at routing, so no ECO
 stage on the routed database was needed.
 
 Not tried
