@@ -29,15 +29,15 @@ Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S10, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S11, SIGNOFF PASS
              edge
 ECO          West slot of the north      13.333 ns  6.9 ns       E8, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S5, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S6, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S4, SIGNOFF
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S5, SIGNOFF
                                                                  PASS
-Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S1, SIGNOFF
+Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S2, SIGNOFF
              north edge                                          PASS
 ===========  ==========================  =========  ===========  ==================
 
@@ -48,10 +48,10 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-All four levels passed the release run of release 1.2.1 (S10, E8, M-S5
-and F-S4) on the layouts of release 1.2, rebuilt byte for byte. Release
-1.2.1 changes the testbench and the project's own checks alone, so no
-view that the chip reads has changed since release 1.2.
+All five levels passed the release run of release 1.3 (S11, E9, M-S6,
+F-S5 and K-S2), with the four released layouts rebuilt byte for byte, so
+no view of the released levels that the chip reads has changed since
+release 1.2.
 
 Outline and pins
 ----------------

@@ -123,6 +123,11 @@ E8     35      SIGNOFF PASS    none, with the release bars                   23:
 M-S5   M1      SIGNOFF PASS    none, with the release bars                   25:20     n/a
 F-S4   FP4     SIGNOFF PASS    none, with the release bars                   27:35     n/a
 K-S1   C5      SIGNOFF PASS    none; ``runs/signoff.csv`` written            18:58     n/a
+S11    34      SIGNOFF PASS    none, with the release bars                   25:22     n/a
+E9     35      SIGNOFF PASS    none, with the release bars                   20:29     n/a
+M-S6   M1      SIGNOFF PASS    none, with the release bars                   22:50     n/a
+F-S5   FP4     SIGNOFF PASS    none, with the release bars                   25:30     n/a
+K-S2   C5      SIGNOFF PASS    none, with the release bars                   23:04     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -133,7 +138,10 @@ S10, E8, M-S5 and F-S4 are the release sign-off of :doc:`release-1.2.1`,
 the same four layouts with the testbench's new watchdogs;
 the speed grade's verdicts are recorded in :doc:`fast-correlation` and
 there. K-S1 signs off the compact derivative ``shg_compact`` on run C5
-(its time includes the make steps ahead of it). The records are :doc:`signoff-1`, :doc:`signoff-2`,
+(its time includes the make steps ahead of it). S11, E9, M-S6, F-S5 and
+K-S2 are the release sign-off of :doc:`release-1.3`, from one ``make
+signoff`` on an empty build folder, timed from the creation of each
+sign-off folder to its report. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
