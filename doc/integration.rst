@@ -31,7 +31,7 @@ Revision     Readout bus                 ``clk``    Lane and     Sign-off
 ===========  ==========================  =========  ===========  ==================
 Base         East slot of the north      13.333 ns  4.7 ns       S11, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E8, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E9, SIGNOFF PASS
              edge
 Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S6, SIGNOFF
                                                                  PASS
