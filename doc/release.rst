@@ -46,21 +46,20 @@ them. The metal-only revision uses 77 of them. The speed grade's own layout
 carries 66 groups, 924 cells, none of them used.
 
 ``make signoff`` signs off all five levels, the derivative last together
-with its own checks. Release 1.3's release run is recorded in the run
-record *Release 1.3 sign-off*. Release 1.2.1 changed the testbench's
-watchdogs, and release 1.2 added the speed grade. Its release run of release 1.2.1 (run
-record *Release 1.2.1 sign-off*) rebuilt the four layouts byte for byte
-and gave SIGNOFF PASS with the release bars for each (S10, E8, M-S5 and
-F-S4), with the figures of release 1.2. Release 1.2's own release run had
-signed off the three revisions (S9, E7, M-S4) but failed the speed grade
-(F-S3) on the one testbench run whose watchdog counted core cycles.
+with its own checks. Release 1.3's release run, at commit 4ed4fd4 on an
+empty build folder (run record *Release 1.3 sign-off*), rebuilt the four
+released layouts byte for byte and the derivative's run C5, and gave
+SIGNOFF PASS with the release bars for each (S11, E9, M-S6, F-S5 and
+K-S2). The released levels' figures are those of release 1.2.1, and the
+derivative's those of K-S1. Release 1.2.1 had changed the testbench's
+watchdogs and added two faults to the sign-off (a stopped time base and a
+stalled readout), which the derivative's sign-off plants too.
 
-Besides the watchdogs, release 1.2.1 adds two faults to the sign-off of
-the base and of the speed grade (a stopped time base and a stalled
-readout), each of which must end its run by the run's watchdog, and
-takes the clock figures of ``scripts/clock_report.tcl`` and
-``scripts/placed_clock.tcl`` from one shared script, with the figures
-unchanged.
+Release 1.3 also times each level's clock report with its own mode
+constraints and counts the macro clock pins by name, with a failing case
+(``make clock-report-test``), and corrects what the speed grade's notes
+said of its clock estimate after the tree (run record *Speed grade: wire
+figures and correlation*).
 
 Speed grade
 -----------
