@@ -322,6 +322,6 @@ same way.
      - The landing checks run as independent jobs, four at a time, and
        each level's checks run in one make of its own flow.
      - The recorded dry run of ``.ci/run`` in a fresh clone with an empty
-       ``HOME``: 477 s beside the release run (run record *Release 1.3
-       sign-off*)
+       ``HOME``: 492 s on a quiet machine, 477 s beside the release run
+       (run record *Release 1.3 sign-off*)
 

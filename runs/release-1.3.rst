@@ -124,6 +124,7 @@ disk.
 
 A dry run of ``.ci/run`` on commit 4ed4fd4, in a fresh clone with an
 empty ``HOME`` and a stripped environment, passed in 477 s (7 min 57 s)
-beside the first minutes of the release run. Its eight jobs run four at a
-time, where release 1.2.1's CI ran them one after another in 22.5
-minutes.
+beside the first minutes of the release run, and again on commit
+26785bf (documents since 4ed4fd4) in 492 s (8 min 12 s) on a quiet
+machine. Its eight jobs run four at a time, where release 1.2.1's CI ran
+them one after another in 22.5 minutes.
