@@ -29,14 +29,24 @@ foreach {name driver x y kind} $trunk {
   }
 }
 
-# Sinks to the nearest tap of their kind
+# Sinks to the nearest tap of their kind. With CLOCK_GATE_TAPS = sinks a
+# gate counts as the kind of sink it drives: a gate of a macro pin goes to
+# the pin taps, any other to the register taps.
 set tap_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clock_trunk_* [$inst getName]]} {
     continue
   }
-  if {[lsearch -exact $gate_pins $iterm] >= 0} {
+  if {[lsearch -exact $gate_pins $iterm] >= 0 && $::env(CLOCK_GATE_TAPS) eq "sinks"} {
+    set kind registers
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set kind pins
+      }
+    }
+    set box [$inst getBBox]
+  } elseif {[lsearch -exact $gate_pins $iterm] >= 0} {
     set kind gates
     set box [$inst getBBox]
   } elseif {[[$inst getMaster] isBlock]} {

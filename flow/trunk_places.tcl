@@ -37,11 +37,14 @@ for {set index 1} {$index < [llength $columns]} {incr index} {
 }
 lappend channel_x [expr {([lindex $columns end 1] + [$core xMax]) / 2}]
 
-# Macro clock pins by height: clk0 lies near the outer edge of each row
+# Macro clock pins by height: clk0 lies near the outer edge of each row.
+# Behind clock gates no clk0 is on clk, so CLOCK_PIN_HEIGHTS = terminals
+# takes every macro's clk0 terminal, whatever its net.
 set pin_y {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net && [[$iterm getMTerm] getName] eq "clk0"} {
+    set on_clock [expr {$::env(CLOCK_PIN_HEIGHTS) eq "terminals" || [$iterm getNet] eq $clock_net}]
+    if {$on_clock && [[$iterm getMTerm] getName] eq "clk0"} {
       set box [$iterm getBBox]
       dict set pin_y [expr {[$box yMin] > $middle_y ? "north" : "south"}] [expr {([$box yMin] + [$box yMax]) / 2}]
     }
