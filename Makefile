@@ -478,5 +478,6 @@ include eco/eco.mk
 include eco/range.mk
 
 include eco/metal_eco.mk
+include flow/level.mk
 include fast/fast.mk
 include compact/compact.mk

@@ -28,30 +28,7 @@ COMPACT_VARS = BUILD=$(COMPACT_DIR) RTL_DIR=$(COMPACT_SRC)/rtl SDC_FILE=eco/func
   CLOCK_TRUNK_SCRIPT=compact/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)" CLOCK_SDC_DIR=eco
 COMPACT_HOOKS ?=
 
-.PHONY: compact-src compact-early compact-function compact-ci compact-power-sources compact-signoff-quick compact-signoff \
-  compact-views compact-own-checks compact-xcheck compact-rate compact-phase-bench compact-picture compact-floorplan-test
-
-COMPACT_PATCHED := $(COMPACT_DIR)/patched
-compact-src:
-	$(call patched_copy,$(COMPACT_PATCHED),$(COMPACT_SRC),$(COMPACT_PATCHES))
-
-# Stages and own checks of the derivative's layout, by the base's targets
-compact-%: compact-src
-	$(MAKE) --no-print-directory $(COMPACT_VARS) $*
-
-compact-early: compact-place
-	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW_DIR)/3_place.def
-
-# Sign-off's function checks on the derivative's sources
-COMPACT_FUNCTION_OUT := $(BUILD)/signoff-compact-function
-compact-function: compact-src
-	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(COMPACT_FUNCTION_OUT)
-
-# The checks of every landing, in one make of the derivative's flow so that
-# its stages are built once when jobs run side by side
-compact-ci: compact-src
-	$(MAKE) --no-print-directory $(COMPACT_VARS) check-floorplan equivalence
-	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW_DIR)/3_place.def
+.PHONY: compact-power-sources compact-views compact-floorplan-test
 
 # Feed points of the derivative's own grid for the IR drop analysis. The
 # committed list must equal the one made from the final layout; make
@@ -64,15 +41,6 @@ compact-power-sources: compact-final
 	diff $(COMPACT_POWER_SOURCES) $(COMPACT_SOURCES) > /dev/null \
 	  || { echo "FAIL the derivative's feed points differ from $(COMPACT_POWER_SOURCES)"; exit 1; }
 	@echo "compact-power-sources: the feed points equal $(COMPACT_POWER_SOURCES)"
-
-# Sign-off: the quick checks between layouts, and one whole run at a time
-COMPACT_QUICK_OUT := $(BUILD)/signoff/compact-quick
-COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/compact
-compact-signoff-quick: compact-gds
-	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(COMPACT_QUICK_OUT)
-
-compact-signoff: compact-gds compact-power-sources
-	flock $(SIGNOFF_LOCK) signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Hand-off views from the ECO revision's constraints, and the abstract's pin
 # edges, layers and order held to the ECO revision's
@@ -87,19 +55,6 @@ compact-views: eco-views compact-src
 COMPACT_OWN_CHECKS := compact-clock-report compact-scan-flush compact-check-floorplan compact-check-final \
   compact-pipeline-report compact-spare-report compact-power-sources compact-xcheck compact-phase-bench \
   compact-rate compact-views compact-floorplan-test
-compact-own-checks:
-	@status=0; for check in $(COMPACT_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "compact-own-checks: $$check failed"; status=1; }; \
-	done; exit $$status
-
-compact-xcheck: compact-src
-	DESIGN=$(COMPACT_DESIGN) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
-
-compact-rate: compact-src
-	DESIGN=$(COMPACT_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
-
-compact-phase-bench: compact-src
-	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(COMPACT_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(COMPACT_DIR)/tb/phase
 
 # The floorplan check must fail on the base's floorplan held to the
 # derivative's outline, utilization and channels
@@ -111,5 +66,6 @@ compact-floorplan-test: floorplan
 	@grep -E '^FAIL' $(COMPACT_DIR)/floorplan_test.log
 	@echo "compact-floorplan-test: the check fails on the base's floorplan, as it must"
 
-compact-picture: compact-src
-	$(MAKE) --no-print-directory $(COMPACT_VARS) PICTURE=doc/layout_compact.png picture
+COMPACT_SIGNOFF_NEEDS := compact-power-sources
+
+$(eval $(call level_rules,compact,COMPACT))

@@ -16,31 +16,12 @@ FAST_VARS = BUILD=$(FAST_DIR) RTL_DIR=$(FAST_SRC)/rtl SDC_FILE=fast/func.sdc \
   SIGNOFF_CONFIG=$(FAST_CONFIG) FLOW_HOOKS="$(FAST_HOOKS)" CLOCK_SDC_DIR=fast
 FAST_HOOKS ?= fast/wire_rc.tcl fast/clock_trunk.tcl
 
-.PHONY: fast-src fast-early fast-function fast-ci fast-views fast-power-sources fast-own-checks fast-xcheck fast-rate fast-phase-bench fast-signoff-quick fast-signoff fast-picture
+.PHONY: fast-views fast-power-sources
 
-FAST_PATCHED := $(FAST_DIR)/patched
-fast-src:
-	$(call patched_copy,$(FAST_PATCHED),$(FAST_SRC),$(FAST_PATCHES))
-
-# Stages and own checks of the speed grade's layout, by the base's targets
-fast-%: fast-src
-	$(MAKE) --no-print-directory $(FAST_VARS) $*
-
-fast-early: fast-place
-	signoff run $(FAST_CONFIG) --early $(FAST_FLOW_DIR)/3_place.def
-
-# Sign-off's function checks on the speed grade's sources
-FAST_FUNCTION_OUT := $(BUILD)/signoff-fast-function
-fast-function: fast-src
-	signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(FAST_FUNCTION_OUT)
-
-# Early sign-off on the placed speed grade, and the checks of every landing
-# that fit its time: floorplan check, equivalence and early sign-off. Its
-# function checks run in make signoff, since they repeat the metal-only
-# revision's on the same RTL at another period.
-fast-ci: fast-src
-	$(MAKE) --no-print-directory $(FAST_VARS) check-floorplan equivalence
-	signoff run $(FAST_CONFIG) --early $(FAST_FLOW_DIR)/3_place.def
+# The speed grade's landing checks (level rules) fit CI's time: floorplan
+# check, equivalence and early sign-off. Its function checks run in make
+# signoff, since they repeat the metal-only revision's on the same RTL at
+# another period.
 
 # Hand-off views from the speed grade's constraints, and its abstract held
 # to the ECO revision's pin by pin. The antenna figures of the pins follow
@@ -64,29 +45,6 @@ fast-power-sources: fast-final $(SRAM_LEF)
 # and its abstract against the ECO revision's
 FAST_OWN_CHECKS := fast-clock-report fast-scan-flush fast-check-floorplan fast-check-final fast-pipeline-report \
   fast-spare-report fast-power-sources fast-xcheck fast-phase-bench fast-rate fast-views
-fast-own-checks:
-	@status=0; for check in $(FAST_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "fast-own-checks: $$check failed"; status=1; }; \
-	done; exit $$status
+FAST_SIGNOFF_NEEDS :=
 
-fast-xcheck: fast-src
-	DESIGN=$(FAST_DESIGN) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
-
-fast-rate: fast-src
-	DESIGN=$(FAST_DESIGN) THREADS=$(NUM_THREADS) bash scripts/queue_depth.sh
-
-fast-phase-bench: fast-src
-	$(MAKE) --no-print-directory phase-bench PHASE_RTL=$(FAST_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$(FAST_DIR)/tb/phase
-
-# Sign-off: the quick checks between layouts, and one whole run at a time
-FAST_QUICK_OUT := $(BUILD)/signoff/fast-quick
-FAST_SIGNOFF_OUT := $(BUILD)/signoff/fast
-fast-signoff-quick: fast-gds
-	signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --only slack,electrical --out $(FAST_QUICK_OUT)
-
-fast-signoff: fast-gds
-	flock $(SIGNOFF_LOCK) signoff run $(FAST_CONFIG) -j $(NUM_THREADS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_ARGS)
-
-# Layout picture of the speed grade
-fast-picture: fast-src
-	$(MAKE) --no-print-directory $(FAST_VARS) PICTURE=doc/layout_fast.png picture
+$(eval $(call level_rules,fast,FAST))
