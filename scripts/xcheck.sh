@@ -41,14 +41,22 @@ fi
   echo "model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "$design"
   echo "$bench"
+  if [ -n "${XCHECK_GATES:-}" ]; then echo "scripts/xcheck_gates.sv"; fi
 } > "$build/files.f"
 
 # The core reset run resets the core three more times in mid-traffic
 log=$build/corereset.log
 $FOUR_STATE_SIM -f "$build/files.f" --top shg_tb +test=corereset +seed=1 +period_ns=$period > "$log" 2>&1 || true
-grep '^XCHECK' "$log" || true
+grep -E '^(XCHECK|XGATES)' "$log" || true
 if ! grep -q '^XCHECK control outputs known in every cycle after reset' "$log"; then
   echo "xcheck: FAIL, see $log"
+  exit 1
+fi
+# With XCHECK_GATES set, every clock gate enable and macro select must also
+# be known in every cycle after the first reset
+if [ -n "${XCHECK_GATES:-}" ] && ! grep -q '^XGATES [0-9]* gate enables and [0-9]* macro selects known' "$log"; then
+  grep '^XGATES' "$log" || true
+  echo "xcheck: FAIL, a gate enable or macro select is unknown or unmonitored, see $log"
   exit 1
 fi
 if [ "$(grep '^BENCH' "$log" | tail -1)" != "BENCH PASS" ]; then
