@@ -23,39 +23,43 @@ set_propagated_clock [all_clocks]
 # Gated branches
 # The builder builds each gate's tree alone, so their leaves spread by
 # about 0.3 ns. A gate whose latest leaf comes 0.1 ns or more before the
-# median of the gates gets a clkbuf_16 behind it (about 0.2 ns).
-estimate_parasitics -placement
-set block [ord::get_db_block]
-set gate_latest {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  while {$iterm ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      set arrival [get_property $pin arrival_max_rise]
-      if {![dict exists $gate_latest $inst] || $arrival > [dict get $gate_latest $inst]} {
-        dict set gate_latest $inst $arrival
+# median of the gates gets a clkbuf_16 behind it (about 0.2 ns). This holds
+# for gates on the one gates tap; gates that hang on the pin and register
+# taps are balanced with those taps' trees.
+if {$::env(CLOCK_GATE_TAPS) eq "gates"} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set gate_latest {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    while {$iterm ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
       }
-      break
+      set inst [$driver getInst]
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $gate_latest $inst] || $arrival > [dict get $gate_latest $inst]} {
+          dict set gate_latest $inst $arrival
+        }
+        break
+      }
+      set iterm [$inst findITerm A]
     }
-    set iterm [$inst findITerm A]
   }
-}
-set latest_sorted [lsort -real [dict values $gate_latest]]
-set gate_median [lindex $latest_sorted [expr {[llength $latest_sorted] / 2}]]
-set delayed 0
-dict for {inst arrival} $gate_latest {
-  if {$arrival <= $gate_median - 0.1} {
-    insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -buffer_name gate_delay -net_name gate_delay
-    incr delayed
+  set latest_sorted [lsort -real [dict values $gate_latest]]
+  set gate_median [lindex $latest_sorted [expr {[llength $latest_sorted] / 2}]]
+  set delayed 0
+  dict for {inst arrival} $gate_latest {
+    if {$arrival <= $gate_median - 0.1} {
+      insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -buffer_name gate_delay -net_name gate_delay
+      incr delayed
+    }
   }
+  puts "gated branches: $delayed of [dict size $gate_latest] delayed, median [format %.3f $gate_median] ns"
 }
-puts "gated branches: $delayed of [dict size $gate_latest] delayed, median [format %.3f $gate_median] ns"
 save_stage 4_1_tree
 
 # Port delays count from the mean arrival of the built tree

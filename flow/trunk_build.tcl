@@ -30,8 +30,14 @@ foreach {name driver x y kind} $trunk {
 }
 
 # Sinks to the nearest tap of their kind. With CLOCK_GATE_TAPS = sinks a
-# gate counts as the kind of sink it drives: a gate of a macro pin goes to
-# the pin taps, any other to the register taps.
+# gate of a macro pin goes to the pin taps, and any other gate to the gates
+# taps, or to the register taps where the trunk has no gates tap.
+set register_gate_kind registers
+foreach {name driver x y kind} $trunk {
+  if {$kind eq "gates"} {
+    set register_gate_kind gates
+  }
+}
 set tap_sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -39,7 +45,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   if {[lsearch -exact $gate_pins $iterm] >= 0 && $::env(CLOCK_GATE_TAPS) eq "sinks"} {
-    set kind registers
+    set kind $register_gate_kind
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[[$load getInst] getMaster] isBlock]} {
         set kind pins
@@ -121,11 +127,13 @@ if {[info commands keep_on_upper_layers] ne ""} {
 }
 
 # Nets for the tree builder: the taps, the clock gates' outputs and the
-# other clock. The gate tap drives the gates directly, so that every gated
-# branch starts from the same edge.
+# other clock. The one gates tap of the released trunks drives the gates
+# directly, so that every gated branch starts from the same edge. The gates
+# taps of a trunk with CLOCK_GATE_TAPS = sinks serve a band each and get a
+# tree.
 set tree_nets {}
 foreach tap $taps {
-  if {[lindex $tap 1] ne "gates"} {
+  if {[lindex $tap 1] ne "gates" || $::env(CLOCK_GATE_TAPS) eq "sinks"} {
     lappend tree_nets [[lindex $tap 0] getName]
   }
 }
