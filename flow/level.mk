@@ -1,12 +1,13 @@
 # Rules shared by the levels that run the base's flow in a build folder of
 # their own: the speed grade, the compact derivative and the low-power
 # revision. Each level's file sets NAME_DIR, NAME_SRC, NAME_PATCHES,
-# NAME_CONFIG, NAME_DESIGN, NAME_FLOW_DIR, NAME_VARS and NAME_OWN_CHECKS,
-# then calls $(eval $(call level_rules,name,NAME)).
+# NAME_CONFIG, NAME_DESIGN, NAME_FLOW_DIR, NAME_VARS and NAME_OWN_CHECKS
+# (NAME_XCHECK_VARS and NAME_SIGNOFF_NEEDS where needed), then calls
+# $(eval $(call level_rules,name,NAME)).
 
 define level_rules
 .PHONY: $(1)-src $(1)-early $(1)-function $(1)-ci $(1)-own-checks $(1)-xcheck $(1)-rate $(1)-phase-bench \
-  $(1)-signoff-quick $(1)-picture
+  $(1)-signoff-quick $(1)-signoff $(1)-picture
 
 $(2)_PATCHED := $$($(2)_DIR)/patched
 $(1)-src:
@@ -36,7 +37,7 @@ $(1)-own-checks:
 	done; exit $$$$status
 
 $(1)-xcheck: $(1)-src
-	DESIGN=$$($(2)_DESIGN) FOUR_STATE_SIM="$$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
+	$$($(2)_XCHECK_VARS) DESIGN=$$($(2)_DESIGN) FOUR_STATE_SIM="$$(FOUR_STATE_SIM)" bash scripts/xcheck.sh
 
 $(1)-rate: $(1)-src
 	DESIGN=$$($(2)_DESIGN) THREADS=$$(NUM_THREADS) bash scripts/queue_depth.sh
