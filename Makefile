@@ -380,11 +380,11 @@ VIEW_SDC_DIR ?= constraints
 views: $(FINAL_GDS)
 	$(call write_views,$(FINAL_DB),$(VIEW_SDC_DIR),$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
-# Sign-off of all five levels: the base's whole run and own checks, the ECO
+# Sign-off of all six levels: the base's whole run and own checks, the ECO
 # revision's with its pin check, the metal-only revision's with its
-# comparison against the ECO revision, and the speed grade's and the
-# derivative's with their own checks. Between layouts, signoff-quick times the layout and checks its
-# limits alone.
+# comparison against the ECO revision, and the speed grade's, the
+# derivative's and the low-power revision's with their own checks. Between
+# layouts, signoff-quick times the layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
@@ -403,6 +403,8 @@ signoff: $(FINAL_GDS) power-sources
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower-own-checks || status=1; \
+	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
 	exit $$status
 
 # The four-state reset check and the rate at each queue depth. A script that
@@ -422,11 +424,11 @@ signoff-quick: $(FINAL_GDS) power-sources
 # rate at each queue depth, the four-state reset check, the phase unit bench,
 # the function checks of the metal-only revision's patched sources, and the
 # flow through global placement with its floorplan check, equivalence and
-# the early sign-off of every level, the speed grade and the derivative
-# included. The jobs are independent, each with build folders of its own,
-# and run four at a time.
+# the early sign-off of every level, the speed grade, the derivative and
+# the low-power revision included. The jobs are independent, each with
+# build folders of its own, and run four at a time.
 FUNCTION_OUT := $(BUILD)/signoff-function
-TEST_JOBS := function rate xcheck phase-bench range-function ci fast-ci compact-ci
+TEST_JOBS := function rate xcheck phase-bench range-function ci fast-ci compact-ci lowpower-ci
 test:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target $(TEST_JOBS)
 
@@ -481,3 +483,4 @@ include eco/metal_eco.mk
 include flow/level.mk
 include fast/fast.mk
 include compact/compact.mk
+include lowpower/lowpower.mk
