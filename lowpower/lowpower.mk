@@ -19,7 +19,7 @@ LOWPOWER_VARS = BUILD=$(LOWPOWER_DIR) RTL_DIR=$(LOWPOWER_SRC)/rtl SDC_FILE=eco/f
   FLOORPLAN_SCRIPTS="flow/floorplan.tcl compact/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl" \
   CLOCK_TRUNK_SCRIPT=lowpower/clock_trunk.tcl CLOCK_GATE_TAPS=sinks CLOCK_PIN_HEIGHTS=terminals \
   FLOW_HOOKS="$(LOWPOWER_HOOKS)" CLOCK_SDC_DIR=eco
-LOWPOWER_HOOKS ?= lowpower/tree.tcl
+LOWPOWER_HOOKS ?= lowpower/gates.tcl lowpower/tree.tcl
 
 .PHONY: lowpower-power-sources lowpower-views
 

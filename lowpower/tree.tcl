@@ -3,9 +3,12 @@
 # The gates' own trees are built first. The builder then counts the time
 # behind each gate when it balances the tap trees above them, so gated and
 # free registers on one tap arrive together. Built in one pass, the gated
-# registers came about 1 ns after the free ones on the same tap.
+# registers came about 1 ns after the free ones on the same tap. Both passes
+# take clock buffers alone: the builder otherwise sized the gated trees with
+# buf_12 and buf_16, which drew more than the clkbuf cells for the same delay.
 proc hook_before_tree {} {
   global gate_pins tree_nets tree_options
+  set_dont_use {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
   set gated_nets {}
   foreach iterm $gate_pins {
     lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -53,21 +56,29 @@ proc tap_latest {} {
 }
 
 # Taps whose latest sink comes 0.25 ns or more before the latest of all get
-# a clkbuf_16 ahead of the tap buffer (about 0.25 ns), in rounds, so that
-# every tap ends within 0.25 ns of the latest
+# a clkbuf_8 ahead of the tap buffer (about 0.2 ns), in rounds, so that
+# every tap ends within 0.25 ns of the latest. The cell drives only the tap
+# buffer, so the smaller size costs no delay and less power.
 proc hook_after_tree {} {
+  # Repair may take any buffer again
+  unset_dont_use {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set latest [tap_latest]
     set target [tcl::mathfunc::max {*}[dict values $latest]]
+    if {$round == 1} {
+      dict for {tap arrival} $latest {
+        puts [format "tap %-28s latest %.3f ns" $tap $arrival]
+      }
+    }
     set delayed {}
     dict for {tap arrival} $latest {
       if {$arrival <= $target - 0.25} {
         set buffer [[$block findNet $tap] getFirstOutput]
         set inst [$buffer getInst]
         set location [$inst getLocation]
-        insert_buffer -load_pins [list [$inst getName]/A] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        insert_buffer -load_pins [list [$inst getName]/A] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
           -buffer_name clock_tap_delay -net_name clock_tap_delay
         lappend delayed [format "%s %.3f" $tap $arrival]
