@@ -10,7 +10,8 @@ source flow/trunk_places.tcl
 # middle band holds the deepest branches (the frame table and increment 0),
 # so its two gates taps have a root buffer of their own, and the hubs of the
 # west a second one. A single root driving them all came 0.3 to 0.5 ns late
-# at every tap behind it.
+# at every tap behind it. The far west has no gates tap, because one behind
+# the west hubs came 0.4 ns after the rest, and its gates reach gates_w.
 set x12 [expr {($x1 + $x2) / 2}]
 set x23 [expr {($x2 + $x3) / 2}]
 set trunk [list \
