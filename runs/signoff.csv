@@ -56,6 +56,20 @@ shg_fast,setup_slack_ns,0.765638
 shg_fast,synth_cells,16916
 shg_fast,timed_endpoints,21248
 shg_fast,wire_length_um,1.83678e+06
+shg_lowpower,bench_increments_per_cycle,3.76
+shg_lowpower,cell_area_um2,241538
+shg_lowpower,core_area_um2,4.08707e+06
+shg_lowpower,die_area_um2,4.18035e+06
+shg_lowpower,excepted_endpoints,3658
+shg_lowpower,exceptions,8
+shg_lowpower,hold_slack_ns,0.037591
+shg_lowpower,max_delays_ns,53.333
+shg_lowpower,period_ns,13.333
+shg_lowpower,power_mw,82.7114
+shg_lowpower,setup_slack_ns,1.09837
+shg_lowpower,synth_cells,15458
+shg_lowpower,timed_endpoints,20800
+shg_lowpower,wire_length_um,1.74373e+06
 shg_metal_eco,bench_increments_per_cycle,3.76
 shg_metal_eco,cell_area_um2,240596
 shg_metal_eco,core_area_um2,5.4485e+06
