@@ -2,8 +2,8 @@
 
 source flow/trunk_places.tcl
 
-# The derivative's trunk without its delay stages, and with gates taps. Over
-# two in three registers sit behind gates, and a gate's flops can spread over
+# The derivative's trunk without its delay stages, and with gates taps. Four
+# in five registers sit behind gates, and a gate's flops can spread over
 # a few hundred microns, so a gated branch is 0.6 to 1.6 ns deep. Each band's
 # gates hang on a gates tap that leaves the trunk ahead of the register taps,
 # and the tree stage delays the taps that come early. The west half of the
