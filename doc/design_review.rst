@@ -325,3 +325,73 @@ same way.
        ``HOME``: 492 s on a quiet machine, 477 s beside the release run
        (run record *Release 1.3 sign-off*)
 
+
+Release 1.4: the low-power revision
+-----------------------------------
+
+The low-power revision ``shg_lowpower`` gates the derivative's macro ports
+and register groups. Its plan was reviewed in the same way, with the
+derivative's RTL, trunk scripts, macro model and Liberty at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The last increment of a frame writes word 0 of bank 0 and the port
+       0 gate then closes, so the macro never registers the deselect. In
+       the macro model the write stays registered, and the streamer's read
+       of word 0 collides and returns random data. In the macro the
+       registered row's word line stays on.
+     - high
+     - Each macro port's enable is its select or the select of the cycle
+       before, held in a flop of the SRAM wrapper that is set in reset.
+     - Bench ``collisions`` and ``bankloop``, and the planted fault
+       ``tests/faults/macro_gate_no_hold.patch``, which drops the held
+       cycle and which sign-off's faults check sees caught by
+       ``collisions``. The bench sees only the write port's held cycle,
+       since the macro model ignores a read registered while its clock
+       stands.
+   * - P2
+     - Columns 0 and 3 have no delay stage to give up, so a gate of 0.30
+       to 0.35 ns on every macro pin pushes skew to 0.59 to 0.70 ns.
+     - high
+     - The trunk drops its delay stages, and a step after the tree delays
+       every tap that comes early by 0.25 ns or more, from the built tree.
+       A tree is accepted only on a routed trial that meets insertion,
+       skew, the port window and fast-corner hold. Measured, the gated
+       registers, not the macro pins, set the tree: nearly four in five
+       registers sit behind gates, and gated branches are 0.6 to 1.6 ns
+       deep, so the gates got taps of their own ahead of the register
+       taps.
+     - ``make lowpower-clock-report`` on run L10 (3.494 ns insertion,
+       0.523 ns skew, 0.181 ns at the port registers at ss), and runs L1
+       to L10 in the run record *Low-power revision: clock tree runs L1
+       to L10*
+   * - P3
+     - The trunk scripts find the pin taps' heights from ``clk0`` pins on
+       ``clk``, so with gated macros the tree stage stops, and they send
+       every gate to one gates tap, about 150 gates on one ``clkbuf_16``
+       (2.0 ns of slew at ss).
+     - high
+     - ``CLOCK_PIN_HEIGHTS`` and ``CLOCK_GATE_TAPS`` choose the source of
+       the pin heights and the gates' taps, with the released behaviour
+       as their defaults. With ``sinks``, macro gates go to the pin taps
+       and register gates to the gates taps of their band, each with a
+       tree.
+     - The five released layouts rebuilt after each change of the trunk
+       and tree scripts, with final DEFs equal to release 1.3's, and the
+       revision's tree stage and clock report
+   * - P4
+     - The streamer's capture and queue registers also carry the three
+       header words and the two reply words, which set no bank read, so a
+       stage gated by the read holds a stale word and the configuration
+       run fails at its first reply.
+     - medium
+     - Each streamer stage is gated by its own valid.
+     - Bench ``config``, ``switches`` and ``workload`` on the gated RTL

@@ -969,25 +969,29 @@ its buffer, 9.2 um. ``make channel-count`` measures a layout and, with
 
 The widths below are the derivative's, and the counts the routed base's.
 The write column counts the write bus (``din0``, ``addr0`` and ``csb0``),
-and the macro-input column all nets into macro pins.
+and the macro-input column all nets into macro pins. The last column is the
+fill that ``make compact-channel-count`` measures on the derivative's own
+routed layout (run C5). Channel 0-1 beside set 0 (74%) and the middle
+channel (72%) came out above the plan's 70%, and both routed with no
+overflow and no violation.
 
-==========================  =======  =======  ==========  ======  ===========  =====
-Region                      Base um  Width    Nets (cut)  Write   Macro input  Fill
-==========================  =======  =======  ==========  ======  ===========  =====
-West margin, set 0 row      58.88    44       48          42      42           62%
-Channel 0-1, set 0 row      149.96   48       67          25      25           59%
-Channel 1-2, set 0 row      149.96   100      172         15      16           65%
-Channel 2-3, set 0 row      149.96   68       112         20      20           66%
-East margin, set 0 row      58.88    6.8      8           0       4            57%
-West margin, set 1 row      58.88    44       49          21      21           50%
-Channel 0-1, set 1 row      149.96   48       52          28      34           46%
-Channel 1-2, set 1 row      149.96   100      51          30      37           21%
-Channel 2-3, set 1 row      149.96   68       54          23      27           32%
-East margin, set 1 row      58.88    6.8      4           0       4            40%
-South strip                 127.84   30       33          33      33           33%
-Middle channel              277.06   244.4    571         0       1            70%
-North band                  413.06   255.24   505         0       0            60%
-==========================  =======  =======  ==========  ======  ===========  =====
+==========================  =======  =======  ==========  ======  ===========  =====  ========
+Region                      Base um  Width    Nets (cut)  Write   Macro input  Fill   Routed
+==========================  =======  =======  ==========  ======  ===========  =====  ========
+West margin, set 0 row      58.88    44       48          42      42           62%    52%
+Channel 0-1, set 0 row      149.96   48       67          25      25           59%    74%
+Channel 1-2, set 0 row      149.96   100      172         15      16           65%    67%
+Channel 2-3, set 0 row      149.96   68       112         20      20           66%    30%
+East margin, set 0 row      58.88    6.8      8           0       4            57%    32%
+West margin, set 1 row      58.88    44       49          21      21           50%    47%
+Channel 0-1, set 1 row      149.96   48       52          28      34           46%    46%
+Channel 1-2, set 1 row      149.96   100      51          30      37           21%    19%
+Channel 2-3, set 1 row      149.96   68       54          23      27           32%    30%
+East margin, set 1 row      58.88    6.8      4           0       4            40%    32%
+South strip                 127.84   30       33          33      33           33%    31%
+Middle channel              277.06   244.4    571         0       1            70%    72%
+North band                  413.06   255.24   505         0       0            60%    21%
+==========================  =======  =======  ==========  ======  ===========  =====  ========
 
 The set 0 row's channels bind, because the configuration, readout and
 queue traffic of the north band reaches the middle channel there, and
@@ -1047,3 +1051,207 @@ the north tap gets two delay stages, and the centre tap and column 2's pin
 taps one each. The east margin has no rows and no tap. The hub nets of the
 trunk are routed ahead of all other nets, so the write buses in the same
 channels give way to them.
+
+Low-power revision
+------------------
+
+The derivative draws 105.07 mW on the workload at tt, and most of it is
+not logic. The power check adds the specification's 6 mW to each macro
+(48 mW), and the macro's Liberty charges each of its two clock pins
+13.81 pJ per transition whether the port is selected or not. At 75 MHz that
+is 2 x 13.81 pJ x 75 MHz = 2.07 mW a pin, 33.1 mW for the sixteen pins,
+every cycle. The low-power revision ``shg_lowpower`` stops the clocks where
+nothing is stored. It has the derivative's function, outline, pins, grid,
+port budgets and limits, and its RTL is the derivative's with the patch
+``lowpower/rtl.patch``, which make applies to a copy, so no released
+source changes. Its layout runs the derivative's flow with the trunk of
+``lowpower/clock_trunk.tcl`` and the placement and tree steps of
+``lowpower/gates.tcl`` and ``lowpower/tree.tcl``.
+
+=================================  ==========================================
+Target                             Limit
+=================================  ==========================================
+Power                              85.0 mW on the whole workload run at
+                                   ``tt_025C_1v80`` in ``func``, with 6 mW
+                                   added to each macro
+Every other target                 The derivative's (Compact derivative)
+=================================  ==========================================
+
+Power derivation
+~~~~~~~~~~~~~~~~
+
+The workload run lasts 29,782 cycles of ``clk``. Counted by
+``scripts/port_activity.sh`` on the derivative, the sixteen macro ports are
+selected in 211,044 of the 476,512 pin cycles, 7.09 of the 16 pins on
+average. Set 0 is open for the whole run, so its ports work in 86% to 89%
+of cycles, and set 1 only clears after reset (540 cycles). A gate that
+passes the select's cycle and the one after passes 222,726 edges, and
+leaves 33.1 mW x 222,726 / 476,512 = 15.5 mW of macro clock power, a
+saving of 17.6 mW. That brings the derivative to about 87.5 mW, so the
+register gates must bring the last 2.5 mW and pay for the gates. Of the
+3,885 registers, the 704 queue entry bits load in 5.3% of cycles, the
+streamer's stages in 1.4% to 6.9%, and the configuration, set manager,
+time-base receiver and frame counters in under 22%. The increment stages
+load in 85% of cycles, and are gated because their enable flops become
+plain flops. The mapper stages load in 77% to 91% of cycles and stay on
+the free clock.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the wrapper ``shg_clock_gate`` (``sdlclkp``), with its test
+enable on ``scan_en``, so every clock runs in shift. A gated register holds
+only where it would have reloaded its own value, or where nothing reads it
+before its next load. Every enable is known in the first cycle after reset,
+and a group with an asynchronous reset has its gate open while ``rst_n``
+is low, so a start with reset already asserted clocks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 7 9 34 16
+
+   * - Group (instance)
+     - Gates
+     - Registers
+     - Enable
+     - Duty
+   * - Macro port 0 (``u_setS_bankB.u_write_gate``)
+     - 8
+     - --
+     - write select, or the one before
+     - 0.935 and 0.018
+   * - Macro port 1 (``u_setS_bankB.u_read_gate``)
+     - 8
+     - --
+     - read select, or the one before
+     - 0.918 and 0.001
+   * - Queue entry (``g_entry[E].u_entry_gate``)
+     - 64
+     - 11
+     - a push to the entry
+     - 0.053
+   * - Increment stage R (``u_r_gate``)
+     - 4
+     - 11
+     - ``inc_valid``
+     - 0.85
+   * - Increment stages M and W (``u_m_gate``, ``u_w_gate``)
+     - 8
+     - 43
+     - ``r_valid``, ``m_valid``
+     - 0.85
+   * - Increment history (``u_old1_gate``, ``u_old2_gate``)
+     - 8
+     - 42
+     - ``w_valid``, ``old1_valid``
+     - 0.85
+   * - Streamer read and capture stages
+     - 2
+     - 15
+     - ``issue``, ``read_valid``
+     - 0.069
+   * - Streamer queue-in stage
+     - 1
+     - 33
+     - ``capture_valid``
+     - 0.069
+   * - Streamer queue word (``g_queue_entry[E]``)
+     - 5
+     - 33
+     - a write to the word
+     - 0.014
+   * - Streamer sequence number
+     - 1
+     - 16
+     - start or ``stream_done``
+     - 0.001
+   * - Set manager labels (``u_label_gate``, ``g_label[S].u_set_gate``)
+     - 3
+     - 12
+     - a new label, start or a flip
+     - 0.001
+   * - Set manager saturation counts
+     - 2
+     - 32
+     - a hit for the set, or the set opens
+     - 0.001
+   * - Configuration command and write data
+     - 2
+     - 18 and 24
+     - ``take_command``, ``write_strobe``
+     - 0.001
+   * - Configuration rejected count and restarts
+     - 2
+     - 30 and 16
+     - start or a delta that is not zero
+     - 0.001
+   * - Configuration replies (``u_head_gate``, ``u_next_gate``)
+     - 2
+     - 50
+     - a new head or a pop, a second reply
+     - 0.000
+   * - Intake skid word (``u_skid_gate``)
+     - 4
+     - 32
+     - a push while the head is held
+     - 0 to 0.033
+   * - Time-base counts (``u_current_gate``, ``u_previous_gate``)
+     - 2
+     - 32
+     - a new count
+     - 0.134
+   * - Frame ticks and units (``u_ticks_gate``, ``u_units_gate``)
+     - 2
+     - 16 and 24
+     - a step or clear of the frame timer
+     - 0.214 and 0.093
+   * - Configuration registers and frame table
+     - 33
+     - 62 and 24
+     - as in the derivative
+     - --
+
+Duty is the share of the workload's cycles in which the enable is high,
+reset included. The macro rows give set 0 and set 1.
+
+The macro registers its select on the rising edge, so a gate that closed
+with the access would leave the select registered while the clock stood.
+The macro model then keeps the write registered and turns the next read
+of that word into a collision, and in the macro itself the word line of
+the registered row stays on. So each macro port's enable is its select or
+the select of the cycle before, held in a flop of the SRAM wrapper that
+is set during reset. The macro then registers the deselect before its
+clock stops, and in reset. Note that the testbench sees only the write
+port's held cycle, since the macro model ignores a read registered while
+its clock stands (``tests/faults/macro_gate_no_hold.patch`` drops both).
+``test_mode`` still holds both selects inactive. Each macro gate is
+locked beside its macro clock pin before global placement, port 0's on the
+macro's west side and port 1's on its east side, so the spare groups
+cover it.
+
+Clock tree with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind the 161 gates sit 3,022 of the 3,834 registers on ``clk``, and a
+gate's flops can spread over a few hundred microns, so a gated branch is
+0.6 to 1.6 ns deep. The trunk keeps the derivative's places and drops its
+delay stages. Three root buffers at the pin drive the core hub, the west
+hubs, and the two west gates taps of the middle band. Each band has gates
+taps of its own that leave the trunk ahead of its register taps: the north
+and centre taps from the core hub, two in the west half of the middle band
+from their root, and two in the east half from the east hub. The far west
+has none, and its gates reach the west gates tap. Macro gates hang on the
+pin taps, now placed by their gates. The trunk scripts take this from
+``CLOCK_GATE_TAPS = sinks`` and ``CLOCK_PIN_HEIGHTS = terminals``, whose
+defaults keep the released trunks.
+
+The tree stage builds the trees behind the gates first. The builder then
+counts the time behind each gate when it balances the tap trees above
+them, so gated and free registers on one tap arrive together. A step after
+the tree then gives every tap whose latest sink comes 0.25 ns or more
+before the latest of all a ``clkbuf_8`` ahead of its tap buffer, in
+rounds, until none does. The gates' enables must arrive before the clock
+edge at the gate, which lies about a gated branch ahead of its flops, so
+the enable paths are timed with the gate's own check and repaired like
+any other path. Run record *Low-power revision: clock tree runs L1 to
+L10* gives the trees that were tried.

@@ -65,6 +65,16 @@ C2     route       compact-floor_   +0.801    0      +0.093     56        0     
 C3     GDS         compact-floor_   +0.586    0      +0.078     0         0       243,119     set 0's edge on the 6.9 um grid
 C4     GDS         compact-floor_   +1.048    0      +0.087     0         0       242,813     channels from the net counts
 C5     GDS         compact-floor_   +1.050    0      +0.110     0         0       241,562     the derivative's clock trunk
+L1     route       lowpower-tree_   -0.130    -0.33  +0.040     0         0       243,871     gated RTL, gates on the pin
+                                                                                                        and register taps
+L3     route       lowpower-tree_   +0.816    0      +0.068     0         0       239,342     gates' trees first, gates taps
+L4     route       lowpower-tree_   +1.177    0      +0.025     0         0       240,767     macro gates locked at pins
+L5     route       lowpower-tree_   +1.440    0      +0.065     0         0       242,589     more gates taps, large clusters
+L6     route       lowpower-tree_   +1.152    0      +0.035     0         0       241,110     clock buffers alone
+L7     route       lowpower-tree_   n/a       n/a    -0.047     0         0       n/a         20 more register gates
+L8     route       lowpower-tree_   +0.921    0      +0.029     0         0       239,616     three root buffers
+L9     route       lowpower-tree_   +0.770    0      +0.057     0         0       241,786     mapper stages ungated
+L10    GDS         lowpower-tree_   +1.098    0      +0.038     0         0       241,538     no far-west gates tap
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -128,6 +138,7 @@ E9     35      SIGNOFF PASS    none, with the release bars                   20:
 M-S6   M1      SIGNOFF PASS    none, with the release bars                   22:50     n/a
 F-S5   FP4     SIGNOFF PASS    none, with the release bars                   25:30     n/a
 K-S2   C5      SIGNOFF PASS    none, with the release bars                   23:04     n/a
+L-S1   L10     SIGNOFF PASS    none; ``runs/signoff.csv`` written            22:47     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -181,6 +192,16 @@ router. Run C4 was built a second time on 8 threads to read its area, and
 gave the same slack, hold and clock figures. Run C5 is the derivative's
 layout.
 
+Runs L1 to L10 build the low-power revision ``shg_lowpower`` from its
+gated RTL on 8 threads (:doc:`lowpower-clock-tree`), each judged by the
+clock report on the routed layout. L2 was stopped at the tree stage, since
+its estimate already read 3.97 ns of insertion, and has no row. L7's
+final report was not kept, so its hold is the flow's last estimate. The
+figures come from the flow's final report and the global router's final
+congestion report. Run L10 is the revision's layout, and L-S1 its
+sign-off with ``--record`` (its time includes the make steps ahead of
+it). The power of L3, L7 and L10 is in :doc:`lowpower-power`.
+
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`, and the function checks of the metal-only revision
 in :doc:`range-function`.
@@ -197,3 +218,4 @@ in :doc:`range-function`.
 .. _fast-wire: fast-correlation.rst
 .. _fast-floor: fast-floorplan.rst
 .. _compact-floor: compact-floorplan.rst
+.. _lowpower-tree: lowpower-clock-tree.rst

@@ -205,14 +205,69 @@ trackers' tick, accumulator and average registers (156 bits), 0.226 mW for
 the set manager's saturation counts (64 bits) and 0.228 mW for the
 time-base receiver's two counts (64 bits).
 
+After: the revision's power
+---------------------------
+
+Three routed layouts of the revision went through the power check, each
+with ``signoff run --only power`` on 8 threads. The first gated the macro
+ports, queue entries, increment stages, streamer stages and mapper stages
+(run L3 of *Low-power revision: clock tree runs L1 to L10*) and gave 86.42
+mW. Its macro clock pins fell by the estimate (17.64 mW), but its clock
+tree drew 9.05 mW against the derivative's 6.81 mW, because the builder
+sized the trees behind the gates with 288 ``buf_16`` and 118 ``buf_12``.
+The second (L7) took clock buffers alone and gated 20 more groups that
+seldom load, and gave 84.80 mW with a tree balanced to a late tap. The
+third is the revision's layout, run L10, with the mapper stages back on
+the free clock and a tree balanced to a tap 0.5 ns earlier, and gives
+82.71 mW. ``scripts/power_breakdown.py`` on K-S2 and on L10's power check::
+
+   power by kind (mW)           before     after   change
+   total                       105.069    82.711  -22.357
+   internal                     47.603    26.185  -21.418
+   switching                     9.324     8.385   -0.940
+   leakage                       0.142     0.142   +0.000
+   clock                         6.811     7.357   +0.546
+   sequential                   11.205     6.242   -4.964
+   combinational                 5.751     5.441   -0.311
+   macro                        81.301    63.672  -17.629
+
+=================================  =======  =======  =======
+Unit (mW)                          Before   After    Change
+=================================  =======  =======  =======
+Set 1 macros                       16.644   0.276    -16.368
+Set 0 macros                       16.948   15.772   -1.176
+Bank queues                        3.102    1.667    -1.435
+Streamer                           1.134    0.282    -0.852
+Configuration and frame table      1.052    0.261    -0.791
+Set manager                        0.489    0.150    -0.340
+Intakes                            1.288    0.824    -0.464
+Time-base receiver                 0.527    0.339    -0.188
+Increments                         3.075    2.915    -0.160
+Repair buffers                     3.192    2.695    -0.497
+Clock leaves on ``clk``            5.733    3.699    -2.033
+Clock leaves behind gates          0.005    1.987    +1.982
+Clock trunk                        0.938    0.816    -0.122
+Top level, tap stages included     0.295    0.560    +0.265
+=================================  =======  =======  =======
+
+The macro clock pins gave 17.6 mW, as derived, and the register gates
+4.96 mW of sequential power. Most of the register gates' saving was spent
+again on the clock tree. The leaves behind the gates draw 1.99 mW, about
+what the gated flops saved on ``clk``'s leaves, so the tree as a whole
+gains nothing, and the increment stages, which load in 85% of cycles,
+save 0.16 mW. The gate trackers' tick, accumulator and average registers
+(0.63 mW) stay ungated, because the phase unit's own testbench compiles
+the unit without the gate wrapper.
+
 Not checked
 -----------
 
 The macro figures rest on the SRAM's typical-only Liberty and the
 specification's 6 mW per macro, so every macro figure here and the
-savings derived from them are estimates. No gated layout was built, so
-none of the savings has been through the power check, and the clock leaves'
-share and the gates' power are estimates from K-S2's ungated tree. K-S2's
-activity comes from a run without cell delays, so glitch power is left
-out. Only the workload test at seed 1 was counted, and the loads of the
+savings derived from them are estimates. The derivation's bounds were
+made before any gated layout was built, and the clock leaves'
+share and the gates' power are estimates from K-S2's ungated tree; the
+section above gives the figures of the revision's layout. The activity of
+every power check comes from a run without cell delays, so glitch power is
+left out. Only the workload test at seed 1 was counted, and the loads of the
 groups listed last were not.

@@ -1,0 +1,116 @@
+Low-power revision: clock tree runs L1 to L10
+=============================================
+
+The low-power revision ``shg_lowpower`` runs the derivative's flow on its
+floorplan, pins and grid, with clock gates on every macro port and on the
+register groups that hold for most cycles. Runs L1 to L10 built it from the
+gated RTL on 8 threads, each from synthesis or from the stage that changed,
+and were judged by ``make lowpower-clock-report`` on the routed layout
+(insertion, skew with the macro pins, port registers from the mean, at ss
+and ff). Slack and hold come from the flow's final report. The figures at
+the tree stage are the placed estimate of the tap balancing step in
+``lowpower/tree.tcl``.
+
+What we learned first is that gating changes the clock tree more than the
+plan expected. Behind the 161 gates sit 3,022 of the 3,834 registers on
+``clk`` (L10), and a gate's registers can spread over 300 um (a frame
+table entry of 24 flops runs from x = 520 to 836 um), so a gated branch
+is 0.6 to 1.8 ns deep from the gate's clock pin to its flops. The plan hung every gate on the
+register or pin tap of its band.
+
+==== ================================================ ========= ======= ======= ====== ======= ===========
+Run  Tree                                             Insertion Skew    Port    ff     Setup,  Verdict
+                                                     ss (ns)   ss (ns) regs ss skew   hold ff
+==== ================================================ ========= ======= ======= ====== ======= ===========
+L1   the plan: gates on the pin and register taps,    4.783     2.254   1.211   0.817  -0.130, rejected
+     one pass of the tree builder                                                      +0.040
+L2   gates' trees built first, then the taps (tree    3.97      n/a     n/a     n/a    n/a     rejected at
+     stage estimate only)                                                                      the tree
+L3   gates taps per band ahead of the register taps,  3.426     0.474   0.241   0.183  +0.816, spares fail
+     macro gates moved to their pins at the tree                                       +0.068
+L4   L3 with the macro gates locked at their pins     3.802     0.637   0.305   0.200  +1.177, rejected
+     before global placement                                                           +0.025
+L5   L4 with gates taps between the columns and       3.564     0.552   0.260   0.228  +1.440, rejected
+     larger clusters behind the gates                                                  +0.065
+L6   L4 with clock buffers alone in the trees         3.553     0.552   0.134   0.206  +1.152, rejected
+                                                                                       +0.035
+L7   L6 with 20 more register gates, gates taps       3.958     0.571   0.308   0.247  n/a,    rejected
+     north and centre off the root                                                     -0.047
+L8   three root buffers: core, west hubs, and the     3.522     0.486   0.230   0.212  +0.921, rejected
+     west gates taps                                                                   +0.029
+L9   L8 with the mapper stages left ungated           3.728     0.527   0.180   0.238  +0.770, rejected
+                                                                                       +0.057
+L10  L9 without the far-west gates tap                3.494     0.523   0.181   0.227  +1.098, taken
+                                                                                       +0.037
+==== ================================================ ========= ======= ======= ====== ======= ===========
+
+L1: one pass
+------------
+
+In one pass the builder treats a gate like a register, so on every tap
+the gated registers came about 1 ns after the free ones (centre tap: free
+flops 2.52 to 2.54 ns, gated 3.15 to 3.87 ns at the tree stage). The
+released step that delays early gated branches pushed 60 of 149 gates
+later still. Routed, the tree missed all three clock limits and setup
+(-0.130 ns).
+
+L2 and L3: the gates' trees first, and gates taps
+-------------------------------------------------
+
+Built first, the gates' trees let the builder count the time behind each
+gate when it balances the tap trees above them, and gated and free flops
+on one tap then arrived within 0.1 ns of each other. But each tap became
+as late as its deepest gated branch, 3.97 ns at the estimate (L2). So the
+gates got taps of their own, one per band and one stage ahead of the
+register taps, and a step after the tree delays every tap whose latest
+sink comes 0.25 ns or more before the latest of all, with a buffer ahead
+of the tap buffer. L3 met every clock limit, but its macro gates, moved
+to their pins only at the tree stage, lay up to 658 um from any spare
+group, and the spare report failed.
+
+L4 to L7: the placement moves the deepest branch
+------------------------------------------------
+
+With the macro gates locked at their pins before global placement the
+spare groups cover them (every logic cell within 124.5 um), but the
+placement of everything else changed, and so did the deepest branch
+(L4, 3.802 ns). More gates taps, larger clusters behind the gates and
+clock buffers alone in the trees each moved the latest tap without
+bringing it under 3.5 ns (L5, L6). The clock buffers alone were kept for
+power: the builder had sized the gated trees with 288 buf_16 and 118
+buf_12, and the tree then drew 9.05 mW of clock power against the
+derivative's 6.81 mW. L7 added the second set of register gates, and
+the west gates taps, behind the west hubs, came 3.73 ns at the estimate.
+
+L8 to L10: the trunk's drive, and the last two branches
+-------------------------------------------------------
+
+One root buffer drove the core hub, both middle hubs and any gates tap
+hung on it, and every extra branch on it made the west 0.3 to 0.5 ns
+later (a root driving six nets put the column 1 pins at 3.55 ns). L8
+gives the west hubs and the two west gates taps a root buffer each, beside
+the one of the core hub, all three on the clock pin. The latest sinks were
+then mapper 0's first stage (3.522 ns routed), whose 27 flops spread
+from the lane's intake to the router and made a branch of 1.81 ns. The
+mapper stages load in 77% to 91% of cycles, so their gates saved little
+and were taken out (L9). In L9 the far-west gates tap, behind two west
+hubs, took increment 0's gates and came 0.4 ns after the rest. Without it
+(L10) those gates hang on the west gates tap, and the routed tree meets
+every limit:
+
+::
+
+   corner         mode     sinks  macro insertion     skew  port_regs  port_mean port_off
+   ss_100C_1v60   func      3850     16    3.494    0.523        308      3.161    0.181
+   ss_100C_1v60   shift     3850     16    3.494    0.523        308      3.161    0.181
+   ff_n40C_1v95   func      3850     16    1.328    0.227        308      1.167    0.078
+   ff_n40C_1v95   shift     3850     16    1.328    0.227        308      1.167    0.078
+
+Note that the insertion delay meets 3.5 ns by 6 ps only. The figures
+repeat exactly on a rebuild from the same sources, but any change to the
+netlist or the placement moves the deepest branch by up to 0.3 ns, so a
+later change to this level needs the tree stage's report read first.
+
+What was not tried: placing each gate's flops together, which would make
+the gated branches shallow and is the fix we would take first for a
+further revision, and copies of a gate near each cluster of its flops.
