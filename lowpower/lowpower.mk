@@ -21,7 +21,7 @@ LOWPOWER_VARS = BUILD=$(LOWPOWER_DIR) RTL_DIR=$(LOWPOWER_SRC)/rtl SDC_FILE=eco/f
   FLOW_HOOKS="$(LOWPOWER_HOOKS)" CLOCK_SDC_DIR=eco
 LOWPOWER_HOOKS ?= lowpower/gates.tcl lowpower/tree.tcl
 
-.PHONY: lowpower-power-sources lowpower-views
+.PHONY: lowpower-power-sources lowpower-views lowpower-xcheck-test lowpower-power-breakdown
 
 # The revision keeps the derivative's grid, so its feed points must equal
 # the derivative's committed list
@@ -44,7 +44,23 @@ lowpower-views: compact-views lowpower-src
 # breakdown of the derivative and the revision side by side
 LOWPOWER_OWN_CHECKS := lowpower-clock-report lowpower-scan-flush lowpower-check-floorplan lowpower-check-final \
   lowpower-pipeline-report lowpower-spare-report lowpower-power-sources lowpower-xcheck lowpower-phase-bench \
-  lowpower-rate lowpower-views lowpower-power-breakdown
+  lowpower-rate lowpower-views lowpower-xcheck-test lowpower-power-breakdown
+
+# The four-state check must fail on a copy whose SRAM wrappers never load
+# their held selects, so that every macro gate enable stays unknown
+LOWPOWER_XTEST_DIR := $(LOWPOWER_DIR)/xcheck_test
+lowpower-xcheck-test: lowpower-src
+	@rm -rf $(LOWPOWER_XTEST_DIR) && mkdir -p $(LOWPOWER_XTEST_DIR)
+	cp -r $(LOWPOWER_SRC) $(LOWPOWER_XTEST_DIR)/src
+	patch -d $(LOWPOWER_XTEST_DIR)/src -p1 -F0 --no-backup-if-mismatch < tests/cases/held_unknown.patch
+	sed 's#$(LOWPOWER_SRC)/#$(LOWPOWER_XTEST_DIR)/src/#g' $(LOWPOWER_DESIGN) > $(LOWPOWER_XTEST_DIR)/shg_lowpower_xtest.json
+	@if XCHECK_GATES=1 DESIGN=$(LOWPOWER_XTEST_DIR)/shg_lowpower_xtest.json FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	  bash scripts/xcheck.sh > $(LOWPOWER_XTEST_DIR)/xcheck.log 2>&1; then \
+	  echo "lowpower-xcheck-test: FAIL the check passed with unknown gate enables"; exit 1; fi
+	@grep -q '^XGATES FAIL' $(LOWPOWER_XTEST_DIR)/xcheck.log \
+	  || { tail -5 $(LOWPOWER_XTEST_DIR)/xcheck.log; echo "lowpower-xcheck-test: FAIL the check failed, but not on the gate enables"; exit 1; }
+	@grep -E '^XGATES' $(LOWPOWER_XTEST_DIR)/xcheck.log | head -3
+	@echo "lowpower-xcheck-test: the check fails on unknown gate enables, as it must"
 
 lowpower-power-breakdown:
 	python3 scripts/power_breakdown.py $(COMPACT_SIGNOFF_OUT) $(LOWPOWER_SIGNOFF_OUT)
