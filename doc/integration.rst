@@ -10,8 +10,8 @@ are derived in :doc:`plan`.
 Revisions
 ---------
 
-The block exists in three revisions, a speed grade and a compact
-derivative. The base is the
+The block exists in three revisions, a speed grade, a compact derivative
+and a low-power revision of the derivative. The base is the
 layout of run 34, which carries 73 groups of spare cells in its base
 layers. The ECO revision (run 35) is made from the base's routed database
 by a change of pins, port buffers and wires that moves the readout bus to
@@ -22,7 +22,12 @@ crystals share a transaxial index (:doc:`plan`, "Bin mapping"). The speed
 grade ``shg_fast`` (run FP4) is the metal-only revision's RTL laid out anew
 for a ``clk`` of 10.0 ns (:doc:`plan`, "Speed grade"), and the compact
 derivative ``shg_compact`` (run C5) the same RTL laid out at 75 MHz on an
-outline a quarter smaller (:doc:`plan`, "Compact derivative").
+outline a quarter smaller (:doc:`plan`, "Compact derivative"). The
+low-power revision ``shg_lowpower`` (run L10) is the derivative with clock
+gates on its macro ports and on its register groups that seldom load, on
+the derivative's outline and pins (Low-power revision, below). Its release
+sign-off with the other five levels is still to be run; L-S1 is its own
+sign-off with the record of its figures.
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
@@ -39,6 +44,8 @@ Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S5, SIGNOFF
                                                                  PASS
 Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S2, SIGNOFF
              north edge                                          PASS
+Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S1, SIGNOFF
+                                                                 PASS (record)
 ===========  ==========================  =========  ===========  ==================
 
 The chip integrates the metal-only revision, because of the 75 MHz
@@ -503,3 +510,61 @@ their stage-2 flops, since the placer put 57 of the groups in the middle
 channel, so a metal change in those mappers needs longer legs than in the
 base.
 
+Low-power revision
+------------------
+
+The low-power revision ``shg_lowpower`` is the compact derivative with
+clock gates on its macro ports and on the register groups that hold for
+most cycles (:doc:`plan`, "Low-power revision"). Its ports, their behaviour
+and latencies, its outline, pins, grid and port budgets are the
+derivative's, so a chip that has placed the derivative takes it by
+swapping views, with no change of placement or wiring at the top. It is
+a new layout with new base layers (run L10).
+
+``make lowpower-views`` writes its views into ``build/lowpower/views`` from
+the ECO revision's constraints, as for the derivative, and holds its
+abstract to the derivative's pin by pin (``scripts/compare_lef.tcl``): all
+199 pins and the obstructions are equal, leaving out the pins' antenna
+figures, which follow the wiring behind them.
+
+Its supply pins are the derivative's met4 straps, and its IR drop was
+analysed on the derivative's 266 ``VPWR`` and 207 ``VGND`` feed points
+(``make lowpower-power-sources`` checks that its grid gives the same
+list). Sign-off L-S1 gave a static drop of 3.36 mV (0.19%) on ``VPWR`` and
+1.86 mV (0.10%) on ``VGND`` with 6 mW for each macro, and 82.71 mW on the
+workload at tt, against the derivative's 105.07 mW. The chip's power
+budget for the block can drop by 22.4 mW. The macros' power is the
+specification's 6 mW each plus what the SRAM's typical Liberty gives for
+its clock pins, so every macro figure is an estimate.
+
+The tree is the revision's own. The clock report on run L10 gave:
+
+================================  ============  ============
+Figure                            Low-power ss  Low-power ff
+================================  ============  ============
+Insertion delay, largest          3.494         1.328
+Skew, macro pins included         0.523         0.227
+Port registers, mean arrival      3.161         1.167
+Port registers, farthest from     0.181         0.078
+mean
+================================  ============  ============
+
+The mean arrival at the port registers is 0.21 ns later at ss than the
+derivative's (2.955 ns), so the neighbor's port registers must be
+balanced to the revision's figure when it takes the derivative's place.
+Sign-off L-S1 measured the port registers against the mean of all 318 of
+them, 0.313 ns at ss. At the slow corner the readout outputs keep +1.848
+ns at 6.9 ns and the lane inputs +2.770 ns (pipeline report). The block's
+worst setup slack is +1.098 ns, in the respiratory gate tracker, and its
+worst hold slack +0.038 ns at the fast corner, from ``lane0_data[17]`` into
+the gated skid word of lane 0, whose clock now arrives behind a gate. The
+chip's hold budget on the lane inputs therefore has 0.07 ns less margin
+than with the derivative.
+
+The scan chains keep their count, order rule and ports (nine chains, 480
+flops at most), and the scan flush of the revision's final netlist shifts
+every chain's pattern without error. Every clock gate's test enable is
+``scan_en``, so in shift every register and macro port is clocked. It
+carries 77 spare groups of 14 cells (1,078 cells), with every logic cell
+within 127.0 um of a group, the macro clock gates beside the macros
+included.

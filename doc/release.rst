@@ -304,3 +304,37 @@ Release 1.1's limits, which still hold:
   left out.
 * The Murphi models run with ``make model``, outside CI and outside
   sign-off.
+
+Release 1.4, in preparation
+---------------------------
+
+Release 1.4 adds a sixth level, the low-power revision ``shg_lowpower`` of
+the compact derivative (specification, Low-power revision). It has the
+derivative's function, outline, pins, grid and port budgets, so the chip
+takes it in the derivative's place by swapping views. Its RTL is the
+derivative's with clock gates on all sixteen macro ports, each held open
+for the cycle after its select so that the macro registers the deselect,
+and on 112 more register groups that seldom load or whose enable flops become
+plain flops. It draws 82.71 mW on the workload at tt against the
+derivative's 105.07 mW (run record *Low-power revision: where the
+derivative's power goes*). Its layout is run L10, with a clock trunk that
+gives the gates taps of their own and delays the early taps from the
+built tree (run record *Low-power revision: clock tree runs L1 to L10*).
+Its sign-off L-S1 with ``--record`` gave SIGNOFF PASS, and its own checks
+pass. The trunk and tree scripts that the released levels share take the
+new behaviour only behind ``CLOCK_GATE_TAPS`` and ``CLOCK_PIN_HEIGHTS``,
+and all five released layouts rebuilt byte for byte after the change.
+
+Still to do before release 1.4 is released: one ``make signoff`` with the
+release bars on an empty build folder, over all six levels. Known limits
+of the revision:
+
+* Its insertion delay meets 3.5 ns by 6 ps at ss, and its worst hold is
+  +0.038 ns at the fast corner, on a lane input into a gated skid word. A
+  change to its netlist or placement must be judged on the routed clock
+  report before anything else.
+* The testbench sees only the write port's held cycle, so the read port's
+  held cycle is covered by the design review's reasoning, not by a test.
+* The gate trackers' tick, accumulator and average registers stay on the
+  free clock, since the phase unit's testbench compiles the unit without
+  the gate wrapper.

@@ -793,6 +793,57 @@ depths 6, 8 and 16, and ``make compact-xcheck`` passes (``xcheck: PASS``),
 both on the derivative's sources. The derivative changes no RTL, so it
 needs no new proof, and sign-off proves its netlists equal to its RTL.
 
+Low-power revision
+------------------
+
+The low-power revision ``shg_lowpower`` runs the derivative's sources with
+``lowpower/rtl.patch`` on top (*SHG specification*, "Low-power
+revision"), and the same bench unchanged. The gates change no port
+behaviour, so every run's ``SUMMARY`` line is the derivative's, cycle for
+cycle: every output of ``shg`` was also traced at every clock edge in all
+twelve runs against the derivative's, with no difference.
+
+Sign-off L-S1 on run L10 ran all twelve runs in Verilator, and at gate
+level on the synthesized and the final netlist from three random starts
+and from all ones, and every one passed. Three faults were planted and
+caught: the stopped time base and the stalled readout as for the
+derivative, and macro gates without their held cycle
+(``tests/faults/macro_gate_no_hold.patch``), which the ``collisions`` run
+caught (``packet 0 bin 1044 (word 522) is 20842, expected 19``).
+
+=======================================  ============  ============
+Figure                                   Low-power     Sign-off bar
+=======================================  ============  ============
+RTL lines reached                        706 of 706    90%
+RTL branches reached                     306 of 306    90%
+Mutants caught, drawn over all modules   28 of 30      85%
+Mutants caught in control logic          17 of 20      70%
+=======================================  ============  ============
+
+The gated RTL moves the draw, so its survivors differ from the derivative's
+three. Survivor 20 (``u_increment1.m_valid`` never reset) and survivor 96
+(``stream_set == s[0]`` stuck at 1 in the streamer's bank read) are the
+released levels' survivors of the same kind. Survivor 24 holds bit 14 of
+set 1's saturation count at 0, which only 16,384 saturated hits would show.
+Survivor 91 leaves ``u_timebase_rx.restart`` without a reset, whose first
+value after reset is overwritten before it is read. Survivor 104 inverts
+``u_set0_bank2.read_held``, so the read gate closes with the access. The
+macro model reads only on a falling edge of its clock, so a select
+registered while the clock stands changes no output, and no bench can see
+it. It stays a survivor and a listed weakness, and the design review's
+row P1 covers the read port's held cycle by reasoning.
+
+``make lowpower-rate`` gives 3.47, 3.58 and 3.76 increments per cycle at
+depths 6, 8 and 16. ``make lowpower-xcheck`` runs the four-state check with
+``scripts/xcheck_gates.sv`` bound into every clock gate and SRAM wrapper,
+and prints ``XGATES 161 gate enables and 16 macro selects known in every
+cycle after reset``. ``make lowpower-xcheck-test`` runs it on a copy
+whose SRAM wrappers never load their held selects
+(``tests/cases/held_unknown.patch``), and the check fails there on every
+read gate's enable, as it must. The phase unit
+bench passes on the revision's copy of the unit, which the gates leave
+unchanged.
+
 What is not verified
 --------------------
 
