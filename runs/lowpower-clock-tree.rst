@@ -18,31 +18,98 @@ table entry of 24 flops runs from x = 520 to 836 um), so a gated branch
 is 0.6 to 1.8 ns deep from the gate's clock pin to its flops. The plan hung every gate on the
 register or pin tap of its band.
 
-==== ================================================ ========= ======= ======= ====== ======= ===========
-Run  Tree                                             Insertion Skew    Port    ff     Setup,  Verdict
-                                                     ss (ns)   ss (ns) regs ss skew   hold ff
-==== ================================================ ========= ======= ======= ====== ======= ===========
-L1   the plan: gates on the pin and register taps,    4.783     2.254   1.211   0.817  -0.130, rejected
-     one pass of the tree builder                                                      +0.040
-L2   gates' trees built first, then the taps (tree    3.97      n/a     n/a     n/a    n/a     rejected at
-     stage estimate only)                                                                      the tree
-L3   gates taps per band ahead of the register taps,  3.426     0.474   0.241   0.183  +0.816, spares fail
-     macro gates moved to their pins at the tree                                       +0.068
-L4   L3 with the macro gates locked at their pins     3.802     0.637   0.305   0.200  +1.177, rejected
-     before global placement                                                           +0.025
-L5   L4 with gates taps between the columns and       3.564     0.552   0.260   0.228  +1.440, rejected
-     larger clusters behind the gates                                                  +0.065
-L6   L4 with clock buffers alone in the trees         3.553     0.552   0.134   0.206  +1.152, rejected
-                                                                                       +0.035
-L7   L6 with 20 more register gates, gates taps       3.958     0.571   0.308   0.247  n/a,    rejected
-     north and centre off the root                                                     -0.047
-L8   three root buffers: core, west hubs, and the     3.522     0.486   0.230   0.212  +0.921, rejected
-     west gates taps                                                                   +0.029
-L9   L8 with the mapper stages left ungated           3.728     0.527   0.180   0.238  +0.770, rejected
-                                                                                       +0.057
-L10  L9 without the far-west gates tap                3.494     0.523   0.181   0.227  +1.098, taken
-                                                                                       +0.037
-==== ================================================ ========= ======= ======= ====== ======= ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 8 8 8 11 10
+
+   * - Run
+     - Tree
+     - Insertion, ss (ns)
+     - Skew, ss (ns)
+     - Port registers, ss (ns)
+     - Skew, ff (ns)
+     - Setup, hold at ff (ns)
+     - Verdict
+   * - L1
+     - the plan: gates on the pin and register taps, one pass of the tree builder
+     - 4.783
+     - 2.254
+     - 1.211
+     - 0.817
+     - -0.130, +0.040
+     - rejected
+   * - L2
+     - gates' trees built first, then the taps (tree stage estimate only)
+     - 3.97
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - rejected at the tree
+   * - L3
+     - gates taps per band ahead of the register taps, macro gates moved to their pins at the tree
+     - 3.426
+     - 0.474
+     - 0.241
+     - 0.183
+     - +0.816, +0.068
+     - spares fail
+   * - L4
+     - L3 with the macro gates locked at their pins before global placement
+     - 3.802
+     - 0.637
+     - 0.305
+     - 0.200
+     - +1.177, +0.025
+     - rejected
+   * - L5
+     - L4 with gates taps between the columns and larger clusters behind the gates
+     - 3.564
+     - 0.552
+     - 0.260
+     - 0.228
+     - +1.440, +0.065
+     - rejected
+   * - L6
+     - L4 with clock buffers alone in the trees
+     - 3.553
+     - 0.552
+     - 0.134
+     - 0.206
+     - +1.152, +0.035
+     - rejected
+   * - L7
+     - L6 with 20 more register gates, gates taps north and centre off the root
+     - 3.958
+     - 0.571
+     - 0.308
+     - 0.247
+     - n/a, -0.047
+     - rejected
+   * - L8
+     - three root buffers: core, west hubs, and the west gates taps
+     - 3.522
+     - 0.486
+     - 0.230
+     - 0.212
+     - +0.921, +0.029
+     - rejected
+   * - L9
+     - L8 with the mapper stages left ungated
+     - 3.728
+     - 0.527
+     - 0.180
+     - 0.238
+     - +0.770, +0.057
+     - rejected
+   * - L10
+     - L9 without the far-west gates tap
+     - 3.494
+     - 0.523
+     - 0.181
+     - 0.227
+     - +1.098, +0.037
+     - taken
 
 L1: one pass
 ------------
@@ -114,3 +181,29 @@ later change to this level needs the tree stage's report read first.
 What was not tried: placing each gate's flops together, which would make
 the gated branches shallow and is the fix we would take first for a
 further revision, and copies of a gate near each cluster of its flops.
+
+Released layouts
+----------------
+
+The trunk and tree scripts that every level shares changed twice for this
+revision: the gates' taps and the source of the pin heights behind
+``CLOCK_GATE_TAPS`` and ``CLOCK_PIN_HEIGHTS``, and then gates taps of its
+own for a ``sinks`` trunk and the released gated-branch step kept to the
+one gates tap. After each change the five released levels were rebuilt in
+the working build on 8 threads. Their tree stages ran again and wrote
+databases equal to the earlier ones, so routing did not run again, and
+the final DEFs kept release 1.3's checksums:
+
+==============  ================================================================
+Level           sha256 of the final DEF
+==============  ================================================================
+shg             a24577d3c9a9e3d6673fb24f57bf5e3fa109022206e603e05090baaf0fc6cfd1
+shg_eco         eb4504403ab6b2d184514ccad7bc62bb7c0e5051e4eb15c98f2b5c3595db524d
+shg_metal_eco   1ec11594f1f6ec499c83fe66773e7ee1154120942dda5e8bf985bc4cea0fa0b8
+shg_fast        10bb2ce0352e6e712b3b4849e538a47be2340acd69d1f38a1c61abee43c71c52
+shg_compact     0a288ed48ea3e30c03887ec9063efc7d629358e9f0b53cc442edddfae99822b7
+==============  ================================================================
+
+The revision's own final DEF (run L10) has the checksum
+``43f7315d2bd494b1061f187ddd91577437e35d9c0b59f5db78e409b2657bb5dd``.
+
