@@ -476,3 +476,131 @@ configuration registers:
                                 -0.0153    1.2334   clock reconvergence pessimism
                                 -0.0669    1.1665   library hold time
                                            0.1095   slack (MET)
+
+Low-power revision (L-S1)
+-------------------------
+
+Sign-off L-S1 of the low-power revision on run L10, with ``--record``, on 8
+threads at commit 8589df3 (run record *Low-power revision: clock tree runs
+L1 to L10*). Its checks and verdict:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  crossings    5 of 5 items passed, 215 s
+   PASS  slack        45 of 45 items passed, 260 s
+   PASS  lvs          10 of 10 items passed, 600 s
+   PASS  clocks       16 of 16 items passed, 618 s
+   PASS  coverage     3 of 3 items passed, 624 s
+   PASS  power        4 of 4 items passed, 700 s
+   PASS  mutants      2 of 2 items passed, 794 s
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  drc          3 of 3 items passed, 1068 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 293 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shg_lowpower: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst setup path at the slow corner runs through the respiratory gate
+tracker's phase arithmetic, with the clock network left out:
+
+::
+
+   Startpoint: u_gate_frame.u_respiratory.gates[0]$_DFF_PP1_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_gate_frame.u_respiratory.gate[2]$_DFFE_PP0P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        3   27.1196    0.1354    0.1064    0.1064 ^ clk (in)
+                       0.1317    0.0012    3.1919 ^ u_gate_frame.u_respiratory.gates[0]$_DFF_PP1_/CLK (sky130_fd_sc_hd__sdfstp_2)
+        6   40.0563    0.1898    0.8842    4.0761 v u_gate_frame.u_respiratory.gates[0]$_DFF_PP1_/Q (sky130_fd_sc_hd__sdfstp_2)
+        2    5.6146    0.1124    0.1842    4.2603 ^ u_gate_frame.u_respiratory._0655_/Y (sky130_fd_sc_hd__nand2_1)
+        1    5.1776    0.0601    0.1073    4.3676 v rebuffer1183/Y (sky130_fd_sc_hd__inv_1)
+        2    9.4162    0.1789    1.1415    5.5091 ^ u_gate_frame.u_respiratory._0657_/SUM (sky130_fd_sc_hd__fa_1)
+        1    6.3406    0.1368    0.3991    5.9082 ^ u_gate_frame.u_respiratory._0714_/COUT (sky130_fd_sc_hd__fa_1)
+        1    5.2032    0.0420    0.0912    5.9994 v u_gate_frame.u_respiratory._0715_/Y (sky130_fd_sc_hd__inv_2)
+        2    7.4222    0.1812    0.9024    6.9018 v u_gate_frame.u_respiratory._0716_/COUT (sky130_fd_sc_hd__fa_1)
+        1    6.2764    0.0954    0.4061    7.3079 v u_gate_frame.u_respiratory._0717_/X (sky130_fd_sc_hd__o21a_1)
+        2   13.2857    0.1657    0.8012    8.1091 v u_gate_frame.u_respiratory._0720_/COUT (sky130_fd_sc_hd__fa_2)
+        2   15.7492    0.3065    0.2886    8.3977 ^ u_gate_frame.u_respiratory._0721_/Y (sky130_fd_sc_hd__o22ai_4)
+        2   10.8910    0.1021    0.1931    8.5908 v u_gate_frame.u_respiratory._0726_/Y (sky130_fd_sc_hd__o21ai_4)
+        1    5.0132    0.1889    0.1132    8.7040 ^ u_gate_frame.u_respiratory._0734_/Y (sky130_fd_sc_hd__o21ai_2)
+        1    5.3660    0.0881    0.1636    8.8676 v remap4638/Y (sky130_fd_sc_hd__a21oi_2)
+        2   14.9391    0.1170    0.1435    9.0111 ^ remap4639/Y (sky130_fd_sc_hd__inv_2)
+        2   14.6336    0.1321    0.1473    9.1585 v u_gate_frame.u_respiratory._0742_/Y (sky130_fd_sc_hd__a21oi_4)
+        2   15.5673    0.2575    0.3092    9.4676 ^ u_gate_frame.u_respiratory._0743_/Y (sky130_fd_sc_hd__o21ai_4)
+        2   15.6722    0.1255    0.2000    9.6677 v u_gate_frame.u_respiratory._0746_/Y (sky130_fd_sc_hd__o21ai_4)
+        2   14.4933    0.2942    0.2617    9.9293 ^ u_gate_frame.u_respiratory._0747_/Y (sky130_fd_sc_hd__o22ai_4)
+        2   12.6053    0.1391    0.2089   10.1383 v remap4670/Y (sky130_fd_sc_hd__a21oi_4)
+        2   13.2186    0.2355    0.2932   10.4315 ^ u_gate_frame.u_respiratory._0753_/Y (sky130_fd_sc_hd__o21ai_4)
+        2   11.9389    0.1081    0.1643   10.5958 v u_gate_frame.u_respiratory._0757_/Y (sky130_fd_sc_hd__nand2_4)
+        2   12.1943    0.0931    0.1280   10.7238 ^ remap4683/Y (sky130_fd_sc_hd__nand2_4)
+        2   12.0707    0.1092    0.1110   10.8348 v u_gate_frame.u_respiratory._0762_/Y (sky130_fd_sc_hd__nand2_4)
+        2   10.4510    0.0865    0.1224   10.9572 ^ u_gate_frame.u_respiratory._0763_/Y (sky130_fd_sc_hd__nand2_4)
+        1    7.0928    0.1165    0.1291   11.0863 v remap4701/Y (sky130_fd_sc_hd__a21oi_2)
+        2   10.8133    0.1511    0.7898   11.8760 v u_gate_frame.u_respiratory._0765_/COUT (sky130_fd_sc_hd__fa_2)
+        1    7.3484    0.2506    0.2343   12.1103 ^ u_gate_frame.u_respiratory._0766_/Y (sky130_fd_sc_hd__o22ai_2)
+        2    7.2929    0.1168    0.4747   12.5850 ^ u_gate_frame.u_respiratory._0770_/COUT (sky130_fd_sc_hd__fa_2)
+        2   11.5373    0.1330    0.1568   12.7418 v u_gate_frame.u_respiratory._0771_/Y (sky130_fd_sc_hd__nand2_2)
+        3   13.3397    0.0972    0.1437   12.8854 ^ u_gate_frame.u_respiratory._0773_/Y (sky130_fd_sc_hd__nand2_4)
+        2    4.5923    0.0802    0.1194   13.0048 v u_gate_frame.u_respiratory._0806_/Y (sky130_fd_sc_hd__a21oi_2)
+        8   50.4992    0.2792    0.7183   13.7231 ^ u_gate_frame.u_respiratory._0807_/X (sky130_fd_sc_hd__and2b_4)
+        2    8.2211    0.1611    0.4453   14.1685 ^ u_gate_frame.u_respiratory._0815_/X (sky130_fd_sc_hd__and3_1)
+        1    2.5232    0.0872    0.1548   14.3232 v u_gate_frame.u_respiratory._0818_/Y (sky130_fd_sc_hd__xnor2_1)
+                       0.0872    0.0001   14.3233 v u_gate_frame.u_respiratory.gate[2]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)
+                                          14.3233   data arrival time
+                                13.3330   13.3330   clock clk (rise edge)
+                                 0.0000   13.3330   clock source latency
+        3   27.1196    0.1354    0.0962   13.4292 ^ clk (in)
+                       0.1384    0.0011   16.2450 ^ u_gate_frame.u_respiratory.gate[2]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                -0.4000   15.8450   clock uncertainty
+                                 0.2268   16.0717   clock reconvergence pessimism
+                                -0.6500   15.4217   library setup time
+                                          15.4217   data required time
+   -------------------------------------------------------------------------------------
+                                          15.4217   data required time
+                                         -14.3233   data arrival time
+   -------------------------------------------------------------------------------------
+                                           1.0984   slack (MET)
+
+The worst hold path at the fast corner runs from a lane input into the
+gated skid word of lane 0. The input delay counts from the tree's
+reference arrival (1.056 ns), and the skid word's clock arrives behind its
+gate at 1.199 ns:
+
+::
+
+   Startpoint: lane0_data[17] (input port clocked by clk)
+   Endpoint: u_intake0.skid_data[17]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        3   26.8469    0.0616    0.0409    0.0409 ^ clk (in)
+                       0.0531    0.0023    1.0560 ^ u_increment0.w_saturated$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_2)
+                                 0.0000    1.0560 v input external delay
+        1    3.1703    0.0179    0.0057    1.0617 v lane0_data[17] (in)
+        2   24.4402    0.0987    0.1085    1.1702 v port_lane0_data_17/X (sky130_fd_sc_hd__buf_1)
+                       0.0989    0.0030    1.1733 v u_intake0.skid_data[17]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                           1.1733   data arrival time
+                                 0.0000    0.0000   clock clk (rise edge)
+                                 0.0000    0.0000   clock source latency
+        3   26.8469    0.0616    0.0452    0.0452 ^ clk (in)
+                       0.0351    0.0006    1.1985 ^ u_intake0.skid_data[17]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                 0.0500    1.2485   clock uncertainty
+                                 0.0000    1.2485   clock reconvergence pessimism
+                                -0.1128    1.1357   library hold time
+                                           1.1357   data required time
+   -------------------------------------------------------------------------------------
+                                           1.1357   data required time
+                                          -1.1733   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0376   slack (MET)
