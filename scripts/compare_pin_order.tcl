@@ -10,48 +10,34 @@ if {[llength $argv] != 2} {
   exit 2
 }
 
+source [file join [file dirname [info script]] lef_abstract.tcl]
+
 # Edge, layer and place along the edge of each pin's first shape
 proc read_pins {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
-    error "$path: no SIZE"
-  }
+  lassign [read_abstract $path] width height shapes
   set pins {}
-  set pin ""
-  set layer ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-      set pin $name
-      set placed 0
-    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
-      if {!$placed} {
-        error "$path: pin $pin has no shape"
-      }
-      set pin ""
-    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
-      set layer $name
-    } elseif {$pin ne "" && !$placed && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
-      if {abs($y1 - $height) < 0.001} {
-        set edge north
-        set along [expr {($x0 + $x1) / 2.0}]
-      } elseif {abs($y0) < 0.001} {
-        set edge south
-        set along [expr {($x0 + $x1) / 2.0}]
-      } elseif {abs($x0) < 0.001} {
-        set edge west
-        set along [expr {($y0 + $y1) / 2.0}]
-      } elseif {abs($x1 - $width) < 0.001} {
-        set edge east
-        set along [expr {($y0 + $y1) / 2.0}]
-      } else {
-        set edge inside
-        set along 0
-      }
-      dict set pins $pin [list $edge $layer $along]
-      set placed 1
+  dict for {pin pin_shapes} $shapes {
+    if {[llength $pin_shapes] == 0} {
+      error "$path: pin $pin has no shape"
     }
+    lassign [lindex $pin_shapes 0] layer x0 y0 x1 y1
+    if {abs($y1 - $height) < 0.001} {
+      set edge north
+      set along [expr {($x0 + $x1) / 2.0}]
+    } elseif {abs($y0) < 0.001} {
+      set edge south
+      set along [expr {($x0 + $x1) / 2.0}]
+    } elseif {abs($x0) < 0.001} {
+      set edge west
+      set along [expr {($y0 + $y1) / 2.0}]
+    } elseif {abs($x1 - $width) < 0.001} {
+      set edge east
+      set along [expr {($y0 + $y1) / 2.0}]
+    } else {
+      set edge inside
+      set along 0
+    }
+    dict set pins $pin [list $edge $layer $along]
   }
   if {[dict size $pins] == 0} {
     error "$path: no pins"
