@@ -21,7 +21,7 @@ LOWPOWER_VARS = BUILD=$(LOWPOWER_DIR) RTL_DIR=$(LOWPOWER_SRC)/rtl SDC_FILE=eco/f
   FLOW_HOOKS="$(LOWPOWER_HOOKS)" CLOCK_SDC_DIR=eco
 LOWPOWER_HOOKS ?= lowpower/gates.tcl lowpower/tree.tcl
 
-.PHONY: lowpower-power-sources lowpower-views lowpower-xcheck-test lowpower-power-breakdown
+.PHONY: lowpower-power-sources lowpower-views lowpower-xcheck-test lowpower-gate-enables lowpower-power-breakdown
 
 # The revision keeps the derivative's grid, so its feed points must equal
 # the derivative's committed list
@@ -61,6 +61,13 @@ lowpower-xcheck-test: lowpower-src
 	  || { tail -5 $(LOWPOWER_XTEST_DIR)/xcheck.log; echo "lowpower-xcheck-test: FAIL the check failed, but not on the gate enables"; exit 1; }
 	@grep -E '^XGATES' $(LOWPOWER_XTEST_DIR)/xcheck.log | head -3
 	@echo "lowpower-xcheck-test: the check fails on unknown gate enables, as it must"
+
+# Worst enable slack of each group of clock gates, on sign-off's parasitics
+lowpower-gate-enables: $(SRAM_LEF) $(SRAM_LIB)
+	$(CHECK_ENV) ENABLES_DEF=$(LOWPOWER_FLOW_DIR)/6_final.def ENABLES_SDC=eco/func.sdc ENABLES_CHECK=max ENABLES_LIB=$(SLOW_LIB) \
+	  ENABLES_SPEF=$(LOWPOWER_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef openroad -no_init -exit scripts/gate_enables.tcl
+	$(CHECK_ENV) ENABLES_DEF=$(LOWPOWER_FLOW_DIR)/6_final.def ENABLES_SDC=eco/func.sdc ENABLES_CHECK=min ENABLES_LIB=$(FAST_LIB) \
+	  ENABLES_SPEF=$(LOWPOWER_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef openroad -no_init -exit scripts/gate_enables.tcl
 
 lowpower-power-breakdown:
 	python3 scripts/power_breakdown.py $(COMPACT_SIGNOFF_OUT) $(LOWPOWER_SIGNOFF_OUT)

@@ -182,6 +182,37 @@ What was not tried: placing each gate's flops together, which would make
 the gated branches shallow and is the fix we would take first for a
 further revision, and copies of a gate near each cluster of its flops.
 
+Enable timing
+-------------
+
+A gate's enable must arrive before the clock edge at the gate, which lies
+a gated branch ahead of its flops. On L10's extracted layout, with sign-off
+L-S1's parasitics, ``make lowpower-gate-enables`` (``scripts/gate_enables.tcl``)
+gives the worst enable slack of each group of gates, gathered here by kind. The queue entries, whose enables had the least slack
+in the plan (+1.79 ns at ``entry_set``), are read first, then stage R,
+which takes the head of the queue:
+
+=============================  ======  ================  ===============
+Gates                          Count   Setup at ss (ns)  Hold at ff (ns)
+=============================  ======  ================  ===============
+Queue entries                  64      +2.259            +0.504
+Increment stage R              4       +7.891            +0.646
+Increment stages M and W       8       +10.052           +0.472
+Increment history              8       +9.884            +0.460
+Macro port 0                   8       +5.572            +0.533
+Macro port 1                   8       +4.426            +0.400
+Streamer                       9       +4.891            +0.433
+Intake skid words              4       +2.998            +0.484
+Configuration and frame table  39      +3.529            +0.579
+Time-base counts               2       +1.354            +0.695
+Set manager                    5       +4.043            +0.600
+Frame ticks and units          2       +7.328            +0.659
+=============================  ======  ================  ===============
+
+The tightest enable is the time-base receiver's count compare, +1.354 ns,
+and the queue entries keep +2.259 ns. Every enable's hold is +0.400 ns or
+more at the fast corner, so no enable needed a repair of its own.
+
 Released layouts
 ----------------
 
