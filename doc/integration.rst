@@ -26,8 +26,9 @@ outline a quarter smaller (:doc:`plan`, "Compact derivative"). The
 low-power revision ``shg_lowpower`` (run L10) is the derivative with clock
 gates on its macro ports and on its register groups that seldom load, on
 the derivative's outline and pins (Low-power revision, below). Its release
-sign-off with the other five levels is still to be run; L-S1 is its own
-sign-off with the record of its figures.
+sign-off with the other five levels is still to be run. L-S1 is its own
+sign-off with the record of its figures, and L-S2 its own sign-off with
+the release bars.
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
@@ -44,8 +45,8 @@ Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S5, SIGNOFF
                                                                  PASS
 Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S2, SIGNOFF
              north edge                                          PASS
-Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S1, SIGNOFF
-                                                                 PASS (record)
+Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S2, SIGNOFF
+                                                                 PASS
 ===========  ==========================  =========  ===========  ==================
 
 The chip integrates the metal-only revision, because of the 75 MHz

@@ -320,8 +320,8 @@ derivative's 105.07 mW (run record *Low-power revision: where the
 derivative's power goes*). Its layout is run L10, with a clock trunk that
 gives the gates taps of their own and delays the early taps from the
 built tree (run record *Low-power revision: clock tree runs L1 to L10*).
-Its sign-off L-S1 with ``--record`` gave SIGNOFF PASS, and its own checks
-pass. The trunk and tree scripts that the released levels share take the
+Its sign-off L-S1 with ``--record`` gave SIGNOFF PASS, so did L-S2 with
+the release bars, and its own checks pass. The trunk and tree scripts that the released levels share take the
 new behaviour only behind ``CLOCK_GATE_TAPS`` and ``CLOCK_PIN_HEIGHTS``,
 and all five released layouts rebuilt byte for byte after the change.
 

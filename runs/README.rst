@@ -139,6 +139,7 @@ M-S6   M1      SIGNOFF PASS    none, with the release bars                   22:
 F-S5   FP4     SIGNOFF PASS    none, with the release bars                   25:30     n/a
 K-S2   C5      SIGNOFF PASS    none, with the release bars                   23:04     n/a
 L-S1   L10     SIGNOFF PASS    none; ``runs/signoff.csv`` written            22:47     n/a
+L-S2   L10     SIGNOFF PASS    none, with the release bars                   19:10     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -198,9 +199,10 @@ clock report on the routed layout. L2 was stopped at the tree stage, since
 its estimate already read 3.97 ns of insertion, and has no row. L7's
 final report was not kept, so its hold is the flow's last estimate. The
 figures come from the flow's final report and the global router's final
-congestion report. Run L10 is the revision's layout, and L-S1 its
-sign-off with ``--record`` (its time includes the make steps ahead of
-it). The power of L3, L7 and L10 is in :doc:`lowpower-power`.
+congestion report. Run L10 is the revision's layout, L-S1 its sign-off
+with ``--record`` at commit 8589df3 and L-S2 its sign-off with the
+release bars at commit 0d59fbe, on the same layout (their times include
+the make steps ahead of them). The power of L3, L7 and L10 is in :doc:`lowpower-power`.
 
 The synthesis size at each queue depth is recorded in
 :doc:`synthesis-size`, and the function checks of the metal-only revision
