@@ -829,9 +829,14 @@ Survivor 91 leaves ``u_timebase_rx.restart`` without a reset, whose first
 value after reset is overwritten before it is read. Survivor 104 inverts
 ``u_set0_bank2.read_held``, so the read gate closes with the access. The
 macro model reads only on a falling edge of its clock, so a select
-registered while the clock stands changes no output, and no bench can see
-it. It stays a survivor and a listed weakness, and the design review's
-row P1 covers the read port's held cycle by reasoning.
+registered while the clock stands changes no output, and no run of the
+bench can see it. A monitor bound into every SRAM wrapper, which fails when
+a port keeps a registered select after a cycle without one, caught the
+inverted held select in ``collisions`` in a plain simulation, but
+sign-off's mutant runs simulate the design flattened into one module, so a
+monitor bound to the wrapper has no instance there and was not kept. It
+stays a survivor and a listed weakness, and the design review's row P1
+covers the read port's held cycle by reasoning.
 
 ``make lowpower-rate`` gives 3.47, 3.58 and 3.76 increments per cycle at
 depths 6, 8 and 16. ``make lowpower-xcheck`` runs the four-state check with
