@@ -383,8 +383,10 @@ views: $(FINAL_GDS)
 # Sign-off of all six levels: the base's whole run and own checks, the ECO
 # revision's with its pin check, the metal-only revision's with its
 # comparison against the ECO revision, and the speed grade's, the
-# derivative's and the low-power revision's with their own checks. Between
-# layouts, signoff-quick times the layout and checks its limits alone.
+# derivative's and the low-power revision's with their own checks, then
+# the revision's power against the derivative's, which reads both levels'
+# sign-off reports. Between layouts, signoff-quick times the layout and
+# checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
@@ -405,6 +407,7 @@ signoff: $(FINAL_GDS) power-sources
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-own-checks || status=1; \
 	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower-power-breakdown || status=1; \
 	exit $$status
 
 # The four-state reset check and the rate at each queue depth. A script that

@@ -40,11 +40,14 @@ lowpower-views: compact-views lowpower-src
 	$(MAKE) --no-print-directory $(LOWPOWER_VARS) VIEW_SDC_DIR=eco views
 	tclsh scripts/compare_lef.tcl -shapes $(COMPACT_VIEWS_DIR)/$(TOP).lef $(LOWPOWER_VIEWS_DIR)/$(TOP).lef
 
-# The project's own checks of the revision: the derivative's, and the power
-# breakdown of the derivative and the revision side by side
+# The project's own checks of the revision: the derivative's, the feed
+# points, and the four-state check of every gate enable with its failing
+# case. The power breakdown reads the sign-off reports of the derivative
+# and of the revision, so ``make signoff`` runs it after the revision's
+# sign-off, not among these.
 LOWPOWER_OWN_CHECKS := lowpower-clock-report lowpower-scan-flush lowpower-check-floorplan lowpower-check-final \
   lowpower-pipeline-report lowpower-spare-report lowpower-power-sources lowpower-xcheck lowpower-phase-bench \
-  lowpower-rate lowpower-views lowpower-xcheck-test lowpower-power-breakdown
+  lowpower-rate lowpower-views lowpower-xcheck-test
 
 # The four-state check must fail on a copy whose SRAM wrappers never load
 # their held selects, so that every macro gate enable stays unknown
@@ -69,6 +72,8 @@ lowpower-gate-enables: $(SRAM_LEF) $(SRAM_LIB)
 	$(CHECK_ENV) ENABLES_DEF=$(LOWPOWER_FLOW_DIR)/6_final.def ENABLES_SDC=eco/func.sdc ENABLES_CHECK=min ENABLES_LIB=$(FAST_LIB) \
 	  ENABLES_SPEF=$(LOWPOWER_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef openroad -no_init -exit scripts/gate_enables.tcl
 
+# The power of the derivative and the revision side by side, by kind and
+# unit, from their sign-off reports; it fails while either is missing
 lowpower-power-breakdown:
 	python3 scripts/power_breakdown.py $(COMPACT_SIGNOFF_OUT) $(LOWPOWER_SIGNOFF_OUT)
 
