@@ -25,27 +25,26 @@ derivative ``shg_compact`` (run C5) the same RTL laid out at 75 MHz on an
 outline a quarter smaller (:doc:`plan`, "Compact derivative"). The
 low-power revision ``shg_lowpower`` (run L10) is the derivative with clock
 gates on its macro ports and on its register groups that seldom load, on
-the derivative's outline and pins (Low-power revision, below). Its release
-sign-off with the other five levels is still to be run. L-S1 is its own
-sign-off with the record of its figures, and L-S2 its own sign-off with
-the release bars.
+the derivative's outline and pins (Low-power revision, below). L-S1 is
+its own sign-off with the record of its figures, and L-S3 its sign-off in
+release 1.4's release run.
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S11, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S12, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E9, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E10, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S6, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S7, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S5, SIGNOFF
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S6, SIGNOFF
                                                                  PASS
-Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S2, SIGNOFF
+Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S3, SIGNOFF
              north edge                                          PASS
-Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S2, SIGNOFF
+Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S3, SIGNOFF
                                                                  PASS
 ===========  ==========================  =========  ===========  ==================
 
@@ -56,10 +55,11 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-All five levels passed the release run of release 1.3 (S11, E9, M-S6,
-F-S5 and K-S2), with the four released layouts rebuilt byte for byte, so
-no view of the released levels that the chip reads has changed since
-release 1.2.
+All six levels passed the release run of release 1.4 (S12, E10, M-S7,
+F-S6, K-S3 and L-S3), with the five released layouts rebuilt byte for
+byte, so no view of the released levels that the chip reads has changed
+since release 1.3, and none of the 75 MHz revisions' or the speed grade's
+since release 1.2.
 
 Outline and pins
 ----------------

@@ -140,6 +140,12 @@ F-S5   FP4     SIGNOFF PASS    none, with the release bars                   25:
 K-S2   C5      SIGNOFF PASS    none, with the release bars                   23:04     n/a
 L-S1   L10     SIGNOFF PASS    none; ``runs/signoff.csv`` written            22:47     n/a
 L-S2   L10     SIGNOFF PASS    none, with the release bars                   19:10     n/a
+S12    34      SIGNOFF PASS    none, with the release bars                   28:42     n/a
+E10    35      SIGNOFF PASS    none, with the release bars                   28:37     n/a
+M-S7   M1      SIGNOFF PASS    none, with the release bars                   28:59     n/a
+F-S6   FP4     SIGNOFF PASS    none, with the release bars                   31:35     n/a
+K-S3   C5      SIGNOFF PASS    none, with the release bars                   24:54     n/a
+L-S3   L10     SIGNOFF PASS    none, with the release bars                   25:23     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -153,7 +159,8 @@ there. K-S1 signs off the compact derivative ``shg_compact`` on run C5
 (its time includes the make steps ahead of it). S11, E9, M-S6, F-S5 and
 K-S2 are the release sign-off of :doc:`release-1.3`, from one ``make
 signoff`` on an empty build folder, timed from the creation of each
-sign-off folder to its report. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+sign-off folder to its report. S12, E10, M-S7, F-S6, K-S3 and L-S3 are
+the release sign-off of :doc:`release-1.4`, timed likewise. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
