@@ -136,3 +136,7 @@ The file system's use rose from 50,947 MB to at most 71,071 MB, 20.1 GB.
 The build folder ends at 18.9 GB, and the faults checks copied up to
 4.7 GB into ``/var/tmp`` for a few minutes. Give ``make signoff`` 25 GB of
 free disk.
+
+A dry run of ``.ci/run`` on commit ca7f0d0 (the order fix above and
+documents since b64d8c0), in a fresh clone with an empty ``HOME`` and a
+stripped environment, passed in 527 s (8 min 47 s) on a quiet machine.
