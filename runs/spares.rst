@@ -149,8 +149,8 @@ database copy also on the nand4 that lost ``dont_touch``. At a limit of
    FAIL spare_g18_nand4_1/A is open
    FAIL logic cells lie farther than 50 um from every group (largest 124.3 um)
 
-Destroying a spare or disconnecting its pin in laypnr stops with ODB-0362
-and ODB-0372 while it is ``dont_touch``, so the test clears the flag first.
+Destroying a spare or disconnecting its pin in the place-and-route tool
+stops with ODB-0362 and ODB-0372 while it is ``dont_touch``, so the test clears the flag first.
 
 The padding of ``conb_1``
 -------------------------

@@ -1,9 +1,9 @@
 # Spare cells of a layout: groups, ties, distances and utilization
 #
-# Run by laypnr (make spare-report, eco-spare-report) with SPARE_DB set to a
-# database, or with SPARE_DEF set to a DEF and the kit's LEF files in
-# TECH_LEF, CELL_LEF and SRAM_LEF. SPARE_LIMIT_UM is the largest distance
-# allowed from a logic cell to its nearest group (150 um unless set).
+# Run by the place-and-route tool (make spare-report, eco-spare-report) with
+# SPARE_DB set to a database, or with SPARE_DEF set to a DEF and the kit's
+# LEF files in TECH_LEF, CELL_LEF and SRAM_LEF. SPARE_LIMIT_UM is the largest
+# distance allowed from a logic cell to its nearest group (150 um unless set).
 #
 # Spares are found by name alone: spare_g<group>_<kind>_<index>, and the tie
 # cell spare_g<group>_tie with its nets spare_g<group>_tie_lo and _tie_hi.

@@ -1,7 +1,8 @@
 # A bad copy of the routed base for scripts/spare_report.tcl: group 17 loses
 # its first xor2, input A of group 18's nand4 is taken off its tie, and that
-# nand4 loses dont_touch. Run by laypnr with SPARE_DB, BAD_DEF and BAD_DB set
-# (make spare-test); the report must then fail on each copy.
+# nand4 loses dont_touch. Run by the place-and-route tool with SPARE_DB,
+# BAD_DEF and BAD_DB set (make spare-test); the report must then fail on each
+# copy.
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
