@@ -21,6 +21,9 @@ GATE_SIM_RUN = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
 # Settings that only laypnr takes
 PNR_HOOK = tools/laypnr_hook.tcl
 
+# The synthesis tool's closing note: cells, area and slack
+SYNTH_NOTE_PATTERN = FLOW-040
+
 # Messages that fail a run: a constraint that names nothing, and an
 # endpoint without a constraint
 SYNTH_FAIL_PATTERN = nothing is named|names nothing|be used here

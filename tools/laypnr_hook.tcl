@@ -41,3 +41,15 @@ proc route_first {nets} {
     set_net_routing -max_length $length [get_nets [$net getName]]
   }
 }
+
+# The metal-only change's new wire keeps to met1 and met2, away from the
+# clock trunk on met3 and met4
+proc keep_on_met1_met2 {nets} {
+  set_net_routing -layers met1-met2 $nets
+}
+
+# An iterator over the shapes of a net's wire, which OpenROAD's Tcl does not
+# offer: begin WIRE, then next SHAPE until it returns 0
+proc wire_shape_iterator {} {
+  return [odb::dbWireShapeItr]
+}
