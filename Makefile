@@ -129,7 +129,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	REPORT_DIR=$(SYNTH_DIR) STAGES_DIR=$(SYNTH_DIR)/stages NETLIST=$@ \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	$(call scan_log,$(SYNTH_DIR)/synth.log,$(SYNTH_FAIL_PATTERN),$@)
-	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+	@grep -E '$(SYNTH_NOTE_PATTERN)' $(SYNTH_DIR)/synth.log || true
 
 synth: $(NETLIST)
 

@@ -262,7 +262,7 @@ proc signal_copies {net} {
 
 # Distance from a point to the nearest wire or pin of a net
 set wire_shape [odb::dbShape]
-set wire_shapes [odb::dbWireShapeItr]
+set wire_shapes [wire_shape_iterator]
 proc net_distance {net point} {
   global wire_shape wire_shapes
   lassign $point x y

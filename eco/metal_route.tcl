@@ -8,6 +8,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $flow_dir/6_metal_patched.def
+source $::env(PNR_HOOK)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -30,7 +31,7 @@ set held {}
 set held_shapes 0
 
 set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
+set shapes [wire_shape_iterator]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changing [$net getName]]} {
     continue
@@ -64,7 +65,7 @@ puts "held nets: [llength $held], with $held_shapes shapes"
 # moved clock arrivals by up to 46 ps. The new wire therefore keeps to met1
 # and met2, and the wire that a net had stays where it was.
 set_routing_layers -signal met1-met4 -clock met1-met4
-set_net_routing -layers met1-met2 [get_nets $change_nets]
+keep_on_met1_met2 [get_nets $change_nets]
 global_route -critical_nets_percentage 0 -verbose
 
 # Spare cells at a fault of the route, for the next round of the choice
