@@ -89,7 +89,7 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: all synth floorplan place cts route final gds channel-count own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test function rate xcheck phase-bench model clean
+.PHONY: all synth floorplan place cts route final gds channel-count own-scripts scan-flush clock-report clock-report-test pipeline-report spare-report spare-reach spare-test check-final power-sources picture views signoff signoff-inputs base-signoff base-signoff-run signoff-quick check-floorplan equivalence early early-eco early-metal cts-trial ci test function rate xcheck phase-bench model clean
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -380,35 +380,60 @@ VIEW_SDC_DIR ?= constraints
 views: $(FINAL_GDS)
 	$(call write_views,$(FINAL_DB),$(VIEW_SDC_DIR),$(VIEWS_DIR),$(FINAL_GDS),$(FLOW_DIR)/6_final.v)
 
-# Sign-off of all six levels: the base's whole run and own checks, the ECO
-# revision's with its pin check, the metal-only revision's with its
-# comparison against the ECO revision, and the speed grade's, the
-# derivative's and the low-power revision's with their own checks, then
-# the revision's power against the derivative's, which reads both levels'
-# sign-off reports. Between layouts, signoff-quick times the layout and
-# checks its limits alone.
+# Sign-off of all six levels, in three parts. First every layout and the
+# project's own checks, one make at a time, so that each layout is built
+# with its pinned NUM_THREADS and none alongside another: the base's own
+# checks, the ECO revision's spare report and pin check, the metal-only
+# revision's comparison against the ECO revision, and the speed grade's,
+# the derivative's and the low-power revision's own checks, then what each
+# level's sign-off reads. Then the six whole sign-offs, SIGNOFF_JOBS at a
+# time, each on SIGNOFF_JOB_THREADS cores, the longest first; a sign-off
+# builds nothing. Last the revision's power against the derivative's,
+# which reads both levels' sign-off reports. SIGNOFF_JOBS=1 runs the
+# sign-offs one after another. Between layouts, signoff-quick times the
+# layout and checks its limits alone.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # Every level is signed off against the release bars, with nothing open
 SIGNOFF_ARGS ?= --release
+# Sign-offs side by side, and the cores of each: three on five cores fill
+# the machine's fifteen; most of a sign-off's time is the kit's design rule
+# deck, which runs on two
+SIGNOFF_JOBS ?= 3
+SIGNOFF_JOB_THREADS ?= 5
+SIGNOFF_RUNS := fast-signoff-run metal-signoff-run base-signoff-run eco-signoff-run lowpower-signoff-run \
+  compact-signoff-run
 QUICK_OUT := $(BUILD)/signoff-quick
 OWN_CHECKS := clock-report clock-report-test scan-flush check-floorplan check-final pipeline-report spare-report
 signoff: $(FINAL_GDS) power-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-spare-report || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
-	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-own-checks || status=1; \
-	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-inputs || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RUNS) \
+	  SIGNOFF_THREADS=$(SIGNOFF_JOB_THREADS) || status=1; \
 	$(MAKE) --no-print-directory lowpower-power-breakdown || status=1; \
 	exit $$status
+
+# What the levels' sign-offs read, built one after another
+signoff-inputs: $(FINAL_GDS) power-sources eco metal range-synth fast-gds compact-gds compact-power-sources \
+  lowpower-gds lowpower-power-sources
+
+# One whole sign-off of a level, with nothing built first: make signoff runs
+# these side by side, and each level's X-signoff target builds the level
+# and then runs one alone, under a lock that keeps a second one off the
+# machine
+SIGNOFF_THREADS ?= $(NUM_THREADS)
+base-signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+base-signoff: $(FINAL_GDS) power-sources
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory base-signoff-run
 
 # The four-state reset check and the rate at each queue depth. A script that
 # is missing or fails fails the target.

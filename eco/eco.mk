@@ -14,7 +14,7 @@ ECO_LEF := $(ECO_VIEWS_DIR)/$(TOP).lef
 ECO_SIGNOFF_CONFIG := signoff/shg_eco.toml
 SIGNOFF_LOCK := $(abspath $(BUILD))/.signoff-lock
 
-.PHONY: eco eco-start-spefs eco-views eco-check eco-clock-report eco-spare-report eco-scan-flush eco-signoff eco-signoff-quick eco-picture
+.PHONY: eco eco-start-spefs eco-views eco-check eco-clock-report eco-spare-report eco-scan-flush eco-signoff eco-signoff-run eco-signoff-quick eco-picture
 
 # Parasitics of the routed base at each corner, extracted as sign-off
 # extracts them, for every ECO that starts from it
@@ -92,11 +92,15 @@ eco-check: eco-views views eco-clock-report eco-scan-flush
 	[ -s $(ECO_REPORT_DIR)/6_eco_port_cells.txt ] || { echo "FAIL no port cells in $(ECO_REPORT_DIR)/6_eco_port_cells.txt"; status=1; }; \
 	exit $$status
 
-# Sign-off of the ECO, one whole run on the machine at a time
+# Sign-off of the ECO: one whole run alone after its build and pin check,
+# or as one of make signoff's runs side by side
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 ECO_QUICK_OUT := $(BUILD)/signoff/eco-quick
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
 eco-signoff: eco eco-check $(FINAL_GDS)
-	flock $(SIGNOFF_LOCK) signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory eco-signoff-run
 
 eco-signoff-quick: eco $(FINAL_GDS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only slack,electrical,frozen,goals --out $(ECO_QUICK_OUT)

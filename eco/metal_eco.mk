@@ -14,7 +14,7 @@ METAL_ROUNDS := 8
 PYTHON_EXE ?= python3
 
 .PHONY: metal metal-check metal-spares metal-wiring metal-xor metal-clock-report metal-hold metal-views metal-picture \
-  metal-scan-flush metal-own-checks metal-signoff metal-signoff-quick
+  metal-scan-flush metal-own-checks metal-signoff metal-signoff-run metal-signoff-quick
 
 METAL_INPUTS = $(KIT_FILES) $(ECO_DB) eco/metal_eco.tcl eco/metal_route.tcl eco/metal_splice.tcl eco/metal_timing.tcl \
   eco/metal_finish.tcl eco/func.sdc eco/shift.sdc constraints/shg.sdc flow/setup.tcl scripts/layout_parasitics.tcl \
@@ -132,11 +132,15 @@ metal-own-checks:
 	  $(MAKE) --no-print-directory $$check RANGE_LAYOUT_NETLIST=$(METAL_DIR)/6_metal.v || { echo "metal-own-checks: $$check failed"; status=1; }; \
 	done; exit $$status
 
-# Sign-off: the quick checks between layouts, and one whole run at a time
+# Sign-off: the quick checks between layouts, one whole run alone after
+# the build, or one of make signoff's runs side by side
 METAL_QUICK_OUT := $(BUILD)/signoff/metal-quick
 METAL_SIGNOFF_OUT := $(BUILD)/signoff/metal
 metal-signoff-quick: $(METAL_GDS) range-synth
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) --only slack,electrical,frozen --out $(METAL_QUICK_OUT)
 
+metal-signoff-run:
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
 metal-signoff: $(METAL_GDS) range-synth
-	flock $(SIGNOFF_LOCK) signoff run $(METAL_SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory metal-signoff-run

@@ -7,7 +7,7 @@
 
 define level_rules
 .PHONY: $(1)-src $(1)-early $(1)-function $(1)-ci $(1)-own-checks $(1)-xcheck $(1)-rate $(1)-phase-bench \
-  $(1)-signoff-quick $(1)-signoff $(1)-picture
+  $(1)-signoff-quick $(1)-signoff $(1)-signoff-run $(1)-picture
 
 $(2)_PATCHED := $$($(2)_DIR)/patched
 $(1)-src:
@@ -45,14 +45,18 @@ $(1)-rate: $(1)-src
 $(1)-phase-bench: $(1)-src
 	$$(MAKE) --no-print-directory phase-bench PHASE_RTL=$$($(2)_SRC)/rtl/shg_trigger_phase.sv PHASE_DIR=$$($(2)_DIR)/tb/phase
 
-# Sign-off: the quick checks between layouts, and one whole run at a time
+# Sign-off: the quick checks between layouts, one whole run alone after
+# the build, or one of make signoff's runs side by side
 $(2)_QUICK_OUT := $$(BUILD)/signoff/$(1)-quick
 $(2)_SIGNOFF_OUT := $$(BUILD)/signoff/$(1)
 $(1)-signoff-quick: $(1)-gds
 	signoff run $$($(2)_CONFIG) -j $$(NUM_THREADS) --only slack,electrical --out $$($(2)_QUICK_OUT)
 
+$(1)-signoff-run:
+	signoff run $$($(2)_CONFIG) -j $$(SIGNOFF_THREADS) --out $$($(2)_SIGNOFF_OUT) $$(SIGNOFF_ARGS)
+
 $(1)-signoff: $(1)-gds $$($(2)_SIGNOFF_NEEDS)
-	flock $$(SIGNOFF_LOCK) signoff run $$($(2)_CONFIG) -j $$(NUM_THREADS) --out $$($(2)_SIGNOFF_OUT) $$(SIGNOFF_ARGS)
+	flock $$(SIGNOFF_LOCK) $$(MAKE) --no-print-directory $(1)-signoff-run
 
 $(1)-picture: $(1)-src
 	$$(MAKE) --no-print-directory $$($(2)_VARS) PICTURE=doc/layout_$(1).png picture
