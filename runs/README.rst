@@ -146,6 +146,12 @@ M-S7   M1      SIGNOFF PASS    none, with the release bars                   28:
 F-S6   FP4     SIGNOFF PASS    none, with the release bars                   31:35     n/a
 K-S3   C5      SIGNOFF PASS    none, with the release bars                   24:54     n/a
 L-S3   L10     SIGNOFF PASS    none, with the release bars                   25:23     n/a
+S13    34      SIGNOFF PASS    none, with the release bars                   33:31     n/a
+E11    35      SIGNOFF PASS    none, with the release bars                   30:59     n/a
+M-S8   M1      SIGNOFF PASS    none, with the release bars                   30:24     n/a
+F-S7   FP4     SIGNOFF PASS    none, with the release bars                   36:43     n/a
+K-S4   C5      SIGNOFF PASS    none, with the release bars                   33:15     n/a
+L-S4   L10     SIGNOFF PASS    none, with the release bars                   36:44     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -160,7 +166,9 @@ there. K-S1 signs off the compact derivative ``shg_compact`` on run C5
 K-S2 are the release sign-off of :doc:`release-1.3`, from one ``make
 signoff`` on an empty build folder, timed from the creation of each
 sign-off folder to its report. S12, E10, M-S7, F-S6, K-S3 and L-S3 are
-the release sign-off of :doc:`release-1.4`, timed likewise. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+the release sign-off of :doc:`release-1.4`, timed likewise. S13, E11,
+M-S8, F-S7, K-S4 and L-S4 are the release sign-off of
+:doc:`release-1.4.1`, timed likewise, three at a time on 5 cores each. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
