@@ -26,25 +26,25 @@ outline a quarter smaller (:doc:`plan`, "Compact derivative"). The
 low-power revision ``shg_lowpower`` (run L10) is the derivative with clock
 gates on its macro ports and on its register groups that seldom load, on
 the derivative's outline and pins (Low-power revision, below). L-S1 is
-its own sign-off with the record of its figures, and L-S3 its sign-off in
-release 1.4's release run.
+its own sign-off with the record of its figures, and L-S4 its sign-off in
+release 1.4.1's release run.
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S12, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S13, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E10, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E11, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S7, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S8, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S6, SIGNOFF
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S7, SIGNOFF
                                                                  PASS
-Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S3, SIGNOFF
+Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S4, SIGNOFF
              north edge                                          PASS
-Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S3, SIGNOFF
+Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S4, SIGNOFF
                                                                  PASS
 ===========  ==========================  =========  ===========  ==================
 
@@ -55,11 +55,11 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-All six levels passed the release run of release 1.4 (S12, E10, M-S7,
-F-S6, K-S3 and L-S3), with the five released layouts rebuilt byte for
-byte, so no view of the released levels that the chip reads has changed
-since release 1.3, and none of the 75 MHz revisions' or the speed grade's
-since release 1.2.
+All six levels passed the release run of release 1.4.1 (S13, E11, M-S8,
+F-S7, K-S4 and L-S4), with all six layouts rebuilt byte for byte as
+release 1.4's, so no view that the chip reads has changed since release
+1.4, none of the released levels' since release 1.3, and none of the
+75 MHz revisions' or the speed grade's since release 1.2.
 
 Outline and pins
 ----------------

@@ -1,5 +1,14 @@
-SHG release 1.4
-===============
+SHG release 1.4.1
+=================
+
+Release 1.4.1 tidies release 1.4's hand-off and changes no RTL,
+constraint, flow setting or layout: every level's final DEF is release
+1.4's byte for byte. The place-and-route tool's own commands that the
+metal-only revision's route used now sit in the tool's hook file, ``make
+signoff`` builds every layout one at a time and then runs the six whole
+sign-offs side by side (Release 1.4.1, below), and the README is a short
+page whose detail is kept here and in the integration notes.
+
 
 Release 1.4 adds a sixth level to the five of release 1.3: the low-power
 revision ``shg_lowpower`` of the compact derivative, which draws 82.71 mW
@@ -52,12 +61,13 @@ them. The metal-only revision uses 77 of them. The speed grade's own layout
 carries 66 groups, 924 cells, none of them used.
 
 ``make signoff`` signs off all six levels, each with its own checks.
-Release 1.4's release run, at commit b64d8c0 on an empty build folder
-(run record *Release 1.4 sign-off*), rebuilt the five released layouts
-byte for byte and the low-power revision's run L10, and gave SIGNOFF PASS
-with the release bars for each (S12, E10, M-S7, F-S6, K-S3 and L-S3). The
-released levels' figures are those of release 1.3, and the revision's
-those of L-S1. Release 1.2.1 had changed the testbench's watchdogs and
+Release 1.4.1's release run, at commit 874530e on an empty build folder
+(run record *Release 1.4.1 sign-off*), rebuilt all six layouts byte for
+byte as release 1.4's, and gave SIGNOFF PASS with the release bars for
+each (S13, E11, M-S8, F-S7, K-S4 and L-S4), with every figure of release
+1.4's run (S12, E10, M-S7, F-S6, K-S3 and L-S3, run record *Release 1.4
+sign-off*). The released levels' figures are those of release 1.3, and
+the revision's those of L-S1. Release 1.2.1 had changed the testbench's watchdogs and
 added two faults to the sign-off (a stopped time base and a stalled
 readout), which the derivative's and the revision's sign-offs plant too.
 
@@ -66,6 +76,265 @@ constraints and counts the macro clock pins by name, with a failing case
 (``make clock-report-test``), and corrects what the speed grade's notes
 said of its clock estimate after the tree (run record *Speed grade: wire
 figures and correlation*).
+
+Targets and results in full
+---------------------------
+
+The figures below come from release 1.4.1's release run at commit
+874530e (run record *Release 1.4.1 sign-off*): sign-off's from S13, E11,
+M-S8, F-S7, K-S4 and L-S4, and the clock figures, utilization, rates and
+pin checks from the own checks of the same run. Each equals release 1.4's
+(S12, E10, M-S7, F-S6, K-S3 and L-S3) on the same six layouts, and the
+sources named below the table, where the figures were first measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 12 12 12 12
+
+   * - Target
+     - Limit
+     - Base
+     - ECO
+     - Metal-only
+     - Speed grade
+     - Derivative
+     - Low-power
+   * - Core clock at ss, 1.60 V, 100 C
+     - 13.333 ns, 0.4 ns setup and 0.05 ns hold uncertainty
+     - setup +1.226 ns, hold +0.107 ns (fast corner)
+     - setup +0.870 ns, hold +0.108 ns (fast corner)
+     - setup +0.864 ns, hold +0.109 ns (fast corner)
+     - 10.0 ns: setup +0.766 ns, hold +0.133 ns (fast corner)
+     - setup +1.052 ns, hold +0.110 ns (fast corner)
+     - setup +1.098 ns, hold +0.038 ns (fast corner)
+   * - Time-base clock
+     - 100 ns, asynchronous
+     - crossings checked
+     - crossings checked
+     - crossings checked
+     - crossings checked
+     - crossings checked
+     - crossings checked
+   * - Lane input delay
+     - 4.7 ns base, 6.9 ns ECO, 5.2 ns speed grade
+     - met
+     - met
+     - met
+     - met, +1.337 ns
+     - 6.9 ns: met, +2.256 ns
+     - 6.9 ns: met, +2.770 ns
+   * - Readout output delay
+     - 4.7 ns base, 6.9 ns ECO, 5.2 ns speed grade
+     - met, +3.163 ns
+     - met, +1.149 ns
+     - met, +1.152 ns
+     - met, +1.221 ns
+     - 6.9 ns: met, +1.908 ns
+     - 6.9 ns: met, +1.848 ns
+   * - Clock insertion delay
+     - 3.5 ns
+     - 3.005 ns slow, 1.150 ns fast
+     - 3.000 ns slow, 1.148 ns fast
+     - 2.999 ns slow, 1.148 ns fast
+     - 2.999 ns slow, 1.144 ns fast
+     - 3.138 ns slow, 1.199 ns fast
+     - 3.494 ns slow, 1.328 ns fast
+   * - Clock skew, macro pins included
+     - 0.6 ns
+     - 0.394 ns slow, 0.156 ns fast
+     - 0.379 ns slow, 0.151 ns fast
+     - 0.377 ns slow, 0.150 ns fast
+     - 0.385 ns slow, 0.144 ns fast
+     - 0.479 ns slow, 0.182 ns fast
+     - 0.523 ns slow, 0.227 ns fast
+   * - Port registers from the mean arrival
+     - 0.5 ns
+     - 0.062 ns slow, 0.022 ns fast
+     - 0.060 ns slow, 0.021 ns fast
+     - 0.061 ns slow, 0.022 ns fast
+     - 0.229 ns slow, 0.080 ns fast
+     - 0.295 ns slow, 0.106 ns fast
+     - 0.181 ns slow, 0.078 ns fast
+   * - Die area
+     - 5,540,000 to 5,570,000 um2
+     - 5,554,164 um2
+     - 5,554,164 um2
+     - 5,554,164 um2
+     - 5,554,164 um2
+     - 4,100,000 to 4,200,000 um2: 4,180,354 um2
+     - 4,180,354 um2
+   * - Starting utilization
+     - 45%
+     - 45.00% at the floorplan, 47.10% routed (46.91% without spares)
+     - 47.13% routed (46.94% without spares)
+     - as the ECO
+     - 45.00% at the floorplan, 47.26% routed (47.10% without spares)
+     - 60%: 60.00% at the floorplan, 62.29% routed (62.07% without spares)
+     - 60%: 60.48% at the floorplan, 62.29% routed (62.03% without spares)
+   * - Static IR drop per rail
+     - 3%, at 6 mW per macro (8 mW for the speed grade)
+     - 0.18% VPWR, 0.14% VGND
+     - 0.18% VPWR, 0.14% VGND
+     - 0.18% VPWR, 0.14% VGND
+     - 0.25% VPWR, 0.19% VGND
+     - 0.19% VPWR, 0.17% VGND
+     - 0.19% VPWR, 0.10% VGND
+   * - Sustained rate, sinogram workload
+     - 3 increments per cycle
+     - 3.78 at queue depth 16 (3.48 at 6, 3.59 at 8)
+     - same RTL
+     - 3.76 at 16 (3.47 at 6, 3.58 at 8), patched RTL and bench
+     - 3.76 at 16 (3.47 at 6, 3.58 at 8), at 10 ns
+     - 3.76 at 16 (3.47 at 6, 3.58 at 8), patched RTL and bench
+     - 3.76 at 16 (3.47 at 6, 3.58 at 8), gated RTL and bench
+   * - ECO disturbance
+     - 2,000 cells
+     - n/a
+     - 216 (181 added, 35 moved)
+     - none added, removed, resized or moved; 77 spares used, 160 nets routed
+     - n/a, a new layout
+     - n/a, a new layout
+     - n/a, a new layout
+   * - Size
+     - 33,000 cells, twice the planned 16,500
+     - 16,444 synthesized, plus 1,022 spares (4.84% of the placed cells)
+     - same netlist plus 181 cells
+     - 16,673 in the patched RTL's synthesis
+     - 16,916 synthesized at 10 ns, plus 924 spares
+     - 16,441 synthesized, plus 910 spares
+     - 15,458 synthesized, plus 1,078 spares
+   * - Power, workload at tt
+     - none
+     - 104.2 mW
+     - 104.2 mW
+     - 104.3 mW
+     - 140.05 mW
+     - 105.07 mW
+     - 85.0 mW: 82.71 mW
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean, no global route overflow
+     - clean, no global route overflow
+
+
+The clock figures come from ``scripts/clock_report.tcl``, the utilization
+from the floorplan's report and the spare report, the rates at depths 6
+and 8 from ``scripts/queue_depth.sh``, the check that no lane pin, ``clk``
+or ``rst_n`` moved in the ECO from ``scripts/check_pins.tcl``, and the
+metal-only revision's comparison with the ECO revision from ``make
+metal-check``, the speed grade's abstract against the ECO revision's
+from ``make fast-views``, and the derivative's pin order against the ECO
+revision's from ``make compact-views``. The derivative's figures come from
+its sign-off K-S1 and own checks on run C5, and its rates from ``make
+compact-rate``. The low-power revision's come from its sign-off L-S1 and
+own checks on run L10 (``make lowpower-own-checks``), its lane input slack
+from the pipeline report, its rates from ``make lowpower-rate``, and the
+comparison of its power with the derivative's by kind and unit from
+``make lowpower-power-breakdown``. Sign-off measured the rest. The block is flat, so
+sign-off's timing is already flat timing across the whole design.
+
+Every unit of the plan is built at full size. The first synthesis gave
+16,138 cells at ``QUEUE_DEPTH`` 16, so the specification's planned size is
+about 16,500 cells, where a first estimate had said 36,000. Nothing was
+added to reach a size and nothing was cut (run record *Synthesis size and queue depth*).
+The spares are placed after synthesis and serve later changes of logic
+(specification, Spare cells). Every logic cell lies within 124.3 um of a
+group, 86.0 um at the 95th percentile.
+
+Levels
+------
+
+What each level and the project's checks close, with their records:
+
+* The specification, the interface tables and the design review
+  (``doc/``), the Murphi models of the set handover and the bank loop, the
+  reference model, the RTL, the self-checking testbench, and a unit bench
+  of the gate phase at heart and breath intervals up to and past the 26-bit
+  tick count.
+* The flow from RTL to a merged GDS on the frozen outline of 607 rows of
+  7,174 sites, with scan chains, spare groups placed after global
+  placement, a designed clock trunk, routing on met1 to met4 and fill.
+  Equivalence of the placed netlist with the RTL is proved with every x of
+  the reference free. The flow's final report and the ECO scripts time
+  with parasitics extracted as sign-off extracts them, and agree with
+  sign-off within a few ps (run record *Run 33: the flow's final slack against
+  sign-off's*).
+* The ECO revision, a script on the base's routed database
+  (``eco/eco.tcl``, run by ``make eco``), whose frozen check excepts the
+  moved port buffers by the pattern ``port_readout*``.
+* The metal-only revision (``make metal``): the same-index rule mapped onto
+  spares, only the change's nets routed with every other net held, no cell
+  added, removed, resized or moved, and the clock and supply wiring equal
+  net by net. Its patched RTL keeps the layout's registers exactly, and
+  its bench checks the new pairs in the ``config`` run on every lane.
+* The release sign-off of all six levels (``make signoff``, S13, E11,
+  M-S8, F-S7, K-S4 and L-S4 in release 1.4.1's run), with the
+  crossings fault caught and, at 13.333 ns and at 10 ns, a stopped time
+  base and a stalled readout each ended by the affected run's watchdog, and
+  the project's own checks: clock report, scan
+  shift of all nine chains, floorplan checks, pipeline report, spare
+  report, four-state reset check, the rate at each queue depth, the pin
+  check of the abstracts, and the metal-only revision's comparison with
+  the ECO revision.
+* The hand-off views of all six levels and the integration notes.
+* The speed grade ``shg_fast`` (``fast/``): the released layouts timed at
+  10 ns endpoint group by endpoint group (run record *Speed grade: the
+  released layouts at 10 ns*), which showed that synthesis at 10 ns closes
+  the paths that the plan expected to need RTL work, so the RTL is the
+  metal-only revision's. Its flow is the base's with the ECO revision's
+  pins, signal wire figures measured on the extracted layout for the placed
+  timing, route repair on propagated clocks, and one delay stage fewer in
+  the clock trunk; the flow's final slack agrees with sign-off's within
+  2 ps. Its own checks, views and abstract comparison pass, and CI runs its
+  flow through placement with the floorplan check, equivalence and the
+  early sign-off. It is signed off with its bench, gate-level runs,
+  coverage and mutants at 10 ns (F-S4, and F-S5 in release 1.3).
+* The testbench's watchdogs: a run that waits on the time base counts its
+  limit in time-base periods of simulated time, and a run that waits on
+  core work in core cycles, so no limit moves with the core period
+  (verification record, "Watchdogs").
+* The compact derivative ``shg_compact`` (``compact/``): the outline at
+  60% and 2.2:1, channels and bands sized from the nets that cross them on
+  the routed base (``make channel-count``, which fails on the 2.0:1
+  outline), macro rows and a clock trunk of its own, and global routing
+  with no overflow (run record *Compact derivative: floorplan runs*). Its
+  own checks, views and pin-order comparison pass, CI runs its flow
+  through placement with the floorplan check, equivalence and the early
+  sign-off, and it is signed off with its bench, gate-level runs, coverage
+  and mutants (K-S1, and K-S2 with the release bars). The floorplan stage, its check and the tree stage
+  take the derivative's scripts and settings from variables whose defaults
+  rebuild the four released layouts byte for byte, and the floorplan
+  check fails on the base's floorplan held to the derivative's outline.
+* The clock report of each level reads that level's own mode constraints,
+  and counts the macro clock pins by the macro's pin names, so a macro
+  clock pin left off the tree fails it (``make clock-report-test``).
+* The placed clock estimate with the speed grade's wire figures reads
+  2.454 ns at ss on run FP4's tree stage against 2.903 ns with the flow's
+  setting, because any ``set_wire_rc`` after the extraction rules ends
+  them for the clock wires too, which then take met4's figures. The
+  script and the speed grade's hook now say so (run record *Speed grade:
+  wire figures and correlation*).
+* CI runs the landing checks as independent jobs, four at a time.
+* The low-power revision ``shg_lowpower`` (``lowpower/``): the measured
+  power of the derivative by kind and unit and the select counts of every
+  macro port (run record *Low-power revision: where the derivative's power
+  goes*), 161 clock gates, each macro port held open for the cycle after
+  its select, a clock trunk with gates taps and a balancing step after the
+  tree, 82.71 mW on the workload (goal 85.0 mW), its own checks, views and
+  abstract comparison, a planted fault without the held cycle caught by
+  the ``collisions`` run, its sign-off L-S1 with ``--record``, and L-S3 in
+  the release run. CI runs
+  its flow through placement with the floorplan check, equivalence and the
+  early sign-off. The trunk and tree scripts take the gates' taps and the
+  pin heights from ``CLOCK_GATE_TAPS`` and ``CLOCK_PIN_HEIGHTS``, whose
+  defaults rebuild the five released layouts byte for byte.
+* The level rules of the speed grade, the derivative and the low-power
+  revision are shared in ``flow/level.mk``, and the specification's
+  channel table gives the fills measured on the derivative's own layout.
 
 Speed grade
 -----------
@@ -228,6 +497,105 @@ they follow the wiring behind each pin, which is new. The integration
 notes (*SHG integration notes*) give the pins, power, clocks, port timing,
 test access and what the block leaves to the chip.
 
+Make targets
+------------
+
+============================  =====================================================
+Command                       What it does
+============================  =====================================================
+``make test``                 The landing checks, run by CI as independent jobs,
+                              four at a time: sign-off's function checks of the
+                              base and of the metal-only revision's patched
+                              sources, the rate at each queue depth, the
+                              four-state reset check, the phase unit bench, and
+                              the flow through global placement with its
+                              floorplan check, equivalence and the early sign-off
+                              of every level, the speed grade's, the
+                              derivative's and the low-power revision's
+                              included (10 minutes 3 s in a dry run of commit
+                              874530e in a fresh clone with an empty
+                              ``HOME``, 8 minutes 47 s on commit ca7f0d0). Their function checks run in their
+                              sign-offs in ``make signoff``, and in ``make
+                              fast-function``, ``make compact-function`` and
+                              ``make lowpower-function``
+``make phase-bench``          The gate phase unit alone at heart and breath
+                              intervals, in about 45 s
+``make gds``                  Synthesis to the merged GDS in ``build/flow``
+``make pipeline-report``      Each bank's loop and each lane's port paths on the
+                              final layout, with the distance of their cells
+                              from their column and pin slot
+``make spare-report``         The spare groups of the final layout: their mix,
+                              ties and ``dont_touch``, each logic cell's distance
+                              to its nearest group (150 um at most), and the
+                              utilization with and without them
+                              (``eco-spare-report`` for the ECO)
+``make spare-reach``          The reach of each spare kind at the slow corner
+``make signoff``              Every layout and the project's own checks one
+                              make at a time, then the release sign-off of all
+                              six levels three at a time, then the low-power
+                              revision's power breakdown (time, memory and
+                              disk in the run record *Release 1.4.1 sign-off*)
+``make channel-count``        The nets across each macro channel and band of a
+                              routed layout (``CHANNEL_DEF``), and with
+                              ``CHANNEL_PLAN`` their fill at a new outline's
+                              widths, which fails over 70%
+``make clock-report-test``    The clock report on a copy of the final layout
+                              with one macro clock pin off the tree, which must
+                              fail
+``make eco``                  The ECO on the base's routed database, in
+                              ``build/eco``
+``make eco-signoff``          The ECO's whole sign-off
+``make views``                The hand-off views of the base, in ``build/views``
+``make eco-views``            The hand-off views of the ECO, in
+                              ``build/eco/views``
+``make metal``                The metal-only revision on the ECO's routed
+                              database, in ``build/metal``
+``make metal-check``          Its own checks against the ECO: spares, wiring,
+                              GDS XOR, clock figures and hold
+``make metal-views``          Its hand-off views, in ``build/metal/views``
+``make metal-signoff``        Its whole sign-off, one run on the machine at a
+                              time
+``make range-function``       Sign-off's function checks on the patched sources
+                              (``range-rate``, ``range-xcheck`` and
+                              ``range-registers`` for the rates, the reset check
+                              and the registers against the layout)
+``make fast-gds``             The speed grade from its sources to the merged GDS,
+                              in ``build/fast/flow`` (``fast-place``,
+                              ``fast-final`` and the other stages likewise)
+``make fast-own-checks``      The speed grade's own checks: clock report, scan
+                              shift, floorplan checks, pipeline and spare
+                              reports, feed points, reset check, phase unit,
+                              rates and views with the abstract comparison
+``make fast-signoff``         Its whole sign-off
+``make fast-function``        Sign-off's function checks on its sources, at 10 ns
+``make compact-gds``          The compact derivative from its sources to the
+                              merged GDS, in ``build/compact/flow``
+``make compact-own-checks``   Its own checks: those of the speed grade, the pin
+                              order against the ECO revision's, and the floorplan
+                              check's failing case
+``make compact-signoff``      Its whole sign-off
+``make lowpower-gds``         The low-power revision from its gated sources to the
+                              merged GDS, in ``build/lowpower/flow``
+``make lowpower-own-checks``  Its own checks: those of the derivative, the
+                              abstract against the derivative's, and the
+                              four-state check of every gate enable and macro
+                              select
+``make lowpower-signoff``     Its whole sign-off. After it, ``make
+                              lowpower-power-breakdown`` gives its power against
+                              the derivative's by kind and unit from both
+                              levels' sign-off reports
+``make model``                The Murphi models, outside CI (Debian package
+                              ``rumur``)
+============================  =====================================================
+
+``make base-signoff``, ``make eco-signoff``, ``make metal-signoff`` and
+the other levels' ``X-signoff`` build their level and then run its whole
+sign-off alone, under a lock that keeps a second whole sign-off off the
+machine. ``make signoff`` runs the same sign-offs through the
+``X-signoff-run`` targets, which build nothing, ``SIGNOFF_JOBS`` at a time
+(3 unless set) on ``SIGNOFF_JOB_THREADS`` cores each (5 unless set), once
+every layout and own check is done.
+
 Known limits
 ------------
 
@@ -243,6 +611,8 @@ The derivative:
 * The clock trunk's delay stages were set from the routed arrivals of run
   C4's placement. A new placement of the derivative must be judged again
   on its routed clock figures.
+* Its port stages are placed freely, as in every released level. No
+  routed trial tree with the port stages at their pins was run.
 * Its channels were sized from the nets of the released base. On its own
   routed layout the channel count reads up to 74% in the channel between
   columns 0 and 1 beside set 0 and 72% in the middle channel, above the
@@ -270,6 +640,13 @@ The speed grade:
   100 um within the slew limit. The four flops have 2.91 to 4.75 ns of
   setup slack at 10 ns for those legs (*SHG integration notes*, "Speed
   grade").
+* Its route repair after the tree sees clock arrivals about 0.45 ns
+  earlier at ss than the extraction rules give, because its hook sets the
+  signal wire figures after the rules, and any ``set_wire_rc`` after the
+  rules ends them for the clock wires too (run record *Speed grade: wire
+  figures and correlation*). Keeping the rules for the clock wires needs a
+  clock figure per layer or a setting of the router's own. The layout is
+  signed off as it is.
 * The testbench's watchdogs set in time-base periods hold for a core
   period of 13.333 ns or less. A slower grade would need them checked
   again, since the core work of those runs would take longer.
@@ -299,7 +676,8 @@ Release 1.1's limits, which still hold:
 * The placed clock report reads about 0.6 ns early against the routed and
   extracted figure, because the routed clock wires carry about twice the
   capacitance per micron that it assumes. A new placement must therefore
-  be judged on the routed figure.
+  be judged on the routed figure. The flow's own tree-stage estimate, on
+  the extraction rules, comes within 0.14 ns.
 * Three mutants of sign-off's default draw survive, and one of its second
   draw, in all three revisions. The verification record gives the reason
   for each.
@@ -335,7 +713,8 @@ the release run rebuilt all five released layouts byte for byte.
 In the release run the revision's power breakdown failed, because ``make
 signoff`` ran it before the revision's sign-off, whose report it reads.
 It now runs after it (commit b43e763), and passed on the release run's
-build folder; the whole ``make signoff`` was not repeated with that order.
+build folder. Release 1.4.1's release run ran the whole ``make signoff``
+with that order, and the breakdown passed in it.
 
 Known limits of the revision:
 
@@ -345,6 +724,33 @@ Known limits of the revision:
   report before anything else.
 * The testbench sees only the write port's held cycle, so the read port's
   held cycle is covered by the design review's reasoning, not by a test.
-* The gate trackers' tick, accumulator and average registers stay on the
-  free clock, since the phase unit's testbench compiles the unit without
-  the gate wrapper.
+* The gate trackers' tick, accumulator and average registers (0.63 mW)
+  stay on the free clock, since the phase unit's testbench compiles the
+  unit without the gate wrapper.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes no RTL, constraint, flow setting or layout, and its
+release run rebuilt every level's final DEF byte for byte as release
+1.4's (run record *Release 1.4.1 sign-off*). It changes three things of
+the hand-off:
+
+* The place-and-route tool's own commands that the metal-only revision's
+  route used (its per-net layer setting and its wire shape iterator) are
+  procedures of the tool's hook file in ``tools/``, and the comments that
+  named the tool outside ``tools/`` name its role. Outside ``tools/`` the
+  repository names none of the four tools, nor a command, option or
+  message of one of them alone; OpenROAD's commands and message codes
+  stay where the layout scripts use them.
+* ``make signoff`` builds every layout and runs every own check one make
+  at a time, each layout on its pinned 8 threads, then runs the six whole
+  sign-offs side by side, ``SIGNOFF_JOBS`` at a time (3) on
+  ``SIGNOFF_JOB_THREADS`` cores each (5), the longest first, then the
+  power breakdown. The release run took 161 minutes against release
+  1.4's 256: 91 for the layouts and own checks, 70 for the sign-offs,
+  which had taken 168 one after another. It used at most 36.4 GB of
+  memory and 19.6 GB of disk. Every verdict and figure is release 1.4's.
+* The README is a short page. Its full table of targets and results, the
+  story of each level and the full list of make targets are above
+  ("Targets and results in full", "Levels", "Make targets").
