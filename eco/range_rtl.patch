@@ -1,6 +1,6 @@
 --- a/rtl/shg_bin_mapper.sv
 +++ b/rtl/shg_bin_mapper.sv
-@@ -101,13 +101,18 @@
+@@ -102,13 +102,18 @@
  
    // Stage 2: radial bin, range check, bank fold
    logic signed [11:0] radial;

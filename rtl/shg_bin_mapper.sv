@@ -26,7 +26,8 @@ module shg_bin_mapper (
   output logic        map_set,
   input  logic        map_ready,
   output logic        discard,
-  output logic        discard_set
+  output logic        discard_set,
+  output logic        staged_discard
 );
 
   // Event fields
@@ -135,5 +136,8 @@ module shg_bin_mapper (
   assign map_valid   = s2_valid && s2_in_range;
   assign discard     = s2_valid && !s2_in_range;
   assign discard_set = map_set;
+
+  // A counter read on lane 0 counts the discard still in stage 1
+  assign staged_discard = s1_valid && !in_range;
 
 endmodule

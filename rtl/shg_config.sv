@@ -31,6 +31,7 @@ module shg_config (
   output logic [23:0] frame_length,
   input  logic [2:0]  accept_count,
   input  logic [3:0]  reject_count,
+  input  logic        staged_discard,
   input  logic        tb_restart,
   input  logic        tb_running,
   input  logic [25:0] rr_average,
@@ -311,6 +312,17 @@ module shg_config (
     end
   end
 
+  // Counters as a read sees them: the counts not yet added, and on REJECTED
+  // also this cycle's discards and lane 0's discard still in the mapper, so
+  // that a read counts every lane 0 word ahead of it
+  logic [30:0] rejected_seen;
+  logic [29:0] accepted_read;
+  logic [29:0] rejected_read;
+
+  assign rejected_seen = rejected_sum + 31'(reject_count) + 31'(staged_discard);
+  assign accepted_read = accepted_sum[29:0] | {30{accepted_sum[30]}};
+  assign rejected_read = rejected_seen[29:0] | {30{rejected_seen[30]}};
+
   // Register read
   logic [29:0] read_value;
 
@@ -330,8 +342,8 @@ module shg_config (
         AddrMaxRingDiff:  read_value = 30'(max_ring_diff);
         AddrFrameCount:   read_value = 30'(frame_count);
         AddrFrameUnit:    read_value = 30'(frame_unit);
-        AddrRejected:     read_value = rejected;
-        AddrAccepted:     read_value = accepted;
+        AddrRejected:     read_value = rejected_read;
+        AddrAccepted:     read_value = accepted_read;
         AddrTbRestarts:   read_value = 30'(tb_restarts);
         AddrRrAverage:    read_value = 30'(rr_average);
         default:          read_value = '0;

@@ -27,8 +27,11 @@ module shg_gate_frame (
   logic [1:0] trigger_last;
   logic [1:0] trigger_edge;
 
+  // Both stages and the edge register reset high, so a trigger that is
+  // high when rst_n is released gives no edge until it has been low.
   shg_sync #(
-    .WIDTH (2)
+    .WIDTH       (2),
+    .RESET_VALUE (1'b1)
   ) u_trigger_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -38,7 +41,7 @@ module shg_gate_frame (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger_last <= '0;
+      trigger_last <= '1;
     end else begin
       trigger_last <= trigger_sync;
     end

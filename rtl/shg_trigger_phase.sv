@@ -3,7 +3,8 @@
 // the interval, and steps its gate whenever the ticks since the trigger
 // reach the next multiple of avg / N, using an accumulator instead of a
 // divider. A trigger that meets a tick waits one cycle, so the tick counts
-// in the interval that it ends.
+// in the interval that it ends, and a gate above a newly written N - 1 is
+// held at N - 1.
 module shg_trigger_phase #(
   parameter int COUNT_WIDTH = 5,
   parameter int GATE_WIDTH  = 4
@@ -62,8 +63,10 @@ module shg_trigger_phase #(
   logic signed [27:0] acc_diff;
   logic               reached;
   logic [25:0]        acc_over;
+  logic [GATE_WIDTH-1:0] last_gate;
 
-  assign stepping = average != '0 && GATE_WIDTH'(gates - 1'b1) > gate;
+  assign last_gate = GATE_WIDTH'(gates - 1'b1);
+  assign stepping = average != '0 && last_gate > gate;
   assign acc_plus = 26'({1'b0, accumulator} + 27'(gates));
   assign acc_diff = $signed({2'b00, accumulator}) + $signed(28'(gates)) - $signed({2'b00, average});
   assign reached  = acc_diff >= 28'sd0;
@@ -97,6 +100,11 @@ module shg_trigger_phase #(
             accumulator <= acc_plus;
           end
         end
+      end
+
+      // A write of fewer gates holds a later gate at the new last one
+      if (!apply_trigger && gate > last_gate) begin
+        gate <= last_gate;
       end
     end
   end
