@@ -57,12 +57,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config,counterread",
       "+test=collisions",
       "+test=switches",
-      "+test=frames",
+      "+test=frames,gatewrite",
       "+test=stopwrite",
-      "+test=corereset",
+      "+test=corereset,triggerreset",
       "+test=tbreset",
       "+test=bothresets",
       "+test=backpressure",

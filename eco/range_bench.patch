@@ -1,6 +1,6 @@
 --- a/model/shg_model.sv
 +++ b/model/shg_model.sv
-@@ -338,8 +338,11 @@
+@@ -345,8 +345,11 @@
        ring_difference = ring_a - ring_b;
        if (ring_difference < 0) ring_difference = -ring_difference;
        plane = (ring_a + ring_b) >> plane_shift;

@@ -108,6 +108,13 @@ package shg_model_pkg;
       gate = 0;
     endfunction
 
+    // A write of fewer gates holds a later gate at the new last one
+    function void hold(int unsigned gates);
+      int unsigned n;
+      n = (gates == 0) ? 1 : gates;
+      if (gate > n - 1) gate = n - 1;
+    endfunction
+
     // Ticks until the gate would next count up, with no trigger in between
     function int unsigned ticks_to_step(int unsigned gates);
       int unsigned n;
@@ -367,15 +374,8 @@ package shg_model_pkg;
       return 0;
     endfunction
 
-    function void commit(item_t item);
-      int first;
-      int last;
-      int fate_first;
-      int fate_last;
-      bit clear_between;
-      bit clear_after;
-      bit may_discard;
-      shg_packet packet;
+    // First and last epoch that an item can fall in
+    function void epochs(item_t item, output int first, output int last);
       first = 0;
       last = boundaries.size() - 1;
       for (int i = 0; i < boundaries.size(); i++) begin
@@ -385,6 +385,18 @@ package shg_model_pkg;
         if (relation(item, boundaries[i]) == -1) last = i - 1;
       end
       if (last < first) last = first;
+    endfunction
+
+    function void commit(item_t item);
+      int first;
+      int last;
+      int fate_first;
+      int fate_last;
+      bit clear_between;
+      bit clear_after;
+      bit may_discard;
+      shg_packet packet;
+      epochs(item, first, last);
 
       // Packet fates in the window, and whether it may be discarded
       fate_first = FATE_DISCARD;
@@ -480,6 +492,43 @@ package shg_model_pkg;
       end
     endfunction
 
+    // Lane 0 events still in flight that a counter read must count. A lane 0
+    // event is placed exactly against the starts and stops, and a switch in its
+    // window moves no count, so only a discard epoch or a later clear leaves it
+    // uncounted. A table end that the model has not yet seen may still discard
+    // such an event in the RTL, so none is counted while one is near.
+    function void lane0_ahead(output longint unsigned accepted, output longint unsigned rejected);
+      accepted = 0;
+      rejected = 0;
+      if (table_end_near()) return;
+      foreach (items[k]) begin
+        int first;
+        int last;
+        bit counted;
+        if (items[k].lane != 0 || !items[k].event_word) continue;
+        epochs(items[k], first, last);
+        counted = 1;
+        for (int i = first; i <= last; i++) begin
+          if (epoch_fate(i) == FATE_DISCARD) counted = 0;
+        end
+        for (int i = first + 1; i < boundaries.size(); i++) begin
+          if (boundaries[i].counter_clear) counted = 0;
+        end
+        if (!counted) continue;
+        accepted++;
+        if (!items[k].in_range) rejected++;
+      end
+    endfunction
+
+    function bit table_end_near();
+      int unsigned length;
+      int unsigned ticks;
+      length = frame_length[frame % 32];
+      if (!running || length == 0 || frame + 1 < effective_gates(frame_count)) return 0;
+      ticks = (length - units - 1) * (frame_unit + 1) + (frame_unit + 1 - unit_ticks);
+      return ticks <= window;
+    endfunction
+
     function void flush();
       while (items.size() > 0) commit(items.pop_front());
     endfunction
@@ -573,8 +622,14 @@ package shg_model_pkg;
       int unsigned masked;
       masked = value & ((1 << register_width(address)) - 1);
       case (address)
-        ADDR_CARDIAC_GATES: cardiac_gates = masked;
-        ADDR_RESP_GATES: resp_gates = masked;
+        ADDR_CARDIAC_GATES: begin
+          cardiac_gates = masked;
+          cardiac.hold(cardiac_gates);
+        end
+        ADDR_RESP_GATES: begin
+          resp_gates = masked;
+          respiratory.hold(resp_gates);
+        end
         ADDR_VIEW_BASE: view_base = masked;
         ADDR_RADIAL_OFFSET: radial_offset = masked;
         ADDR_RADIAL_SHIFT: radial_shift = masked;
@@ -589,8 +644,11 @@ package shg_model_pkg;
     // Expected value of a register read, as a range and a mask of known bits
     function void read_value(int address, output bit [31:0] low, output bit [31:0] high, output bit [31:0] mask);
       longint unsigned pending_events;
+      longint unsigned accepted_ahead;
+      longint unsigned rejected_ahead;
       mask = 32'hFFFF_FFFF;
       pending_events = items.size();
+      lane0_ahead(accepted_ahead, rejected_ahead);
       case (address)
         ADDR_STATUS: begin
           low = {28'h0, 1'b0, (pending_packet >= 0), status_timebase[0], running};
@@ -598,11 +656,11 @@ package shg_model_pkg;
           if (status_timebase < 0) mask = 32'hFFFF_FFFD;
         end
         ADDR_ACCEPTED: begin
-          low = accepted_low;
+          low = accepted_low + accepted_ahead;
           high = accepted_high + pending_events;
         end
         ADDR_REJECTED: begin
-          low = rejected_low;
+          low = rejected_low + rejected_ahead;
           high = rejected_high + pending_events;
         end
         ADDR_TB_RESTARTS: begin
@@ -659,6 +717,7 @@ package shg_model_pkg;
             end
           end else begin
             set_register(address, data[29:0]);
+            check_label(cycle);
             push_reply(0, op, address, tag, register_value(address), register_value(address), 32'hFFFF_FFFF);
           end
         end

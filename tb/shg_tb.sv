@@ -568,11 +568,11 @@ module shg_tb;
   endtask
 
   // Resets at their minimum length
-  task automatic core_reset();
+  task automatic core_reset(int edges = 4);
     @(posedge clk);
     #(period_ns * (0.2 + 0.6 * random.range(0, 99) / 100.0));
     rst_n = 0;
-    repeat (4) @(posedge clk);
+    repeat (edges) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1;
   endtask
@@ -1649,6 +1649,162 @@ module shg_tb;
     wait_readout();
   endtask
 
+  // Triggers held high through a core reset and its clear give no edge, so
+  // the first rising edge after the release starts the first interval
+  task automatic test_trigger_reset();
+    int lengths[2] = '{4, 9};
+    watchdog_periods = 2400;
+    foreach (lengths[round]) begin
+      int frames_start;
+      longint first_edges;
+      longint start_edges;
+      wait_readout();
+
+      // Both triggers rise ahead of the reset and stay high through the clear
+      @(posedge timebase_clk);
+      #(timebase_half_ns);
+      cardiac_trigger = 1;
+      respiratory_trigger = 1;
+      for (int kind = 0; kind < 2; kind++) begin
+        trigger_due.push_back(cycle + TRIGGER_DELAY);
+        trigger_kind.push_back(kind);
+      end
+      wait_cycles(8);
+      core_reset(lengths[round]);
+      wait_clear();
+      write_register(ADDR_CARDIAC_GATES, 1);
+      write_register(ADDR_RESP_GATES, 2);
+      wait_readout();
+
+      // Low for 10 ticks, then both rise. The second cardiac edge comes 20 ticks
+      // after the first.
+      cardiac_trigger = 0;
+      respiratory_trigger = 0;
+      fork
+        heartbeat(0, '{10, 18});
+        trigger_after(1, 10);
+      join_none
+      while (!model.cardiac.seen || !model.respiratory.seen) settle();
+      first_edges = timebase_edges;
+      frames_start = frames_seen;
+      read_register(ADDR_RR_AVERAGE);
+      start_run();
+      wait_lanes();
+      start_edges = timebase_edges;
+      while (timebase_edges < start_edges + 8) settle();
+      stop_run();
+      wait_lanes();
+      while (model.cardiac.avg == 0 && timebase_edges < start_edges + 40) settle();
+      wait_cycles(TRIGGER_DELAY + 8);
+      read_register(ADDR_RR_AVERAGE);
+      wait_readout();
+      if (frames_seen - frames_start != 1) fail($sformatf("run after a reset with triggers high gave %0d packets", frames_seen - frames_start));
+
+      // A respiratory gate counted from the release would have stepped by now
+      while (timebase_edges < first_edges + 60) settle();
+      quiet_config(OP_START);
+      start_edges = timebase_edges;
+      while (timebase_edges < start_edges + 4) settle();
+      quiet_config(OP_STOP);
+      wait_readout();
+      $display("TRIGGERRESET reset of %0d edges: RR_AVERAGE %0d expected after the second edge, %0d frame packets",
+               lengths[round], model.cardiac.avg, frames_seen - frames_start);
+      if (frames_seen - frames_start != 2) fail($sformatf("two runs after a reset with triggers high gave %0d packets", frames_seen - frames_start));
+    end
+  endtask
+
+  // Lane 0 words at exact cycles, once every earlier count has settled
+  task automatic counter_case(bit [31:0] words[$], int offsets[$]);
+    longint base;
+    wait_lanes();
+    wait_cycles(model.window + 8);
+    wait_readout();
+    base = cycle + 4;
+    foreach (words[i]) feeds[0].push(words[i], 0, base + offsets[i]);
+    wait_lanes();
+  endtask
+
+  // ACCEPTED and REJECTED read on lane 0 count every lane 0 word ahead of the
+  // data word and none behind it. Lanes 1 to 3 stay idle, so each read is exact.
+  task automatic test_counter_read();
+    bit [31:0] read_command;
+    bit [31:0] binned;
+    bit [31:0] discarded;
+    watchdog_cycles = 20000;
+    sector_setup();
+
+    // A command replaced by a read of REJECTED 1 to 3 cycles later, stopped and running
+    for (int running = 0; running < 2; running++) begin
+      if (running) quiet_config(OP_START);
+      for (int gap = 1; gap <= 3; gap++) begin
+        counter_case('{command_word(OP_READ, ADDR_VIEW_BASE, tag), command_word(OP_READ, ADDR_REJECTED, tag + 1), data_word(0)},
+                     '{0, gap, gap + 1});
+        tag = (tag + 2) % 256;
+      end
+    end
+
+    // An event between the command and the data word of a read
+    for (int gap = 1; gap <= 3; gap++) begin
+      binned = sinogram_event(model, random);
+      counter_case('{command_word(OP_READ, ADDR_ACCEPTED, tag), binned, data_word(0)}, '{0, 1, gap + 1});
+      tag = (tag + 1) % 256;
+    end
+    for (int gap = 1; gap <= 3; gap++) begin
+      discarded = outside_event(model, random);
+      counter_case('{command_word(OP_READ, ADDR_REJECTED, tag), discarded, data_word(0)}, '{0, 1, gap + 1});
+      tag = (tag + 1) % 256;
+    end
+
+    // An event just ahead of the command
+    for (int gap = 2; gap <= 3; gap++) begin
+      discarded = outside_event(model, random);
+      counter_case('{discarded, command_word(OP_READ, ADDR_REJECTED, tag), data_word(0)}, '{0, 1, gap});
+      tag = (tag + 1) % 256;
+    end
+
+    // An event just behind the data word
+    for (int address = ADDR_REJECTED; address <= ADDR_ACCEPTED; address++) begin
+      read_command = command_word(OP_READ, address, tag);
+      discarded = outside_event(model, random);
+      binned = sinogram_event(model, random);
+      counter_case('{read_command, data_word(0), (address == ADDR_REJECTED) ? discarded : binned}, '{0, 1, 2});
+      tag = (tag + 1) % 256;
+    end
+    quiet_config(OP_STOP);
+    wait_readout();
+  endtask
+
+  // A write of fewer gates holds a later gate at the new last one, so the next
+  // run's label carries N - 1. The average is 40 ticks and the gates are 8, so
+  // from 35 ticks after an edge both gates are 7. The last write of 0 counts as 1.
+  task automatic test_gate_write();
+    int addresses[3] = '{ADDR_CARDIAC_GATES, ADDR_RESP_GATES, ADDR_CARDIAC_GATES};
+    int values[3] = '{4, 4, 0};
+    watchdog_periods = 2400;
+    sector_setup();
+    write_register(ADDR_CARDIAC_GATES, 8);
+    write_register(ADDR_RESP_GATES, 8);
+    wait_readout();
+    fork
+      heartbeat(0, '{20, 38});
+      heartbeat(1, '{20, 38});
+    join
+    while (model.cardiac.gate != 7 || model.respiratory.gate != 7) settle();
+    foreach (addresses[i]) begin
+      longint start_edges;
+      write_register(addresses[i], values[i]);
+      wait_readout();
+      quiet_config(OP_START);
+      wait_cycles(model.window + 8);
+      for (int k = 0; k < 16; k++) feeds[k % 4].push(sinogram_event(model, random));
+      start_edges = timebase_edges;
+      while (timebase_edges < start_edges + 6) settle();
+      wait_lanes();
+      quiet_config(OP_STOP);
+      wait_readout();
+    end
+  endtask
+
   task automatic finish_run();
     if (unknown_cycles > 0) begin
       $display("XCHECK control outputs unknown in %0d cycles, from cycle %0d to %0d", unknown_cycles, unknown_first, unknown_last);
@@ -1668,10 +1824,13 @@ module shg_tb;
     $finish(0);
   endtask
 
-  // Watchdog
+  // Watchdog, counted from the start of the current test
+  longint watchdog_from_cycle;
+  realtime watchdog_from_ns;
+
   function automatic bit watchdog_expired();
-    if (watchdog_periods > 0) return $realtime >= watchdog_periods * 2 * timebase_half_ns;
-    return cycle >= watchdog_cycles;
+    if (watchdog_periods > 0) return $realtime - watchdog_from_ns >= watchdog_periods * 2 * timebase_half_ns;
+    return cycle - watchdog_from_cycle >= watchdog_cycles;
   endfunction
 
   initial begin
@@ -1682,9 +1841,44 @@ module shg_tb;
     finish_run();
   end
 
+  // Tests by name
+  task automatic run_test(string name);
+    bit known = 1;
+    case (name)
+      "workload": test_workload();
+      "config": test_config();
+      "collisions": test_collisions();
+      "switches": test_switches();
+      "frames": test_frames();
+      "stopwrite": test_stop_write();
+      "corereset": test_core_reset();
+      "tbreset": test_timebase_reset();
+      "bothresets": test_both_resets();
+      "backpressure": test_backpressure();
+      "handover": test_handover();
+      "bankloop": test_bank_loop();
+      "triggerreset": test_trigger_reset();
+      "counterread": test_counter_read();
+      "gatewrite": test_gate_write();
+      default: known = 0;
+    endcase
+    if (!known) fail($sformatf("no test named %s", name));
+    if (model.running) fail($sformatf("test %s ended with acquisition running", name));
+  endtask
+
+  function automatic void split_tests(string text, ref string names[$]);
+    int first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
   // Run
   initial begin
-    bit known;
+    string test_names[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
@@ -1726,6 +1920,8 @@ module shg_tb;
     traffic_depth = 2;
     watchdog_cycles = 400000;
     watchdog_periods = 0;
+    watchdog_from_cycle = 0;
+    watchdog_from_ns = 0.0;
     foreach (lane_data[lane]) lane_data[lane] = 0;
     lane_valid = 0;
     readout_ready = 1;
@@ -1749,24 +1945,22 @@ module shg_tb;
     rst_n = 1;
     wait_clear();
 
-    known = 1;
-    case (test_name)
-      "workload": test_workload();
-      "config": test_config();
-      "collisions": test_collisions();
-      "switches": test_switches();
-      "frames": test_frames();
-      "stopwrite": test_stop_write();
-      "corereset": test_core_reset();
-      "tbreset": test_timebase_reset();
-      "bothresets": test_both_resets();
-      "backpressure": test_backpressure();
-      "handover": test_handover();
-      "bankloop": test_bank_loop();
-      default: known = 0;
-    endcase
-    if (!known) fail($sformatf("no test named %s", test_name));
-    if (model.running) fail("test ended with acquisition running");
+    // A run can hold several tests, separated by commas. Each one after the
+    // first starts from a core reset and its clear, with a watchdog of its own.
+    split_tests(test_name, test_names);
+    foreach (test_names[index]) begin
+      if (index > 0) begin
+        wait_lanes();
+        wait_readout();
+        core_reset();
+        wait_clear();
+        watchdog_from_cycle = cycle;
+        watchdog_from_ns = $realtime;
+        watchdog_periods = 0;
+        watchdog_cycles = 400000;
+      end
+      run_test(test_names[index]);
+    end
 
     // Every lane idles ready once the run is over
     wait_readout();
