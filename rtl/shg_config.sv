@@ -314,14 +314,19 @@ module shg_config (
 
   // Counters as a read sees them: the counts not yet added, and on REJECTED
   // also this cycle's discards and lane 0's discard still in the mapper, so
-  // that a read counts every lane 0 word ahead of it
+  // that a read counts every lane 0 word ahead of it. The staged discard
+  // arrives late in the metal-only revision, through its same-index gates,
+  // so it only selects between two finished sums.
   logic [30:0] rejected_seen;
+  logic [30:0] rejected_staged;
   logic [29:0] accepted_read;
   logic [29:0] rejected_read;
 
-  assign rejected_seen = rejected_sum + 31'(reject_count) + 31'(staged_discard);
-  assign accepted_read = accepted_sum[29:0] | {30{accepted_sum[30]}};
-  assign rejected_read = rejected_seen[29:0] | {30{rejected_seen[30]}};
+  assign rejected_seen   = rejected_sum + 31'(reject_count);
+  assign rejected_staged = rejected_seen + 31'd1;
+  assign accepted_read   = accepted_sum[29:0] | {30{accepted_sum[30]}};
+  assign rejected_read   = staged_discard ? rejected_staged[29:0] | {30{rejected_staged[30]}}
+                                          : rejected_seen[29:0] | {30{rejected_seen[30]}};
 
   // Register read
   logic [29:0] read_value;
