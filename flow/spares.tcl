@@ -327,9 +327,9 @@ proc spare_centres {} {
   return $centres
 }
 
-# Groups at the points of a cover, numbered on from the last group, held out
-# of repair, with their supply pins joined
-proc spare_create {groups mode} {
+# Groups at given points, numbered on from the last group, held out of
+# repair, with their supply pins joined
+proc spare_create {groups mode pass} {
   set first [expr {[tcl::mathfunc::max 0 {*}[dict keys [spare_centres]]] + 1}]
   set report [open $::report_dir/3_spares.txt $mode]
   if {$mode eq "w"} {
@@ -341,7 +341,7 @@ proc spare_create {groups mode} {
     lassign $group x y served
     incr index
     incr cells [llength [spare_group $index $x $y]]
-    puts $report "$index $x $y $served [expr {$mode eq "w" ? "cover" : "top-up"}]"
+    puts $report "$index $x $y $served $pass"
   }
   close $report
   if {[llength $groups] > 0} {
@@ -352,14 +352,48 @@ proc spare_create {groups mode} {
   return $cells
 }
 
-# Cover the placed logic and place the groups
+# Groups of each bin mapper: the metal-only revision's same-index rule takes
+# about three groups a mapper beside its stage 1 sum and stage 2 range flops,
+# and where the four mappers are placed close together the cover alone leaves
+# too few groups within reach of them. Each mapper gets two groups of its
+# own, west and east of the centre of those flops.
+set spare_mapper_offset 15.0
+proc spare_mapper_points {} {
+  global spare_mapper_offset
+  set groups {}
+  foreach lane {0 1 2 3} {
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp "^u_mapper$lane\\.(s1_radial_sum|s2_in_range)" [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $xs] == 0} {
+      error "spares: no stage flops of u_mapper$lane"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach side {-1 1} {
+      lappend groups {*}[lrange [spare_on_rows [expr {$x + $side * $spare_mapper_offset}] $y] 0 0]
+    }
+  }
+  return [lmap point $groups {list {*}$point 0}]
+}
+
+# Cover the placed logic and place the groups, then the mappers' own
 proc place_spares {} {
   global spare_radius spare_capacity spare_bin
   set points [spare_logic_points]
   set groups [spare_cover $points $spare_radius $spare_capacity $spare_bin]
-  set cells [spare_create $groups w]
+  set cells [spare_create $groups w cover]
   puts "spares: [llength $groups] groups, $cells cells, for [llength $points] points of placed logic cells\
 (capacity $spare_capacity, radius $spare_radius um)"
+  set mapper_groups [spare_mapper_points]
+  set cells [spare_create $mapper_groups a mapper]
+  puts "spares: [llength $mapper_groups] groups, $cells cells, beside the bin mappers' stage flops"
 }
 
 # After repair: groups for the logic cells that repair added or moved beyond
@@ -382,6 +416,6 @@ proc top_up_spares {} {
     }
   }
   set groups [spare_cover $far $spare_radius $spare_capacity $spare_bin]
-  set cells [spare_create $groups a]
+  set cells [spare_create $groups a top-up]
   puts "spares: top-up of [llength $groups] groups, $cells cells, for [llength $far] points of logic cells beyond the radius"
 }
