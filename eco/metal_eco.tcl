@@ -138,10 +138,11 @@ if {[file exists $flow_dir/6_metal_blocked.txt]} {
 }
 
 # The nearest complete groups to each lane's flops, lane by lane, until the
-# lane has the cells it needs
-set needed {xor2 6 xnor2 6 nor4 2 nand4 2 nand2 1 mux2 1}
+# lane has the cells it needs. Lane 0 also carries the staged discard that a
+# counter read counts, which takes one more NAND4 and multiplexer.
 set free_groups $complete
 foreach lane $lanes {
+  set needed [expr {$lane == 0 ? {xor2 6 xnor2 6 nor4 2 nand4 3 nand2 1 mux2 2} : {xor2 6 xnor2 6 nor4 2 nand4 2 nand2 1 mux2 1}}]
   set ranked [lsort -integer -index 1 [lmap group $free_groups {
     list $group [distance [dict get $groups $group center] [dict get $lane_center $lane]]
   }]]
@@ -229,7 +230,7 @@ proc cell_input {inst} {
   return NULL
 }
 
-proc signal_copies {net} {
+proc signal_copies {net {inverted 0}} {
   set parity 0
   while {1} {
     set driver [$net getFirstOutput]
@@ -244,7 +245,7 @@ proc signal_copies {net} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry member level
-    if {$level == $parity} {
+    if {$level == ($parity ^ $inverted)} {
       lappend copies $member
     }
     foreach iterm [$member getITerms] {
@@ -289,9 +290,10 @@ proc net_distance {net point} {
   return $nearest
 }
 
-proc nearest_copy {net point} {
+proc nearest_copy {net point {inverted 0}} {
   set best ""
-  foreach copy [signal_copies $net] {
+  set best_length ""
+  foreach copy [signal_copies $net $inverted] {
     if {[$copy getSigType] eq "CLOCK"} {
       continue
     }
@@ -428,13 +430,59 @@ foreach lane $lanes {
   foreach gate [list $h1_gate $h2_gate $g0_gate $g1_gate $k_gate $mux] role {h1 h2 g0 g1 k mux} {
     lappend report [list $lane $role $gate {}]
   }
+
+  # Lane 0's staged discard: j = NAND4(s1_valid, g0, g1, HI) and
+  # lane0_staged_discard = MUX2(A0 = HI, A1 = the old driver's output, S = j),
+  # so a same-index event in stage 1 counts as a discard whether or not the
+  # stage advances
+  if {$lane == 0} {
+    set staged [$block findNet lane0_staged_discard]
+    if {$staged eq "NULL"} {
+      error "no net lane0_staged_discard"
+    }
+    set staged_driver [$staged getFirstOutput]
+    if {$staged_driver eq "NULL"} {
+      error "lane0_staged_discard has no driver"
+    }
+    set valid_flop [find_inst "u_mapper0.s1_valid\$_DFFE_PP0P_"]
+    set j_gate [take_cell $lane nand4 [center $k_gate]]
+    set load_points [lmap iterm [$staged getITerms] {center [$iterm getInst]}]
+    set points [list [center $j_gate] [center [$staged_driver getInst]] [mean_point $load_points]]
+    set median [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] 1] \
+      [lindex [lsort -integer [lmap point $points {lindex $point 1}]] 1]]
+    set staged_mux [take_cell $lane mux2 $median]
+    regexp {^spare_g(\d+)_} [$j_gate getName] -> j_group
+    regexp {^spare_g(\d+)_} [$staged_mux getName] -> mux_group
+
+    set j [new_net ${prefix}_j]
+    set staged_old [new_net ${prefix}_staged_old]
+    lassign [nearest_copy [pin_net $valid_flop Q] [center $j_gate]] valid_copy length
+    plan_connection $j_gate A $valid_copy
+    plan_connection $j_gate B [lindex $k_inputs 0]
+    plan_connection $j_gate C [lindex $k_inputs 1]
+    plan_connection $j_gate D [dict get $groups $j_group hi]
+    plan_connection $j_gate Y $j
+    lappend report [list $lane s1_valid $j_gate [list $valid_copy $length]]
+
+    plan_connection [$staged_driver getInst] [[$staged_driver getMTerm] getName] $staged_old
+    plan_connection $staged_mux A0 [dict get $groups $mux_group hi]
+    plan_connection $staged_mux A1 $staged_old
+    plan_connection $staged_mux S $j
+    plan_connection $staged_mux X $staged
+    foreach gate [list $j_gate $staged_mux] role {j staged_mux} {
+      lappend report [list $lane $role $gate {}]
+    }
+  }
 }
 
 # Offset bits, with bit 11 on bit 10. The copies of bits 9 and 10 near the
 # mappers are inverted or end at lane 0, and a branch of some 400 um overloads
 # their buf_2 drivers, so inputs farther than this from every copy take a
 # spare buf_4 of the patch's groups, placed nearest a copy, as the driver of
-# their own net.
+# their own net. A spare inv_2 on an inverted copy serves as well where that
+# copy lies nearer. Where the patch's groups have no such cell left, the
+# repeater comes from the complete group left over that lies nearest a copy,
+# and that group joins the lane nearest it.
 set repeater_reach [expr {150 * $dbu}]
 dict for {bit inputs} $offset_inputs {
   set far {}
@@ -453,23 +501,52 @@ dict for {bit inputs} $offset_inputs {
   }
   set best ""
   foreach lane $lanes {
-    foreach inst [dict get $lane_cells $lane,buf] {
-      if {[dict exists $taken [$inst getName]]} {
+    foreach kind {buf inv} inverted {0 1} {
+      if {![dict exists $lane_cells $lane,$kind]} {
         continue
       }
-      lassign [nearest_copy [lindex $radial_offset $bit] [center $inst]] b length
-      if {$best eq "" || $length < $best_length} {
-        lassign [list $inst $b $length $lane] best best_copy best_length best_lane
+      foreach inst [dict get $lane_cells $lane,$kind] {
+        if {[dict exists $taken [$inst getName]]} {
+          continue
+        }
+        lassign [nearest_copy [lindex $radial_offset $bit] [center $inst] $inverted] b length
+        if {$b ne "" && ($best eq "" || $length < $best_length)} {
+          lassign [list $inst $b $length $lane] best best_copy best_length best_lane
+        }
       }
     }
   }
   if {$best eq ""} {
-    error "no free buf_4 in the patch's groups for offset bit $bit"
+    foreach group $free_groups {
+      foreach kind {buf inv} inverted {0 1} {
+        if {![dict exists $groups $group cells $kind]} {
+          continue
+        }
+        foreach inst [dict values [dict get $groups $group cells $kind]] {
+          if {[dict exists $taken [$inst getName]]} {
+            continue
+          }
+          lassign [nearest_copy [lindex $radial_offset $bit] [center $inst] $inverted] b length
+          if {$b ne "" && ($best eq "" || $length < $best_length)} {
+            lassign [list $inst $b $length $group] best best_copy best_length best_group
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free buf_4 left for offset bit $bit"
+    }
+    set ranked [lsort -integer -index 1 [lmap lane $lanes {
+      list $lane [distance [center $best] [dict get $lane_center $lane]]
+    }]]
+    set best_lane [lindex $ranked 0 0]
+    dict lappend lane_groups $best_lane $best_group
+    set free_groups [lsearch -all -inline -not -exact $free_groups $best_group]
   }
   dict set taken [$best getName] 1
   set net [new_net same_index_b$bit]
   plan_connection $best A $best_copy
-  plan_connection $best X $net
+  plan_connection $best [expr {[string match *inv* [[$best getMaster] getName]] ? "Y" : "X"}] $net
   lappend report [list $best_lane repeater $best [list $best_copy $best_length]]
   foreach input $far {
     lassign $input lane gate input_bit
