@@ -176,9 +176,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Repeaters and sizes for the new pin positions and budgets. The last gasp
-# of setup repair is left out, since it may change the clock tree.
+# of setup repair is left out, since it may change the clock tree. Slews and
+# loads keep a fifth in hand, because the detailed routes of the moved
+# readout nets come out longer than their global routes (the input of
+# port_readout_last reached 1.537 ns against 1.5 without it).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
