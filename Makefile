@@ -164,7 +164,7 @@ $(PLACE_DB): $(FLOW_DIR)/place.sha256
 place: $(PLACE_DB)
 
 # Clock tree: trees of clk and timebase_clk, repair of setup and hold
-CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl $(CLOCK_TRUNK_SCRIPT) flow/trunk_places.tcl flow/trunk_build.tcl flow/report.tcl \
+CTS_INPUTS = $(KIT_FILES) $(PLACE_DB) $(SDC_FILES) flow/setup.tcl flow/run_cts.tcl flow/cts.tcl $(CLOCK_TRUNK_SCRIPT) flow/trunk_places.tcl flow/trunk_build.tcl flow/tap_balance.tcl flow/report.tcl \
   tools/flow.mk $(PNR_HOOK) $(FLOW_HOOKS)
 $(FLOW_DIR)/cts.sha256: FORCE $(PLACE_DB)
 	$(call stamp,$(CTS_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_GATE_TAPS) $(CLOCK_PIN_HEIGHTS))

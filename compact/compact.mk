@@ -26,7 +26,7 @@ COMPACT_VARS = BUILD=$(COMPACT_DIR) RTL_DIR=$(COMPACT_SRC)/rtl SDC_FILE=eco/func
   MACRO_WEST_UM=$(COMPACT_WEST_UM) MACRO_BANDS_UM="$(COMPACT_BANDS_UM)" \
   FLOORPLAN_SCRIPTS="flow/floorplan.tcl compact/macros.tcl flow/pins.tcl flow/pdn.tcl flow/blockages.tcl" \
   CLOCK_TRUNK_SCRIPT=compact/clock_trunk.tcl FLOW_HOOKS="$(COMPACT_HOOKS)" CLOCK_SDC_DIR=eco
-COMPACT_HOOKS ?=
+COMPACT_HOOKS ?= compact/tree.tcl
 
 .PHONY: compact-power-sources compact-views compact-floorplan-test
 

@@ -32,6 +32,8 @@ proc hook_before_placement {} {
 # the extraction rules that the tool settings read after it.
 proc hook_after_tree {} {
   set_measured_wire_rc
+  balance_taps
+  upsize_latest_tap
   estimate_parasitics -placement
 
   # Pick the reference register for the port budgets on the new estimate
