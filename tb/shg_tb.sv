@@ -68,6 +68,8 @@ module shg_tb;
   real timebase_half_ns;
   real timebase_phase_ns;
   longint watchdog_cycles;
+  longint watchdog_from_cycle;
+  realtime watchdog_from_ns;
 
   shg_model model;
   shg_random random;
@@ -1815,9 +1817,9 @@ module shg_tb;
              test_name, seed, cycle, frames_seen, replies_seen, lane_taken[0], lane_taken[1], lane_taken[2], lane_taken[3],
              model.switches, model.held_flips, model.ambiguous_events);
     if (watchdog_periods > 0) begin
-      $display("WATCHDOG %.0f of %0d time-base periods", $realtime / (2 * timebase_half_ns), watchdog_periods);
+      $display("WATCHDOG %.0f of %0d time-base periods", ($realtime - watchdog_from_ns) / (2 * timebase_half_ns), watchdog_periods);
     end else begin
-      $display("WATCHDOG %0d of %0d cycles", cycle, watchdog_cycles);
+      $display("WATCHDOG %0d of %0d cycles", cycle - watchdog_from_cycle, watchdog_cycles);
     end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
@@ -1825,9 +1827,6 @@ module shg_tb;
   endtask
 
   // Watchdog, counted from the start of the current test
-  longint watchdog_from_cycle;
-  realtime watchdog_from_ns;
-
   function automatic bit watchdog_expired();
     if (watchdog_periods > 0) return $realtime - watchdog_from_ns >= watchdog_periods * 2 * timebase_half_ns;
     return cycle - watchdog_from_cycle >= watchdog_cycles;
