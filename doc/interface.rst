@@ -24,9 +24,11 @@ Port                       Dir    Width    Function
 ``readout_last``           out    1        Last word of a packet
 ``readout_ready``          in     1        Word taken when valid and ready
 ``cardiac_trigger``        in     1        R-wave trigger, asynchronous,
-                                           rising edge
+                                           rising edge, high and low for at
+                                           least two ``clk`` periods (26.7 ns)
 ``respiratory_trigger``    in     1        Respiratory trigger, asynchronous,
-                                           rising edge
+                                           rising edge, high and low for at
+                                           least two ``clk`` periods (26.7 ns)
 ``timebase_clk``           in     1        Time reference, 10 MHz
 ``timebase_rst_n``         in     1        Time-base reset, active low,
                                            asynchronous
@@ -49,7 +51,9 @@ start.
 Address       Name           Width  Access      Default      Meaning
 ============= ============== ====== =========== ============ ===============================================
 0x00          STATUS         4      read        0            [0] running, [1] time base running,
-                                                             [2] flip pending, [3] clear in progress
+                                                             [2] flip pending, [3] the clear after
+                                                             ``rst_n``, which no read can see, so it
+                                                             reads 0
 0x01          CARDIAC_GATES  5      read/write  8            Cardiac gates N, 0 counts as 1, over 16 as 16
 0x02          RESP_GATES     4      read/write  1            Respiratory gates N, 0 counts as 1, over 8 as 8
 0x03          VIEW_BASE      9      read/write  0            First view of the sector
@@ -103,7 +107,8 @@ streamer                                none of its increments is in flight.
                                         cleared. The next start gives clean frames.
 ``timebase_rst_n`` in mid-traffic       Events keep counting in the open set. The frame
                                         timer and the gates pause until the count steps
-                                        again, and ``TB_RESTARTS`` counts at least one.
+                                        again, and ``TB_RESTARTS`` counts one, or two
+                                        where the core samples the count as it clears.
 Both resets together                    Each does what it does alone.
 First cycle after ``rst_n`` clears      A word taken in the first cycle with
                                         ``laneN_ready`` high is handled normally.

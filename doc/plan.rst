@@ -44,8 +44,7 @@ Streamer               1      Header, 2,048 words, clear, replies.
 The planned size is about 16,500 standard cells, and the cell limit of
 33,000 is twice that. The first estimate of this plan was about 36,000. It
 was replaced by the first synthesis of the whole RTL at full size, at the
-slow corner with every register kept: 16,138 cells at a ``QUEUE_DEPTH`` of
-16, the accepted depth nearest the old estimate, and 16,452 once the
+slow corner with every register kept: 16,138 cells, and 16,452 once the
 configuration unit was complete. Every unit came out smaller than the
 estimate assumed. A bin mapper is a few adders and compares, a queue entry
 holds 11 bits, and the configuration registers and the frame table are the
@@ -159,17 +158,22 @@ exactly one reply.
 
 Each packet takes effect when its data word leaves the intake, in lane
 order. Events on lane 0 behind a stop are never counted, and events on lane 0
-behind a start that has taken effect are counted. Events on lanes 1 to 3 in
-the cycles around a start or stop may fall on either side of it.
+behind a start that has taken effect are counted. A read of ``ACCEPTED`` or
+``REJECTED`` counts every word ahead of it on lane 0, an event still in the
+mapper included, and none behind it. Events on lanes 1 to 3 in the cycles
+around a start or stop may fall on either side of it, and so may words on
+lanes 1 to 3 around a read of a counter.
 
 * A read returns the register's value.
-* A write while acquisition is running is refused (status 1). A write while
-  stopped is held, with lane 0 behind it, until both sets are free, that is
-  until no increment is in flight and the last packet has been sent. It then
-  takes effect, so the mapping never changes under events in flight.
+* A write while acquisition is running is refused (status 1), whatever its
+  address. A write while stopped is held, with lane 0 behind it, until both
+  sets are free, that is until no increment is in flight and the last
+  packet has been sent. It then takes effect, so the mapping never changes
+  under events in flight.
 * A start while running, or a stop while stopped, is refused (status 3).
   A start is held like a write until both sets are free.
-* A write to a read-only register or to an unused address gives status 2.
+* A write while stopped to a read-only register or to an unused address
+  gives status 2.
 
 The register map is in :doc:`interface`. All writable registers are mapping
 or frame-table registers, so all writes follow the rule above.
@@ -278,7 +282,8 @@ Gate and frame selector
 
 The selector works in time-base ticks of 100 ns, which the core takes from
 the time base (see below). Both triggers are asynchronous and pass through
-two-flop synchronizers, and their rising edges are used.
+two-flop synchronizers, and their rising edges are used. A trigger that is
+high when ``rst_n`` is released gives no edge until it has been low.
 
 The cardiac and the respiratory phase follow one rule, each with its own
 gate count ``N`` (``CARDIAC_GATES`` or ``RESP_GATES``, where 0 counts as 1,
@@ -297,7 +302,9 @@ and ``gate``.
   ``acc`` becomes ``acc + N - avg`` and ``gate`` counts up, else ``acc``
   becomes ``acc + N``.
 
-So ``gate = floor(t * N / avg)``, held at ``N - 1``. The gates run whether
+So, while ``avg`` is at least ``N``, ``gate = floor(t * N / avg)``, held at
+``N - 1``. A shorter average moves the gate by one a tick. After a write of
+``N``, a gate above ``N - 1`` is held at ``N - 1``. The gates run whether
 or not acquisition is running. A trigger edge that meets a tick is applied
 one cycle later, so the tick counts in the interval that the trigger ends.
 
@@ -311,7 +318,9 @@ The dynamic frame timer runs only while acquisition is running. It counts
 ticks up to ``FRAME_UNIT + 1``, which makes one frame unit, and counts frame
 units up to ``FRAME_LENGTH[frame]``, which ends the frame. A length of 0
 never ends. A tick in the cycle of a start does not count, because the start
-clears the timer. The frame number then counts up. When it reaches
+clears the timer. A gate step in the cycle of a start may come before or
+after it, so set 0 may open with the earlier label and switch at once. At
+the end of a frame the frame number counts up. When it reaches
 ``FRAME_COUNT`` (where 0 counts as 1, and a value above 32 as 32), the frame table has ended, which
 closes the open set like a stop.
 
@@ -369,8 +378,14 @@ lane stalls only when its bank's queue has no free entry, counted after this
 cycle's pop and the pushes of lower-numbered lanes in the same cycle. Each
 queue pops one entry per cycle into its pipeline. The lane order is a fixed
 priority, so a lane can wait for as long as lower lanes keep its bank's
-queue full. Its word then waits in the intake and belongs to no set. ``QUEUE_DEPTH`` is 8, and
-6 to 16 are supported.
+queue full. Its word then waits in the mapper's last stage, tagged with the
+set that was open when it left the intake, and the lane's later words wait
+in the intake. A set that closes meanwhile streams once that word has
+reached its queue.
+
+``QUEUE_DEPTH`` is 16 in every level. The RTL supports 6 to 16, and we took
+the deepest because the sustained rate on the workload rises with the depth
+while a queue entry costs only 11 bits.
 
 Resets and test
 ---------------
