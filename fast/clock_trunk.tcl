@@ -1,4 +1,4 @@
-# Clock trunk of the speed grade, with a delay stage fewer
+# Clock trunk steps of the speed grade
 
 # A trunk buffer goes, and its loads move to the net that fed it
 proc remove_trunk_stage {name} {
@@ -65,7 +65,9 @@ proc centre_spread_gates {} {
 # The flops of the register tap at the west margin were the latest sinks of
 # the routed tree, 0.13 ns after the gated branches, so its delay stage goes.
 # The other stages hold back taps that come early, and without them only
-# the earliest arrival would fall.
+# the earliest arrival would fall. The west hub goes too: the west register
+# tap's tree took four levels and came last, and the tap balance after the
+# tree now holds back the taps that this makes early.
 proc hook_before_tree {} {
   remove_trunk_stage delay_m0
   remove_trunk_stage west
