@@ -99,7 +99,7 @@
      bit [31:0] word;
 --- a/tb/shg_tb.sv
 +++ b/tb/shg_tb.sv
-@@ -756,6 +756,165 @@
+@@ -758,6 +758,165 @@
        quiet_config(OP_STOP);
        wait_readout();
      end
