@@ -475,6 +475,27 @@ foreach lane $lanes {
   }
 }
 
+# The free candidate nearest a copy of a signal: each candidate is a cell, a
+# tag and whether it takes an inverted copy. Returns the cell, the copy, the
+# length and the tag, or an empty cell.
+proc nearest_driver {signal candidates} {
+  global taken
+  set best ""
+  set result [list "" "" "" ""]
+  foreach candidate $candidates {
+    lassign $candidate inst tag inverted
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    lassign [nearest_copy $signal [center $inst] $inverted] copy length
+    if {$copy ne "" && ($best eq "" || $length < $best)} {
+      set best $length
+      set result [list $inst $copy $length $tag]
+    }
+  }
+  return $result
+}
+
 # Offset bits, with bit 11 on bit 10. The copies of bits 9 and 10 near the
 # mappers are inverted or end at lane 0, and a branch of some 400 um overloads
 # their buf_2 drivers, so inputs farther than this from every copy take a
@@ -499,42 +520,31 @@ dict for {bit inputs} $offset_inputs {
   if {[llength $far] == 0} {
     continue
   }
-  set best ""
+  set candidates {}
   foreach lane $lanes {
     foreach kind {buf inv} inverted {0 1} {
-      if {![dict exists $lane_cells $lane,$kind]} {
-        continue
-      }
-      foreach inst [dict get $lane_cells $lane,$kind] {
-        if {[dict exists $taken [$inst getName]]} {
-          continue
-        }
-        lassign [nearest_copy [lindex $radial_offset $bit] [center $inst] $inverted] b length
-        if {$b ne "" && ($best eq "" || $length < $best_length)} {
-          lassign [list $inst $b $length $lane] best best_copy best_length best_lane
+      if {[dict exists $lane_cells $lane,$kind]} {
+        foreach inst [dict get $lane_cells $lane,$kind] {
+          lappend candidates [list $inst $lane $inverted]
         }
       }
     }
   }
+  lassign [nearest_driver [lindex $radial_offset $bit] $candidates] best best_copy best_length best_lane
   if {$best eq ""} {
+    set candidates {}
     foreach group $free_groups {
       foreach kind {buf inv} inverted {0 1} {
-        if {![dict exists $groups $group cells $kind]} {
-          continue
-        }
-        foreach inst [dict values [dict get $groups $group cells $kind]] {
-          if {[dict exists $taken [$inst getName]]} {
-            continue
-          }
-          lassign [nearest_copy [lindex $radial_offset $bit] [center $inst] $inverted] b length
-          if {$b ne "" && ($best eq "" || $length < $best_length)} {
-            lassign [list $inst $b $length $group] best best_copy best_length best_group
+        if {[dict exists $groups $group cells $kind]} {
+          foreach inst [dict values [dict get $groups $group cells $kind]] {
+            lappend candidates [list $inst $group $inverted]
           }
         }
       }
     }
+    lassign [nearest_driver [lindex $radial_offset $bit] $candidates] best best_copy best_length best_group
     if {$best eq ""} {
-      error "no free buf_4 left for offset bit $bit"
+      error "no free buf_4 or inv_2 left for offset bit $bit"
     }
     set ranked [lsort -integer -index 1 [lmap lane $lanes {
       list $lane [distance [center $best] [dict get $lane_center $lane]]
