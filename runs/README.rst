@@ -75,6 +75,13 @@ L7     route       lowpower-tree_   n/a       n/a    -0.047     0         0     
 L8     route       lowpower-tree_   +0.921    0      +0.029     0         0       239,616     three root buffers
 L9     route       lowpower-tree_   +0.770    0      +0.057     0         0       241,786     mapper stages ungated
 L10    GDS         lowpower-tree_   +1.098    0      +0.038     0         0       241,538     no far-west gates tap
+36     GDS         release-1.5_     +1.088    0      +0.092     2         0       240,482     mended RTL, groups at mappers
+37     ECO         release-1.5_     +0.490    0      +0.102     n/a       0       241,691     run 36's base, repair margins
+M2     metal-only  release-1.5_     +0.302    0      +0.114     n/a       0       n/a         lane 0's staged discard too
+FP5    GDS         release-1.5_     +0.678    0      +0.055     1         0       256,829     gate moved, west hub removed,
+                                                                                                        taps balanced
+C6     GDS         release-1.5_     +0.598    0      +0.056     1         0       243,597     taps balanced after the tree
+L11    GDS         release-1.5_     +1.031    0      +0.070     6         0       240,467     mended RTL
 =====  ==========  ===============  ========  =====  =========  ========  ======  ==========  ==============================
 
 Runs 1 to 5 timed the placement at the slow corner alone, and run 6's area
@@ -152,6 +159,24 @@ M-S8   M1      SIGNOFF PASS    none, with the release bars                   30:
 F-S7   FP4     SIGNOFF PASS    none, with the release bars                   36:43     n/a
 K-S4   C5      SIGNOFF PASS    none, with the release bars                   33:15     n/a
 L-S4   L10     SIGNOFF PASS    none, with the release bars                   36:44     n/a
+R5     36      SIGNOFF         none; ``--record`` on the checks of the       6:06      n/a
+               PARTIAL         main figures
+R6     37      SIGNOFF         none; as R5                                   6:33      n/a
+               PARTIAL
+R7     M2      SIGNOFF         none; as R5                                   7:22      n/a
+               PARTIAL
+R8     FP5     SIGNOFF         none; as R5                                   7:42      n/a
+               PARTIAL
+R9     C6      SIGNOFF         none; as R5                                   7:13      n/a
+               PARTIAL
+R10    L11     SIGNOFF         none; as R5                                   6:19      n/a
+               PARTIAL
+S14    36      SIGNOFF PASS    none, with the release bars                   25:21     n/a
+E12    37      SIGNOFF PASS    none, with the release bars                   20:34     n/a
+M-S9   M2      SIGNOFF PASS    none, with the release bars                   20:43     n/a
+F-S8   FP5     SIGNOFF PASS    none, with the release bars                   23:40     n/a
+K-S5   C6      SIGNOFF PASS    none, with the release bars                   20:26     n/a
+L-S5   L11     SIGNOFF PASS    none, with the release bars                   20:31     n/a
 =====  ======  ==============  ============================================  ========  ========
 
 Time is the wall time of ``signoff run`` on 8 threads (S5 on 12, M-S1 and
@@ -168,7 +193,11 @@ signoff`` on an empty build folder, timed from the creation of each
 sign-off folder to its report. S12, E10, M-S7, F-S6, K-S3 and L-S3 are
 the release sign-off of :doc:`release-1.4`, timed likewise. S13, E11,
 M-S8, F-S7, K-S4 and L-S4 are the release sign-off of
-:doc:`release-1.4.1`, timed likewise, three at a time on 5 cores each. The records are :doc:`signoff-1`, :doc:`signoff-2`,
+:doc:`release-1.4.1`, timed likewise, three at a time on 5 cores each.
+R5 to R10 renewed ``runs/signoff.csv`` on the layouts of release 1.5, each
+in a clone of its own on 4 threads with ``--record`` on the checks that
+give the main figures, and S14, E12, M-S9, F-S8, K-S5 and L-S5 are the
+release sign-off of :doc:`release-1.5`, timed as release 1.4.1's. The records are :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-excerpts` and, for S5 and S6, :doc:`release-1.0`. The ECO's
 runs are recorded in :doc:`eco`, and its whole sign-offs E3 and E4 on run
 27 in :doc:`release-1.0` too. S7 ran on 4 threads; it, the ECO's whole
@@ -208,6 +237,13 @@ router. Run C4 was built a second time on 8 threads to read its area, and
 gave the same slack, hold and clock figures. Run C5 is the derivative's
 layout.
 
+Runs 36, 37, M2, FP5, C6 and L11 are the layouts of release 1.5, built
+from the mended RTL at commit 49d4d8f (:doc:`release-1.5`). Their figures
+come from the flow's final report, the ECO's and the metal-only change's
+own timing, and the global router's last figure; the final congestion
+report of each shows no overflow. Every one of them is the same on 4 and
+on 8 threads.
+
 Runs L1 to L10 build the low-power revision ``shg_lowpower`` from its
 gated RTL on 8 threads (:doc:`lowpower-clock-tree`), each judged by the
 clock report on the routed layout. L2 was stopped at the tree stage, since
@@ -236,3 +272,4 @@ in :doc:`range-function`.
 .. _fast-floor: fast-floorplan.rst
 .. _compact-floor: compact-floorplan.rst
 .. _lowpower-tree: lowpower-clock-tree.rst
+.. _release-1.5: release-1.5.rst
