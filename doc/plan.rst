@@ -618,7 +618,10 @@ later change of logic needs new metal masks only. The first user is the
 metal-only revision ``shg_metal_eco`` (Bin mapping), whose compare of the
 registered 12-bit sum with ``RADIAL_OFFSET`` takes about 6 ``xor2``, 6
 ``xnor2``, two ``nor4``, two ``nand4``, a ``nand2`` and a ``mux2`` in each
-lane, next to each mapper's stage-2 flop ``u_mapperN.s2_in_range``.
+lane, next to each mapper's stage-2 flop ``u_mapperN.s2_in_range``. Lane 0
+takes one more ``nand4`` and ``mux2``, because a counter read also counts
+the discard that waits in its mapper's first stage (net
+``lane0_staged_discard``, which the RTL keeps as a net of its own).
 
 Every group holds the same 14 cells:
 
@@ -661,7 +664,8 @@ There are no spare flops. A spare flop would have to be a sink of the clock
 tree and a link of a scan chain from the base on: it would move the tree's
 insertion and skew and the chains' lengths, and a ``dont_touch`` flop stops
 the tree builder. The compare of ``shg_metal_eco`` is combinational into the
-existing ``s2_in_range`` flop, so this release has none.
+existing ``s2_in_range`` flop and into ``lane0_staged_discard``, so this
+release has none.
 
 The groups are placed by ``flow/spares.tcl``, which ``flow/place.tcl``
 runs after the timing-driven pass of global placement and before repair.
@@ -675,46 +679,53 @@ logic cells within 125 um (rectilinear, as a wire runs) and lets its group
 cover the nearest of them, at most 400, so that dense logic gets more
 groups than sparse logic. The rounds end when every logic cell is covered.
 The radius lies below the 150 um that the check allows, since legalization
-and repair move cells afterwards. After repair, a second pass adds groups
+and repair move cells afterwards. Then each bin mapper gets two groups of
+its own, 15 um west and east of the centre of its stage-1 sum and stage-2
+range flops. The four mappers can be placed within 100 um of one another,
+and the cover alone then leaves too few groups within reach of their twelve
+compares: the metal-only change took groups up to 346 um away from lanes 2
+and 3, over the slew and load limits. After repair, a second pass adds groups
 for any logic cell that repair put beyond the radius of every group. The 14
 cells of a group stand in three rows of about 18 um around the group's
 point, and the detailed placement of the clock tree stage legalizes them,
 with ``conb_1`` padded by one site on each side, as at every legalization of
 the flow and of the ECO.
 
-On run 34 (commit c108cbd), the rule gave 73 groups of 14, 1,022 cells, of
-which the pass after repair added none. They make 4.84% of the routed
-base's 21,117 cells and 4.28% of its cell area. The routed utilization,
-cells, taps and macros over the core, is 47.10% with the spares and 46.91%
-without them. The floorplan's 45.00% is measured before placement and does
-not change. The groups lie by band as follows:
+On run 36 (commit 49d4d8f), the cover gave 69 groups of 14 and the
+mappers' pass 8, 1,078 cells, of which the pass after repair added none.
+They make 5.05% of the routed base's 21,351 cells and 4.49% of its cell
+area. The routed utilization, cells, taps and macros over the core, is
+47.13% with the spares and 46.93% without them. The floorplan's 45.00% is
+measured before placement and does not change. The groups lie by band as
+follows:
 
 =========================  ======  ===========  ====================
 Band                       Groups  Logic cells  Largest distance
 =========================  ======  ===========  ====================
-North band                 29      7,210        123.2 um
-Set 0 row, channels        5       34           95.7 um
-Middle channel             39      7,908        124.3 um
+North band                 33      6,770        119.0 um
+Set 0 row, channels        7       31           114.7 um
+Middle channel             37      8,736        124.6 um
 Set 1 row, channels        0       0
 South strip                0       0
 =========================  ======  ===========  ====================
 
-No logic cell lies in the channels of set 1 or in the south strip of run
-33, whose 101 and 70 cells are repeaters, so neither has a group. On the
-routed base, the largest distance from a logic cell to the centre of its
-nearest group is 124.3 um, the 95th percentile 86.0 um and the mean 45.6 um
-(``make spare-report``, run 34, commit c108cbd). The ECO moves and
-resizes no spare, and reads the same (``make eco-spare-report``, commit
-f3a5bd7). Repeaters are not covered: their 95th percentile is 476 um, and
-the farthest, repeaters by the ports of the west edge, lie 0.93 mm from a
-group.
+No logic cell lies in the channels of set 1 or in the south strip, whose
+88 and 80 cells are repeaters, so neither has a group. On the routed base,
+the largest distance from a logic cell to the centre of its nearest group
+is 124.6 um, the 95th percentile 85.3 um and the mean 45.7 um (``make
+spare-report``, run 36). The ECO moves and resizes no spare. Repeaters are
+not covered: their 95th percentile is 544 um, and the farthest, the port
+cells of the readout bus at the east end of the north edge, lie 1.27 mm
+from a group.
 
-Around the mappers' stage-2 flops, the four mappers taking the nearest
-three groups each in turn, mapper 0 takes groups 24, 54 and 4 (farthest
-125.0 um), mapper 1 groups 10, 1 and 29 (82.0 um), mapper 2 groups 2, 6 and
-58 (75.8 um) and mapper 3 groups 12, 3 and 27 (141.5 um), on run 34. Three
-groups give each lane the 6 ``xor2`` and 6 ``xnor2`` of its compare and
-three each of ``nand4``, ``nor4``, ``nand2`` and ``mux2``.
+The metal-only change takes for each lane the complete groups nearest the
+centre of its stage-1 sum and stage-2 range flops, lane after lane, until
+the lane has the cells it needs. On run 37's ECO layout lane 0 takes groups
+70, 71 and 11 (13.8 to 54.4 um), lane 1 groups 72, 73 and 14 (14.5 to 69.4
+um), lane 2 groups 74, 75 and 76 (13.9 to 41.0 um) and lane 3 groups 77, 7
+and 18 (18.3 to 75.1 um). Three groups give each lane the 6 ``xor2`` and 6
+``xnor2`` of its compare and three each of ``nand4``, ``nor4``, ``nand2``
+and ``mux2``.
 
 The reach of each kind is the load at which its output transition reaches
 the SDC's 1.5 ns limit at ``ss_100C_1v60``, from a 0.5 ns input slew,
@@ -749,7 +760,7 @@ The drive-1 compare gates (``xor2_1``, ``xnor2_1``, ``nor2_1``,
 ``nand4_1``, ``a21oi_1``) reach 120 to 170 um, about to the next group, and
 ``nor4_1`` 13 um. Every other drive-2 gate reaches 300 um
 or more of met2: more than the leg from a group to its nearest neighbour
-(49 to 442 um on run 34, median 92 um) in all but the sparsest places, and
+(26 to 540 um on run 36, median 90 um) in all but the sparsest places, and
 more than the farthest of the twelve groups that the mappers take. A longer
 leg, such as one to an isolated group or from the middle channel to the
 south strip, needs the ``buf_4`` (1.75 mm of met2) or a ``nand2_2``,
@@ -873,13 +884,20 @@ the free placement of run FP4 the lane input paths keep +1.23 ns or more
 at 10 ns and every segment of the bank loops +1.25 ns or more (pipeline
 report), so nothing at the ports asks for the fences.
 
-The clock tree keeps the designed trunk of Clocks. The register tap at the
-west margin loses its delay stage (``fast/clock_trunk.tcl``), because its
-flops were the latest sinks of the routed tree, and this lowers the
-insertion delay at ss from 3.152 to 2.999 ns and the skew from 0.529 to
-0.385 ns. The other stages hold back taps that come early, and taking
-them out would widen the skew. The tree builder keeps the extraction rules
-for its wires.
+The clock tree keeps the designed trunk of Clocks, with steps of the speed
+grade's own (``fast/clock_trunk.tcl``). The register tap at the west
+margin loses its delay stage, because its flops were the latest sinks of
+the routed tree, and the west hub goes as well, because on the placement
+of release 1.5 the west register tap's tree took four levels and came
+last. A clock gate whose registers spread over more than 400 um moves to
+their median point before the tree is built: at 100 MHz the
+configuration's mapping registers spread towards the four mappers, and
+with their gate at one corner their tree came 0.7 ns after the others.
+After the tree the taps are balanced as in the low-power revision, and the
+latest tap's ``clkbuf_8`` cells, in its gated branches too, become
+``clkbuf_16``. On run FP5 this gives 3.497 ns of insertion and 0.466 ns of
+skew at ss, against 3.646 and 0.973 ns with release 1.4's trunk. The tree
+builder keeps the extraction rules for its wires.
 
 Placement and the estimate after the tree use the resistance and
 capacitance per micron of signal wires measured on the extracted layout
@@ -988,6 +1006,8 @@ and the macro-input column all nets into macro pins. The last column is the
 fill that ``make compact-channel-count`` measures on the derivative's own
 routed layout (run C5). Channel 0-1 beside set 0 (74%) and the middle
 channel (72%) came out above the plan's 70%, and both routed with no
+overflow and no violation. On run C6 of release 1.5 the same channel beside
+set 0 reads 131% (144 nets) and the middle channel 66%, again with no
 overflow and no violation.
 
 ==========================  =======  =======  ==========  ======  ===========  =====  ========
@@ -1063,8 +1083,11 @@ the new channels and bands (``compact/clock_trunk.tcl``). Distances are
 shorter, and with the released stages the north band's flops came 0.7 ns
 ahead of the median sink and the port registers 0.585 ns from the mean. So
 the north tap gets two delay stages, and the centre tap and column 2's pin
-taps one each. The east margin has no rows and no tap. The hub nets of the
-trunk are routed ahead of all other nets, so the write buses in the same
+taps one each. The east margin has no rows and no tap. After the tree the
+taps are balanced as in the low-power revision (``flow/tap_balance.tcl``):
+on the placement of release 1.5 the skew read 0.632 ns at ss without it,
+and 0.445 ns with it. The hub nets of the trunk
+are routed ahead of all other nets, so the write buses in the same
 channels give way to them.
 
 Low-power revision

@@ -26,7 +26,11 @@ An event taken within 32 cycles of a start, a stop or a switch may count
 in either set, or in none where a start or stop is involved. It must count
 exactly once in total, so a count that falls out of one packet must turn up
 in the next. Counters read during traffic are held to a range in the same
-way. Everything else is exact. Events on lane 0 and configuration packets
+way, and a read of ``ACCEPTED`` or ``REJECTED`` counts every lane 0 event
+ahead of it that is still in flight as the low end of its range, unless
+its set is discarded or a later start clears the counters. Near a frame
+table end the model leaves that out, since the RTL may still discard such
+an event. Everything else is exact. Events on lane 0 and configuration packets
 are ordered by their position on the lane, because the specification orders
 them.
 
@@ -56,7 +60,7 @@ Runs
 
 The review items are those of the *Design review*. The interface cases are
 the rows of the table "Where requests meet" in the *SHG interface*. Times
-are Verilator's wall time for each run in the last sign-off.
+are Verilator's wall time for each run in sign-off S14 of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -73,16 +77,20 @@ are Verilator's wall time for each run in the last sign-off.
        increments per cycle.
      - R6, S2
      - Two lanes to one bank with a full queue
-     - 0.31 s
-   * - ``config``
+     - 0.17 s
+   * - ``config,counterread``
      - Reset values and widths of every register, reads and writes of
        read-only and unused addresses, malformed packets, stray
        configuration words on lanes 1 to 3, refused packets, the counters
        that a start clears, an empty frame, and three other mappings with a
-       wrapping view base and a negative offset.
+       wrapping view base and a negative offset. Then ``counterread``:
+       reads of ``ACCEPTED`` and ``REJECTED`` with lane 0 words one to three
+       cycles ahead of the data word (a replaced command, an event between
+       command and data word, an event just ahead of the command) and one
+       just behind it, stopped and running, with lanes 1 to 3 idle.
      - S2, S3
      - Events while stopped
-     - 0.15 s
+     - 0.09 s
    * - ``collisions``
      - Two to four lanes to one bin in one cycle, one word one to four
        cycles apart, every lane on one bank with its queue full, and one bin
@@ -92,7 +100,7 @@ are Verilator's wall time for each run in the last sign-off.
      - R5
      - Two or more lanes to one bin, increments to one word back to back,
        two lanes to one bank with a full queue
-     - 1.53 s
+     - 1.03 s
    * - ``switches``
      - Cardiac and respiratory gating from trigger trains, ``RR_AVERAGE``,
        and a held flip while the readout stalls near the end of a packet,
@@ -100,29 +108,36 @@ are Verilator's wall time for each run in the last sign-off.
      - S4
      - A switch in the cycle of a take, a switch while the other set is
        closed or streaming
-     - 0.77 s
-   * - ``frames``
+     - 0.42 s
+   * - ``frames,gatewrite``
      - A respiratory gate count raised while the gate is held at its last
        value, a whole frame table and a refused stop after it, a stop inside
        frame 1 with a new run behind it, a frame of length 0, frame units of
-       140 ticks and frames of 150 units.
+       140 ticks and frames of 150 units. Then ``gatewrite``: with both
+       gates at 7 of 8, writes of 4 to ``CARDIAC_GATES``, 4 to
+       ``RESP_GATES`` and 0 to ``CARDIAC_GATES``, each followed by a run
+       whose header carries the held gate.
      - R2
      - A stop followed by a mapping write
-     - 0.51 s
+     - 0.31 s
    * - ``stopwrite``
      - A stop, then a mapping write with events behind it on lane 0, then a
        start, with traffic on lanes 1 to 3 throughout. Then a plain write.
      - R3, S1, S3
      - A stop followed by a mapping write, words on lane 0 behind a held
        write, events while stopped
-     - 0.18 s
-   * - ``corereset``
+     - 0.09 s
+   * - ``corereset,triggerreset``
      - ``rst_n`` at its minimum length in mid-frame and while a packet
        streams, a word on every lane in the first ready cycle, and the next
-       frames checked exactly.
+       frames checked exactly. Then ``triggerreset``: both triggers high
+       through core resets of 4 and 9 edges and the clear, then 10 ticks
+       low and a first edge, with ``RR_AVERAGE`` read after it and after a
+       second cardiac edge, and two runs whose headers carry respiratory
+       gate 0.
      - R1
      - ``rst_n`` in mid-traffic, first cycle after ``rst_n`` clears
-     - 0.27 s
+     - 0.19 s
    * - ``tbreset``
      - ``timebase_rst_n`` at its minimum length in eight phases of the core
        clock, the frame end measured to the cycle with and without a reset,
@@ -132,35 +147,38 @@ are Verilator's wall time for each run in the last sign-off.
      - R4
      - ``timebase_rst_n`` in mid-traffic, first tick after it,
        ``timebase_clk`` stops
-     - 0.88 s
+     - 0.53 s
    * - ``bothresets``
      - Both resets together at their minimum lengths, from a running, a
        stopped and a stopping state, in each of eight core cycles of a
        time-base period.
      - R1, R4
      - Both resets together
-     - 0.44 s
+     - 0.33 s
    * - ``backpressure``
      - Readout ready at 40 to 80%, replies during frame packets, a full
        reply queue that stalls lane 0 alone, and random stalls with replies.
      - none
      - A reply while a frame packet goes out
-     - 0.33 s
+     - 0.22 s
    * - ``handover``
      - The four set handover counterexamples of the Murphi models (below).
      - R2, S1
      - A stop followed by a mapping write, a switch while the other set is
        closed or streaming
-     - 0.57 s
+     - 0.34 s
    * - ``bankloop``
      - The five bank loop cases of the Murphi models on every bank and in
        both sets (below).
      - none
      - Increments to one word back to back, the streamer's clear and its
        read, the increment pipeline and the streamer
-     - 0.10 s
+     - 0.06 s
 
-All twelve runs take 6.0 s together. The limit is 40 s.
+All twelve runs take 3.8 s together. The limit is 40 s. Sign-off takes
+twelve runs at most, so a run can name several tests, separated by commas.
+Each test after the first starts from a core reset and its clear, with a
+watchdog of its own.
 
 Watchdogs
 ---------
@@ -424,15 +442,16 @@ c71b68b.
 Coverage and mutants
 --------------------
 
-The figures below come from the release sign-off S6 at commit c76b264,
-with the default mutant seed, on the RTL of commit 8498038. The release
-bars count the top-level bench alone.
+The figures below come from the release sign-off S14 of release 1.5 at
+commit 49d4d8f, with the default mutant seed. The release bars count the
+top-level bench alone. The default draw of the mended RTL gave the same
+three survivors as before (17, 21 and 93 by its numbering).
 
 =======================================  ============  ============
 Figure                                   Result        Sign-off bar
 =======================================  ============  ============
-RTL lines reached                        100%          90%
-RTL branches reached                     100%          90%
+RTL lines reached                        100% (664)    90%
+RTL branches reached                     100% (295)    90%
 Mutants caught, drawn over all modules   28 of 30      85%
 Mutants caught in control logic          19 of 20      70%
 =======================================  ============  ============
@@ -603,7 +622,8 @@ The runs below were made on the patches of commit c386520, on 4 threads.
        run)
    * - Coverage
      - the same
-     - 660 of 660 lines and 291 of 291 branches, as in the base
+     - 664 of 664 lines and 295 of 295 branches in M-S9 of release 1.5,
+       as in the base
    * - Mutants
      - the same
      - 28 of 30 over all modules, 19 of 20 in control logic, as in the base
@@ -706,14 +726,14 @@ Until release 1.2.1 its watchdog was 110,000 cycles, which ended it at
 1.100 ms without a mismatch (F-S1 to F-S3). Its watchdog is now 14,700
 time-base periods, of which it uses 11,824 (see "Watchdogs").
 
-Coverage and mutants at 10 ns, from F-S4, equal the metal-only revision's
-at 13.333 ns on the same RTL and bench:
+Coverage and mutants at 10 ns, from F-S8 of release 1.5, equal the
+metal-only revision's at 13.333 ns on the same RTL and bench:
 
 =======================================  ============  ============
 Figure                                   Speed grade   Sign-off bar
 =======================================  ============  ============
-RTL lines reached                        660 of 660    90%
-RTL branches reached                     291 of 291    90%
+RTL lines reached                        664 of 664    90%
+RTL branches reached                     295 of 295    90%
 Mutants caught, drawn over all modules   28 of 30      85%
 Mutants caught in control logic          19 of 20      70%
 =======================================  ============  ============
@@ -772,18 +792,18 @@ The derivative ``shg_compact`` runs the metal-only revision's RTL at
 to copies of the frozen RTL, model and bench, so they are exactly the
 metal-only revision's, and ``designs/shg_compact.json`` names them.
 
-Sign-off K-S1 on run C5 ran all twelve runs in Verilator, and at gate
-level on the synthesized and the final netlist from three random starts
-and from all ones, and every one passed. The two watchdog faults (a
-stopped time base and a stalled readout) were caught by the ``switches``
-and ``workload`` runs. Coverage and mutants equal the metal-only
-revision's, with the same three survivors:
+Sign-off K-S5 on run C6 of release 1.5 ran all twelve runs in Verilator,
+and at gate level on the synthesized and the final netlist from three
+random starts and from all ones, and every one passed. The two watchdog
+faults (a stopped time base and a stalled readout) were caught by the
+``switches`` and ``workload`` runs. Coverage and mutants equal the
+metal-only revision's, with the same three survivors:
 
 =======================================  ============  ============
 Figure                                   Derivative    Sign-off bar
 =======================================  ============  ============
-RTL lines reached                        660 of 660    90%
-RTL branches reached                     291 of 291    90%
+RTL lines reached                        664 of 664    90%
+RTL branches reached                     295 of 295    90%
 Mutants caught, drawn over all modules   28 of 30      85%
 Mutants caught in control logic          19 of 20      70%
 =======================================  ============  ============
@@ -803,19 +823,19 @@ behaviour, so every run's ``SUMMARY`` line is the derivative's, cycle for
 cycle: every output of ``shg`` was also traced at every clock edge in all
 twelve runs against the derivative's, with no difference.
 
-Sign-off L-S1 on run L10 ran all twelve runs in Verilator, and at gate
-level on the synthesized and the final netlist from three random starts
-and from all ones, and every one passed. Three faults were planted and
-caught: the stopped time base and the stalled readout as for the
-derivative, and macro gates without their held cycle
+Sign-off L-S5 on run L11 of release 1.5 ran all twelve runs in Verilator,
+and at gate level on the synthesized and the final netlist from three
+random starts and from all ones, and every one passed. Three faults were
+planted and caught: the stopped time base and the stalled readout as for
+the derivative, and macro gates without their held cycle
 (``tests/faults/macro_gate_no_hold.patch``), which the ``collisions`` run
 caught (``packet 0 bin 1044 (word 522) is 20842, expected 19``).
 
 =======================================  ============  ============
 Figure                                   Low-power     Sign-off bar
 =======================================  ============  ============
-RTL lines reached                        706 of 706    90%
-RTL branches reached                     306 of 306    90%
+RTL lines reached                        710 of 710    90%
+RTL branches reached                     310 of 310    90%
 Mutants caught, drawn over all modules   28 of 30      85%
 Mutants caught in control logic          17 of 20      70%
 =======================================  ============  ============
@@ -873,6 +893,14 @@ What is not verified
   free. Only the total is.
 * A held flip whose label returns to that of the open set, which the
   specification says still flips, is not driven on purpose.
+* A counter read while lane 0's mapper is held by a full bank queue is not
+  run, since it cannot happen: lane 0 pushes first into a queue that has
+  popped an entry in the same cycle. The staged discard of a held first
+  stage is therefore covered by reasoning alone.
+* The metal-only revision's bench has no same-index pair just ahead of a
+  ``REJECTED`` read, so the same-index term of lane 0's staged discard is
+  covered by sign-off's proof that the metal-only netlist equals its RTL,
+  not by a run.
 * The synchronizers' settling is not modelled. The crossings are checked by
   structure in sign-off.
 * A run whose watchdog is set in time-base periods would need its limit
