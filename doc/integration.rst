@@ -12,39 +12,39 @@ Revisions
 
 The block exists in three revisions, a speed grade, a compact derivative
 and a low-power revision of the derivative. The base is the
-layout of run 34, which carries 73 groups of spare cells in its base
-layers. The ECO revision (run 35) is made from the base's routed database
+layout of run 36, which carries 77 groups of spare cells in its base
+layers. The ECO revision (run 37) is made from the base's routed database
 by a change of pins, port buffers and wires that moves the readout bus to
 the west slot and meets the link neighbor's final budgets of 6.9 ns. The
-metal-only revision (run M1) is made from the ECO revision's routed
+metal-only revision (run M2) is made from the ECO revision's routed
 database in metal alone, with 77 of the spares, and rejects a pair whose
 crystals share a transaxial index (:doc:`plan`, "Bin mapping"). The speed
-grade ``shg_fast`` (run FP4) is the metal-only revision's RTL laid out anew
+grade ``shg_fast`` (run FP5) is the metal-only revision's RTL laid out anew
 for a ``clk`` of 10.0 ns (:doc:`plan`, "Speed grade"), and the compact
-derivative ``shg_compact`` (run C5) the same RTL laid out at 75 MHz on an
+derivative ``shg_compact`` (run C6) the same RTL laid out at 75 MHz on an
 outline a quarter smaller (:doc:`plan`, "Compact derivative"). The
-low-power revision ``shg_lowpower`` (run L10) is the derivative with clock
+low-power revision ``shg_lowpower`` (run L11) is the derivative with clock
 gates on its macro ports and on its register groups that seldom load, on
-the derivative's outline and pins (Low-power revision, below). L-S1 is
-its own sign-off with the record of its figures, and L-S4 its sign-off in
-release 1.4.1's release run.
+the derivative's outline and pins (Low-power revision, below). All six
+layouts are new in release 1.5, built from the mended RTL, and were signed
+off in its release run.
 
 ===========  ==========================  =========  ===========  ==================
 Revision     Readout bus                 ``clk``    Lane and     Sign-off
                                                     readout
                                                     budgets
 ===========  ==========================  =========  ===========  ==================
-Base         East slot of the north      13.333 ns  4.7 ns       S13, SIGNOFF PASS
+Base         East slot of the north      13.333 ns  4.7 ns       S14, SIGNOFF PASS
              edge
-ECO          West slot of the north      13.333 ns  6.9 ns       E11, SIGNOFF PASS
+ECO          West slot of the north      13.333 ns  6.9 ns       E12, SIGNOFF PASS
              edge
-Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S8, SIGNOFF
+Metal-only   As the ECO                  13.333 ns  6.9 ns       M-S9, SIGNOFF
                                                                  PASS
-Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S7, SIGNOFF
+Speed grade  As the ECO                  10.0 ns    5.2 ns       F-S8, SIGNOFF
                                                                  PASS
-Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S4, SIGNOFF
+Compact      As the ECO, on a shorter    13.333 ns  6.9 ns       K-S5, SIGNOFF
              north edge                                          PASS
-Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S4, SIGNOFF
+Low-power    As the compact derivative   13.333 ns  6.9 ns       L-S5, SIGNOFF
                                                                  PASS
 ===========  ==========================  =========  ===========  ==================
 
@@ -55,11 +55,13 @@ are the ECO revision's, so a chip that has placed the ECO revision takes it
 with new interconnect masks only. The base and the ECO revision are kept as
 the references that the pin checks and the frozen checks compare against.
 At 100 MHz the speed grade goes into the same slot (Speed grade, below).
-All six levels passed the release run of release 1.4.1 (S13, E11, M-S8,
-F-S7, K-S4 and L-S4), with all six layouts rebuilt byte for byte as
-release 1.4's, so no view that the chip reads has changed since release
-1.4, none of the released levels' since release 1.3, and none of the
-75 MHz revisions' or the speed grade's since release 1.2.
+All six levels passed the release run of release 1.5 (S14, E12, M-S9,
+F-S8, K-S5 and L-S5). Release 1.5 changes every view that
+the chip reads but the pins, outlines, supply straps and port budgets:
+every level has new base layers, a new netlist and new timing views. The
+pin sections of the base's, the ECO's and the metal-only revision's DEF
+equal release 1.4's, and the abstract checks hold the other levels' pins
+to the ECO revision's and the derivative's as before.
 
 Outline and pins
 ----------------
@@ -112,12 +114,12 @@ points are where these cross the block's met4 straps of the same net,
 which gives 432 points on 72 ``VPWR`` straps and 401 points on 75 ``VGND``
 straps. Straps that stop at an SRAM get fewer points than those that run
 the full height. The speed grade's grid gives the same points
-(``make fast-power-sources``, run FP4). The analysis holds every feed point
+(``make fast-power-sources``, run FP5). The analysis holds every feed point
 at its ideal voltage and counts 6 mW for each macro at 75 MHz and 8 mW in
 the speed grade, whose macros are accessed a third more often.
 
 ==========  ==================  ==================  ==================  ==================
-Rail        S8 (base)           E6 (ECO)            M-S3 (metal-only)   F-S2 (speed grade)
+Rail        S14 (base)          E12 (ECO)           M-S9 (metal-only)   F-S8 (speed grade)
 ==========  ==================  ==================  ==================  ==================
 ``VPWR``    3.32 mV, 0.18%      3.32 mV, 0.18%      3.32 mV, 0.18%      4.43 mV, 0.25%
 ``VGND``    2.53 mV, 0.14%      2.53 mV, 0.14%      2.53 mV, 0.14%      3.37 mV, 0.19%
@@ -137,9 +139,10 @@ Metal fill
 The block contains standard-cell fill only (``sky130_fd_sc_hd__fill_*``,
 no decap cells) and no metal fill shapes on any layer. The sign-off DRC
 ran the kit's KLayout deck on the merged GDS with its density rules off,
-since the sign-off configurations of all four levels leave them disabled.
-At sign-offs S8, E6, M-S3 and F-S2 the deck gave no marker, and each notes
-that density was not checked. The deck's front-end, back-end and
+since the sign-off configurations of all six levels leave them disabled.
+At the release sign-offs of release 1.5 (S14, E12, M-S9, F-S8, K-S5 and
+L-S5) the deck gave no marker, and each notes that density was not
+checked. The deck's front-end, back-end and
 grid rules were checked, with pin shapes counted as metal, but neither the
 minimum nor the maximum density of any layer was. The SRAMs were black
 boxes in every run, so their insides were not checked either.
@@ -161,43 +164,46 @@ capture, 308 in all. The neighbor balances its own port registers to the
 mean arrival at these.
 
 Neither the ECO nor the metal-only change touched the tree, and their
-figures differ from the base's by 6 ps at most. The figures come from
-``make clock-report``, ``make eco-clock-report`` and ``make
-metal-clock-report`` in the release sign-off (``make signoff``) of
-release 1.1. Times are in ns from the ``clk`` pin.
+figures differ from the base's by 8 ps at most. The figures come from
+``make clock-report`` and ``make metal-clock-report`` (which reports the
+ECO revision too) in the release run of release 1.5. Times are in ns from
+the ``clk`` pin.
 
 ===============================  ========  ========  ========  ========  ==========  ==========
 Figure                           Base ss   Base ff   ECO ss    ECO ff    Metal ss    Metal ff
 ===============================  ========  ========  ========  ========  ==========  ==========
-Insertion delay, largest         3.005     1.150     3.000     1.148     2.999       1.148
-Skew, macro pins included        0.394     0.156     0.379     0.151     0.377       0.150
-Port registers, mean arrival     2.805     1.062     2.814     1.064     2.817       1.066
-Port registers, farthest from    0.062     0.022     0.060     0.021     0.061       0.022
+Insertion delay, largest         3.089     1.178     3.095     1.180     3.091       1.178
+Skew, macro pins included        0.516     0.200     0.515     0.200     0.514       0.200
+Port registers, mean arrival     2.754     1.048     2.762     1.050     2.759       1.049
+Port registers, farthest from    0.147     0.054     0.146     0.054     0.144       0.054
 the mean
 ===============================  ========  ========  ========  ========  ==========  ==========
 
 The slow corner is ``ss_100C_1v60`` and the fast one ``ff_n40C_1v95``.
 
 The speed grade has a tree of its own, built on its new placement from the
-designed trunk less one delay stage, that of the register tap at the west
-margin. Its figures come from ``make fast-clock-report`` in the own checks
-on run FP4, with the same 308 port registers.
+designed trunk less the delay stage of the register tap at the west margin
+and the west hub, with the configuration's widely spread gate moved to its
+registers, the taps balanced after the tree and the latest tap's
+``clkbuf_8`` cells sized up. Its figures come from ``make
+fast-clock-report`` in the own checks on run FP5, with the same 308 port
+registers.
 
 ===============================  ==============  ==============
 Figure                           Speed grade ss  Speed grade ff
 ===============================  ==============  ==============
-Insertion delay, largest         2.999           1.144
-Skew, macro pins included        0.385           0.144
-Port registers, mean arrival     2.847           1.083
-Port registers, farthest from    0.229           0.080
+Insertion delay, largest         3.497           1.315
+Skew, macro pins included        0.466           0.191
+Port registers, mean arrival     3.275           1.221
+Port registers, farthest from    0.222           0.096
 the mean
 ===============================  ==============  ==============
 
-The speed grade's mean arrival is 30 ps later than the metal-only
-revision's at the slow corner, and its port registers spread almost four
-times as far around it. The farthest is ``u_intake3.head_data[2]`` at
-both corners. A chip that takes the speed grade must balance the
-neighbor's port registers to the speed grade's own mean arrival.
+The speed grade's mean arrival is 0.52 ns later than the metal-only
+revision's at the slow corner, and its port registers spread about half as
+far again around it. The farthest is ``u_intake0.head_data[30]`` at both
+corners. A chip that takes the speed grade must balance the neighbor's
+port registers to the speed grade's own mean arrival.
 
 The two clocks are unrelated. The triggers, the time count and both resets
 cross through synchronizers inside the block, so the chip times none of
@@ -234,19 +240,21 @@ list, so the 6.9 ns budgets on the handshakes pass it.
 The speed grade keeps the neighbor's share of the period. Its final stage
 takes 6.9 ns of 13.333 ns, 52%, and its logic scales with the clock, so at
 10.0 ns the share is 5.2 ns. The speed grade's constraints apply it to all
-four kinds of port, in both directions. Sign-off F-S2 gave the following
-worst slack at the slow corner.
+four kinds of port, in both directions. On run FP5 the worst slacks at the
+slow corner are these (lanes from the pipeline report, readout outputs
+from sign-off F-S8's worst output path).
 
 ==========================  ===========  ===============================================
 Ports                       Slack        Worst path
 ==========================  ===========  ===============================================
-``laneN_data``,             +1.337 ns    ``lane3_data[31]`` to ``u_intake3.head_data``
+``laneN_data``,             +1.188 ns    ``lane3_data[15]`` to ``u_intake3.head_data``
 ``laneN_valid``
-``laneN_ready``             +2.430 ns    ``u_intake3.ready_q`` to ``lane3_ready``
-``readout_data``,           +1.221 ns    ``u_streamer.readout_data`` to
-``readout_valid``,                       ``readout_data[2]``
+``laneN_ready``             +2.190 ns    ``u_intake3.ready_q`` to ``lane3_ready``
+``readout_data``,           +1.409 ns    ``u_streamer.readout_data`` to
+``readout_valid``,                       ``readout_data[26]``
 ``readout_last``
-``readout_ready``           +0.814 ns    ``readout_ready`` to ``u_streamer.readout_data``
+``readout_ready``           +0.678 ns    at least the block's worst setup slack; not
+                                         reported apart
 ==========================  ===========  ===============================================
 
 Every input is driven as by a ``sky130_fd_sc_hd__buf_4``, and every output
@@ -259,7 +267,7 @@ Scan has nine chains. Chains 0 to 7 hold the ``clk`` flops (477 or 478
 each) and chain 8 the 67 ``timebase_clk`` flops. Shift runs both clocks at
 40 ns with ``scan_en`` and ``test_mode`` high. In use both are held low.
 The speed grade has the same chains and lengths, and the scan flush of its
-final netlist shifts every chain's pattern without error (run FP4).
+final netlist shifts every chain's pattern without error (run FP5).
 
 Views
 -----
@@ -294,26 +302,26 @@ typical and fast ones                    and minimum rules
 
 As a check of the models, we read the rising clock-to-output of
 ``readout_valid`` at its smallest clock slew and load from each Liberty
-file. The figures of the three revisions come from the views of the
-release sign-off of release 1.1, and the speed grade's from its views in
-the own checks on run FP4.
+file. The figures come from the views of the layouts of commit 49d4d8f
+(runs 36, 37, M2 and FP5), built by ``make views``, ``make eco-views``,
+``make metal-views`` and ``make fast-views``.
 
 ==============  ============  ============  ============
 Revision        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==============  ============  ============  ============
-Base            5.81 ns       3.09 ns       2.00 ns
-ECO             6.08 ns       3.25 ns       2.11 ns
-Metal-only      6.08 ns       3.25 ns       2.11 ns
-Speed grade     5.29 ns       2.85 ns       1.86 ns
+Base            6.36 ns       3.39 ns       2.17 ns
+ECO             6.97 ns       3.74 ns       2.41 ns
+Metal-only      6.97 ns       3.74 ns       2.41 ns
+Speed grade     5.27 ns       2.82 ns       1.84 ns
 ==============  ============  ============  ============
 
 Over all 46 outputs timed on ``clk``, the fast model's clock-to-output is
-0.34 to 0.36 times the slow model's in every revision, and 0.35 to 0.36
-times in the speed grade. The targets stop with an error if any output's
-fast figure exceeds 0.8 of its slow one. The ECO's ``readout_valid`` is
-0.27 ns slower at the slow corner than the base's, since the readout
-outputs now run to the west end of the block. The speed grade's is 0.79 ns
-faster than the metal-only revision's, on the same pins.
+0.341 to 0.364 times the slow model's in the revisions and the speed
+grade. The targets stop with an error if any output's fast figure exceeds
+0.8 of its slow one. The ECO's ``readout_valid`` is 0.61 ns slower at the
+slow corner than the base's, since the readout outputs now run to the west
+end of the block. The speed grade's is 1.70 ns faster than the metal-only
+revision's, on the same pins.
 
 Metal-only revision
 -------------------
@@ -324,8 +332,9 @@ on the ECO revision's routed database by ``make metal``, from spare gates
 that the base places for this purpose, and changes only interconnect: every
 cell, fill included, stays where the ECO revision placed it. Each of the
 four mappers compares its registered radial sum with the offset in 18
-spare gates, and a further five spares add drive on the longer new nets, 77
-in all. The change is drawn over the layout in ``layout_metal_eco.png``.
+spare gates, lane 0 gives its staged discard the same rule in two more,
+and a further three spares add drive on the longer new nets, 77 in all.
+The change is drawn over the layout in ``layout_metal_eco.png``.
 
 .. image:: layout_metal_eco.png
    :width: 600
@@ -345,17 +354,20 @@ File in ``build/metal/views``               Differs from the ECO revision's
 ``shg.lef``                                 no
 ``shg.gds``                                 met1 to met4, their cuts and mcon
                                             only
-``shg.v``                                   the 77 spares' connections
+``shg.v``                                   the 77 spares' connections and
+                                            the driver of
+                                            ``lane0_staged_discard``
 ``shg_*.lib``                               port arcs move with the clock
                                             arrivals
 ``shg_*.spef``                              the change's nets and their neighbours
 ``shg_func.sdc``, ``shg_shift.sdc``         no
 ==========================================  ====================================
 
-The clock nets keep their wiring exactly, but the new wire beside them adds
-coupling, so the mean clock arrival, from which the port budgets count, is
-3 ps later at the slow corner (2.817 ns) and 2 ps later at the fast one
-(1.066 ns). Insertion delay and skew move by 2 ps at most. A chip that
+The clock nets keep their wiring exactly, but the new wire beside them
+changes their coupling, so the mean clock arrival, from which the port
+budgets count, is 3 ps earlier at the slow corner (2.759 ns) and 1 ps
+earlier at the fast one (1.049 ns). Insertion delay moves by 4 ps and skew
+by 1 ps at most. A chip that
 balances the neighbor's port registers to the ECO revision's mean arrival
 is off by that much. The figures and the open items are in the run record
 *Metal-only revision: same-index pairs out of range*.
@@ -365,13 +377,12 @@ Speed grade
 
 Release 1.2 adds ``shg_fast``, which runs ``clk`` at 10.0 ns. It is the
 metal-only revision's RTL, with the same-index rule, laid out anew by the
-base's flow (run FP4) with the speed grade's constraints and the ECO
-revision's pin slots. The placer places the logic freely, and the clock
-tree is the designed trunk with one delay stage fewer. The speed grade's
-figures on this page come from its whole sign-off F-S2 and from the own
-checks on run FP4 (``make fast-own-checks``). The release run of release
-1.2.1 rebuilt FP4 byte for byte and repeated them, with SIGNOFF PASS under
-the release bars (F-S4).
+base's flow (run FP5 in release 1.5) with the speed grade's constraints
+and the ECO revision's pin slots. The placer places the logic freely, and
+the clock tree is the designed trunk with the speed grade's own steps
+(Clocks, above). The speed grade's figures on this page come from its
+whole sign-off F-S8 and from the own checks on run FP5 (``make
+fast-own-checks``), both in release 1.5's release run.
 
 .. image:: layout_fast.png
    :width: 600
@@ -384,7 +395,7 @@ are those of the ECO and metal-only revisions, so the chip swaps views to
 take the speed grade and moves nothing. What changes is timing and power.
 The chip must run ``clk`` at 10.0 ns, give the neighbor 5.2 ns on the lane
 and readout ports in both directions, balance the neighbor's port registers
-to the speed grade's mean arrival (2.847 ns at the slow corner), and count
+to the speed grade's mean arrival (3.275 ns at the slow corner), and count
 8 mW for each macro. ``make fast-views`` fails unless the speed grade's
 abstract equals the ECO revision's pin by pin, with the same obstructions.
 The antenna figures of the pins are left out of that comparison, since
@@ -399,7 +410,7 @@ File in ``build/fast/views``                Differs from the metal-only
 ``shg.lef``                                 the antenna figures of the pins only
 ``shg.gds``                                 every layer, a new layout in the
                                             same outline
-``shg.v``                                   a new netlist, 16,916 cells by
+``shg.v``                                   a new netlist, 17,210 cells by
                                             synthesis
 ``shg_*.lib``                               every arc, from the new layout
 ``shg_*.spef``                              every net
@@ -408,19 +419,19 @@ File in ``build/fast/views``                Differs from the metal-only
                                             against the new tree
 ==========================================  ====================================
 
-On the workload at the typical corner the speed grade draws 140.05 mW
-(F-S2, and F-S4 again), against 104.3 mW for the metal-only revision,
-most of it the macros' estimate. Its static drop is given under Power, and
-its clock and port figures under Clocks and Port timing. It is signed off
-in F-S4, with its bench, gate-level runs, coverage and mutants at 10 ns.
+On the workload at the typical corner the speed grade draws 140.94 mW
+(F-S8), against 104.1 mW for the metal-only revision, most of it the
+macros' estimate. Its static drop is given under Power, and its clock and
+port figures under Clocks and Port timing. It is signed off in F-S8, with
+its bench, gate-level runs, coverage and mutants at 10 ns.
 
-The speed grade carries 66 spare groups of 14 cells, placed by the same
-rule as the base's 73, but its logic is packed closer around the middle
-of the north band, so fewer groups lie near the bin mappers. Mappers 1
-and 2 have one group within 150 um of their ``s2_in_range`` flop, against
-five to nine in the base. With three groups for each mapper, taken in turn
-as for the metal-only revision, the farthest lies 162 to 336 um from its
-mapper's flop, against 76 to 142 um in the base (``make
+The speed grade carries 78 spare groups of 14 cells, placed by the same
+rule as the base's 77, but its logic is packed closer around the middle
+channel, so fewer groups lie near the bin mappers. Mappers 0 and 1 have
+two and three groups within 150 um of their ``s2_in_range`` flop, against
+eight or nine in the base. With three groups for each mapper, taken in
+turn as for the metal-only revision, the farthest lies 145.7 to 232.3 um
+from its mapper's flop, against 64.9 to 122.7 um in the base (``make
 fast-spare-report`` and ``make spare-report``).
 
 A metal change in the speed grade's mappers is therefore possible, but
@@ -431,10 +442,9 @@ cells"). Such a change would take its reduction gates (``nor4_2``,
 ``nand4_2``) from the group nearest each flop, and run the legs to and
 from the far groups on met3, where the compare gates reach 410 to 440 um,
 or through a group's ``buf_4``. The delay of those legs comes
-off the flop's setup slack at 10 ns, which is 2.91 to 4.75 ns on the four
-``s2_in_range`` flops (``scripts/endpoint_groups.tcl`` on FP4 with
-sign-off's slow-corner parasitics), so a leg of up to 340 um fits with
-room to spare. The change would need its own route and sign-off, as the
+off the flop's setup slack at 10 ns, which was 2.91 to 4.75 ns on the four
+``s2_in_range`` flops of release 1.4's layout FP4 and was not measured
+again on FP5. The change would need its own route and sign-off, as the
 metal-only revision had.
 
 Compact derivative
@@ -475,41 +485,40 @@ positions differ, since the slots divide the shorter edge.
 Its supply pins are its own met4 straps. The IR drop was analysed on 266
 ``VPWR`` and 207 ``VGND`` feed points, where met5 straps every 180 um, as
 in Power, cross them (``signoff/shg_compact_power_sources.toml``). Sign-off
-K-S1 gave a static drop of 3.47 mV (0.19%) on ``VPWR`` and 3.13 mV (0.17%)
-on ``VGND``, with 6 mW for each macro, and 105.1 mW on the workload at tt.
+K-S5 gave a static drop of 3.47 mV (0.19%) on ``VPWR`` and 3.13 mV
+(0.17%) on ``VGND``, with 6 mW for each macro, and
+105.43 mW on the workload at tt.
 
-The tree is the derivative's own. The clock report on run C5 gave:
+The tree is the derivative's own, with its taps balanced after the tree.
+The clock report on run C6 gave:
 
 ================================  ==========  ==========
 Figure                            Compact ss  Compact ff
 ================================  ==========  ==========
-Insertion delay, largest          3.138       1.199
-Skew, macro pins included         0.479       0.182
-Port registers, mean arrival      2.955       1.123
-Port registers, farthest from     0.295       0.106
+Insertion delay, largest          3.468       1.312
+Skew, macro pins included         0.445       0.187
+Port registers, mean arrival      3.203       1.202
+Port registers, farthest from     0.236       0.091
 mean
 ================================  ==========  ==========
 
-The mean arrival at the port registers is 0.14 ns later at ss than the
-metal-only revision's (2.817 ns), and the neighbor balances its own port
-registers to it. Sign-off K-S1 measured the port registers against the
-mean of all 319 of them, 0.281 ns at ss.
+The mean arrival at the port registers is 0.44 ns later at ss than the
+metal-only revision's (2.759 ns), and the neighbor balances its own port
+registers to it.
 
-At the slow corner the readout outputs keep +1.908 ns at 6.9 ns (against
-+1.152 ns in the metal-only revision), the lane inputs +2.256 ns
-(``lane3_valid``, pipeline report) and the ``laneN_ready`` outputs +3.715
-ns. The block's worst setup slack is +1.052 ns, from stage W of bank 0 to
-the set manager's in-flight count, and its worst hold slack +0.110 ns at
-the fast corner.
+At the slow corner the readout outputs keep +1.877 ns at 6.9 ns (against
++0.728 ns in the metal-only revision) and the lane inputs +2.762 ns
+(``lane2_valid``, pipeline report). The block's worst setup slack is
++0.601 ns, from stage W of bank 0 to the set manager's in-flight count,
+and its worst hold slack +0.056 ns at the fast corner, on a scan path.
 
 The scan chains, their lengths and the scan ports are the ECO revision's,
 and the scan flush of the derivative's final netlist shifts every chain's
-pattern without error. It carries 65 spare groups of 14 cells (910 cells),
-with every logic cell within 121.7 um of a group. The mappers' third
-nearest groups lie up to 276.8 um (mapper 2) and 624.5 um (mapper 3) from
-their stage-2 flops, since the placer put 57 of the groups in the middle
-channel, so a metal change in those mappers needs longer legs than in the
-base.
+pattern without error. It carries 79 spare groups of 14 cells (1,106
+cells), with every logic cell within 123.2 um of a group. With three
+groups for each mapper, the farthest lies 73.1 to 179.5 um from its
+mapper's stage-2 flop (mapper 1), and 60 of the groups lie in the middle
+channel.
 
 Low-power revision
 ------------------
@@ -520,7 +529,7 @@ most cycles (:doc:`plan`, "Low-power revision"). Its ports, their behaviour
 and latencies, its outline, pins, grid and port budgets are the
 derivative's, so a chip that has placed the derivative takes it by
 swapping views, with no change of placement or wiring at the top. It is
-a new layout with new base layers (run L10).
+a new layout with new base layers (run L11 in release 1.5).
 
 ``make lowpower-views`` writes its views into ``build/lowpower/views`` from
 the ECO revision's constraints, as for the derivative, and holds its
@@ -531,41 +540,38 @@ figures, which follow the wiring behind them.
 Its supply pins are the derivative's met4 straps, and its IR drop was
 analysed on the derivative's 266 ``VPWR`` and 207 ``VGND`` feed points
 (``make lowpower-power-sources`` checks that its grid gives the same
-list). Sign-off L-S1 gave a static drop of 3.36 mV (0.19%) on ``VPWR`` and
-1.86 mV (0.10%) on ``VGND`` with 6 mW for each macro, and 82.71 mW on the
-workload at tt, against the derivative's 105.07 mW. The chip's power
-budget for the block can drop by 22.4 mW. The macros' power is the
+list). Sign-off L-S5 gave a static drop of 3.36 mV (0.19%) on ``VPWR`` and
+1.86 mV (0.10%) on ``VGND`` with 6 mW for each macro, and 82.57 mW on the workload at tt, against the derivative's
+105.43 mW. The chip's power budget for the block can drop by 22.9 mW. The macros' power is the
 specification's 6 mW each plus what the SRAM's typical Liberty gives for
 its clock pins, so every macro figure is an estimate.
 
-The tree is the revision's own. The clock report on run L10 gave:
+The tree is the revision's own. The clock report on run L11 gave:
 
 ================================  ============  ============
 Figure                            Low-power ss  Low-power ff
 ================================  ============  ============
-Insertion delay, largest          3.494         1.328
-Skew, macro pins included         0.523         0.227
-Port registers, mean arrival      3.161         1.167
-Port registers, farthest from     0.181         0.078
+Insertion delay, largest          3.462         1.292
+Skew, macro pins included         0.360         0.156
+Port registers, mean arrival      3.265         1.207
+Port registers, farthest from     0.083         0.050
 mean
 ================================  ============  ============
 
-The mean arrival at the port registers is 0.21 ns later at ss than the
-derivative's (2.955 ns), so the neighbor's port registers must be
+The mean arrival at the port registers is 62 ps later at ss than the
+derivative's (3.203 ns), so the neighbor's port registers must be
 balanced to the revision's figure when it takes the derivative's place.
-Sign-off L-S1 measured the port registers against the mean of all 318 of
-them, 0.313 ns at ss. At the slow corner the readout outputs keep +1.848
-ns at 6.9 ns and the lane inputs +2.770 ns (pipeline report). The block's
-worst setup slack is +1.098 ns, in the respiratory gate tracker, and its
-worst hold slack +0.038 ns at the fast corner, from ``lane0_data[17]`` into
-the gated skid word of lane 0, whose clock now arrives behind a gate. The
-chip's hold budget on the lane inputs therefore has 0.07 ns less margin
-than with the derivative.
+At the slow corner the readout outputs keep +2.015 ns at 6.9 ns and the
+lane inputs +2.496 ns (``lane0_valid``, pipeline report). The block's
+worst setup slack is +1.031 ns, from lane 3's head word into its mapper's
+first stage, and its
+worst hold slack +0.069 ns at the fast corner, from ``lane3_data[15]``
+into the gated skid word of lane 3, whose clock arrives behind a gate.
 
 The scan chains keep their count, order rule and ports (nine chains, 480
 flops at most), and the scan flush of the revision's final netlist shifts
 every chain's pattern without error. Every clock gate's test enable is
 ``scan_en``, so in shift every register and macro port is clocked. It
-carries 77 spare groups of 14 cells (1,078 cells), with every logic cell
-within 127.0 um of a group, the macro clock gates beside the macros
+carries 80 spare groups of 14 cells (1,120 cells), with every logic cell
+within 127.6 um of a group, the macro clock gates beside the macros
 included.

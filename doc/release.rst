@@ -1,10 +1,17 @@
-SHG release 1.4.1
-=================
+SHG release 1.5
+===============
 
-Release 1.4.1 tidies release 1.4's hand-off and changes no RTL,
+Release 1.5 mends three faults of the RTL that show at the ports of every
+level: a trigger high at the release of ``rst_n`` counted as a rising edge,
+a read of ``ACCEPTED`` or ``REJECTED`` on lane 0 missed the lane 0 words
+just ahead of it, and a gate above a newly written ``N - 1`` stayed there.
+Every level has a new layout from the mended RTL, signed off again with
+the release bars (Release 1.5, below).
+
+Release 1.4.1 tidied release 1.4's hand-off and changes no RTL,
 constraint, flow setting or layout: every level's final DEF is release
 1.4's byte for byte. The place-and-route tool's own commands that the
-metal-only revision's route used now sit in the tool's hook file, ``make
+metal-only revision's route used moved to the tool's hook file, ``make
 signoff`` builds every layout one at a time and then runs the six whole
 sign-offs side by side (Release 1.4.1, below), and the README is a short
 page whose detail is kept here and in the integration notes.
@@ -80,12 +87,11 @@ figures and correlation*).
 Targets and results in full
 ---------------------------
 
-The figures below come from release 1.4.1's release run at commit
-874530e (run record *Release 1.4.1 sign-off*): sign-off's from S13, E11,
-M-S8, F-S7, K-S4 and L-S4, and the clock figures, utilization, rates and
-pin checks from the own checks of the same run. Each equals release 1.4's
-(S12, E10, M-S7, F-S6, K-S3 and L-S3) on the same six layouts, and the
-sources named below the table, where the figures were first measured.
+The figures below come from release 1.5's release run at commit 49d4d8f
+(run record *Release 1.5 sign-off*): sign-off's from S14, E12, M-S9,
+F-S8, K-S5 and L-S5, and the clock figures, utilization, rates and pin
+checks from the own checks of the same run, on layouts 36, 37, M2, FP5,
+C6 and L11.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +107,12 @@ sources named below the table, where the figures were first measured.
      - Low-power
    * - Core clock at ss, 1.60 V, 100 C
      - 13.333 ns, 0.4 ns setup and 0.05 ns hold uncertainty
-     - setup +1.226 ns, hold +0.107 ns (fast corner)
-     - setup +0.870 ns, hold +0.108 ns (fast corner)
-     - setup +0.864 ns, hold +0.109 ns (fast corner)
-     - 10.0 ns: setup +0.766 ns, hold +0.133 ns (fast corner)
-     - setup +1.052 ns, hold +0.110 ns (fast corner)
-     - setup +1.098 ns, hold +0.038 ns (fast corner)
+     - setup +1.089 ns, hold +0.094 ns (fast corner)
+     - setup +0.611 ns, hold +0.108 ns (fast corner)
+     - setup +0.611 ns, hold +0.107 ns (fast corner)
+     - 10.0 ns: setup +0.678 ns, hold +0.055 ns (fast corner)
+     - setup +0.601 ns, hold +0.056 ns (fast corner)
+     - setup +1.031 ns, hold +0.069 ns (fast corner)
    * - Time-base clock
      - 100 ns, asynchronous
      - crossings checked
@@ -117,44 +123,44 @@ sources named below the table, where the figures were first measured.
      - crossings checked
    * - Lane input delay
      - 4.7 ns base, 6.9 ns ECO, 5.2 ns speed grade
+     - met, +3.939 ns
      - met
      - met
-     - met
-     - met, +1.337 ns
-     - 6.9 ns: met, +2.256 ns
-     - 6.9 ns: met, +2.770 ns
+     - met, +1.188 ns
+     - 6.9 ns: met, +2.762 ns
+     - 6.9 ns: met, +2.496 ns
    * - Readout output delay
      - 4.7 ns base, 6.9 ns ECO, 5.2 ns speed grade
-     - met, +3.163 ns
-     - met, +1.149 ns
-     - met, +1.152 ns
-     - met, +1.221 ns
-     - 6.9 ns: met, +1.908 ns
-     - 6.9 ns: met, +1.848 ns
+     - met
+     - met, +0.727 ns
+     - met, +0.728 ns
+     - met, +1.409 ns
+     - 6.9 ns: met, +1.877 ns
+     - 6.9 ns: met, +2.015 ns
    * - Clock insertion delay
      - 3.5 ns
-     - 3.005 ns slow, 1.150 ns fast
-     - 3.000 ns slow, 1.148 ns fast
-     - 2.999 ns slow, 1.148 ns fast
-     - 2.999 ns slow, 1.144 ns fast
-     - 3.138 ns slow, 1.199 ns fast
-     - 3.494 ns slow, 1.328 ns fast
+     - 3.089 ns slow, 1.178 ns fast
+     - 3.095 ns slow, 1.180 ns fast
+     - 3.091 ns slow, 1.178 ns fast
+     - 3.497 ns slow, 1.315 ns fast
+     - 3.468 ns slow, 1.312 ns fast
+     - 3.462 ns slow, 1.292 ns fast
    * - Clock skew, macro pins included
      - 0.6 ns
-     - 0.394 ns slow, 0.156 ns fast
-     - 0.379 ns slow, 0.151 ns fast
-     - 0.377 ns slow, 0.150 ns fast
-     - 0.385 ns slow, 0.144 ns fast
-     - 0.479 ns slow, 0.182 ns fast
-     - 0.523 ns slow, 0.227 ns fast
+     - 0.516 ns slow, 0.200 ns fast
+     - 0.515 ns slow, 0.200 ns fast
+     - 0.514 ns slow, 0.200 ns fast
+     - 0.466 ns slow, 0.191 ns fast
+     - 0.445 ns slow, 0.187 ns fast
+     - 0.360 ns slow, 0.156 ns fast
    * - Port registers from the mean arrival
      - 0.5 ns
-     - 0.062 ns slow, 0.022 ns fast
-     - 0.060 ns slow, 0.021 ns fast
-     - 0.061 ns slow, 0.022 ns fast
-     - 0.229 ns slow, 0.080 ns fast
-     - 0.295 ns slow, 0.106 ns fast
-     - 0.181 ns slow, 0.078 ns fast
+     - 0.147 ns slow, 0.054 ns fast
+     - 0.146 ns slow, 0.054 ns fast
+     - 0.144 ns slow, 0.054 ns fast
+     - 0.222 ns slow, 0.096 ns fast
+     - 0.236 ns slow, 0.091 ns fast
+     - 0.083 ns slow, 0.050 ns fast
    * - Die area
      - 5,540,000 to 5,570,000 um2
      - 5,554,164 um2
@@ -165,12 +171,12 @@ sources named below the table, where the figures were first measured.
      - 4,180,354 um2
    * - Starting utilization
      - 45%
-     - 45.00% at the floorplan, 47.10% routed (46.91% without spares)
-     - 47.13% routed (46.94% without spares)
+     - 45.03% at the floorplan, 47.13% routed (46.93% without spares)
+     - 47.15% routed
      - as the ECO
-     - 45.00% at the floorplan, 47.26% routed (47.10% without spares)
-     - 60%: 60.00% at the floorplan, 62.29% routed (62.07% without spares)
-     - 60%: 60.48% at the floorplan, 62.29% routed (62.03% without spares)
+     - 45.07% at the floorplan, 47.43% routed (47.23% without spares)
+     - 60%: 60.04% at the floorplan, 62.34% routed (62.07% without spares)
+     - 60%: 59.81% at the floorplan, 62.27% routed (61.99% without spares)
    * - Static IR drop per rail
      - 3%, at 6 mW per macro (8 mW for the speed grade)
      - 0.18% VPWR, 0.14% VGND
@@ -190,27 +196,27 @@ sources named below the table, where the figures were first measured.
    * - ECO disturbance
      - 2,000 cells
      - n/a
-     - 216 (181 added, 35 moved)
-     - none added, removed, resized or moved; 77 spares used, 160 nets routed
+     - 212 (177 added, 35 moved)
+     - none added, removed, resized or moved; 77 spares used, 163 nets routed
      - n/a, a new layout
      - n/a, a new layout
      - n/a, a new layout
    * - Size
      - 33,000 cells, twice the planned 16,500
-     - 16,444 synthesized, plus 1,022 spares (4.84% of the placed cells)
-     - same netlist plus 181 cells
-     - 16,673 in the patched RTL's synthesis
-     - 16,916 synthesized at 10 ns, plus 924 spares
-     - 16,441 synthesized, plus 910 spares
-     - 15,458 synthesized, plus 1,078 spares
+     - 16,732 synthesized, plus 1,078 spares (5.05% of the placed cells)
+     - same netlist plus 177 cells
+     - 16,856 in the patched RTL's synthesis
+     - 17,210 synthesized at 10 ns, plus 1,092 spares
+     - 16,857 synthesized, plus 1,106 spares
+     - 15,600 synthesized, plus 1,120 spares
    * - Power, workload at tt
      - none
-     - 104.2 mW
-     - 104.2 mW
-     - 104.3 mW
-     - 140.05 mW
-     - 105.07 mW
-     - 85.0 mW: 82.71 mW
+     - 104.0 mW
+     - 104.1 mW
+     - 104.1 mW
+     - 140.94 mW
+     - 105.43 mW
+     - 85.0 mW: 82.57 mW
    * - DRC, LVS, antennas, routing
      - clean
      - clean
@@ -228,11 +234,11 @@ or ``rst_n`` moved in the ECO from ``scripts/check_pins.tcl``, and the
 metal-only revision's comparison with the ECO revision from ``make
 metal-check``, the speed grade's abstract against the ECO revision's
 from ``make fast-views``, and the derivative's pin order against the ECO
-revision's from ``make compact-views``. The derivative's figures come from
-its sign-off K-S1 and own checks on run C5, and its rates from ``make
-compact-rate``. The low-power revision's come from its sign-off L-S1 and
-own checks on run L10 (``make lowpower-own-checks``), its lane input slack
-from the pipeline report, its rates from ``make lowpower-rate``, and the
+revision's from ``make compact-views``. The lane input slacks come from
+the pipeline reports and the readout output slacks from sign-off's worst
+output path, which in the base is a scan output. The derivative's and the
+low-power revision's rates come from ``make compact-rate`` and ``make
+lowpower-rate``, and the
 comparison of its power with the derivative's by kind and unit from
 ``make lowpower-power-breakdown``. Sign-off measured the rest. The block is flat, so
 sign-off's timing is already flat timing across the whole design.
@@ -242,8 +248,8 @@ Every unit of the plan is built at full size. The first synthesis gave
 about 16,500 cells, where a first estimate had said 36,000. Nothing was
 added to reach a size and nothing was cut (run record *Synthesis size and queue depth*).
 The spares are placed after synthesis and serve later changes of logic
-(specification, Spare cells). Every logic cell lies within 124.3 um of a
-group, 86.0 um at the 95th percentile.
+(specification, Spare cells). Every logic cell of the base lies within
+124.6 um of a group, 85.3 um at the 95th percentile.
 
 Levels
 ------
@@ -270,9 +276,11 @@ What each level and the project's checks close, with their records:
   spares, only the change's nets routed with every other net held, no cell
   added, removed, resized or moved, and the clock and supply wiring equal
   net by net. Its patched RTL keeps the layout's registers exactly, and
-  its bench checks the new pairs in the ``config`` run on every lane.
-* The release sign-off of all six levels (``make signoff``, S13, E11,
-  M-S8, F-S7, K-S4 and L-S4 in release 1.4.1's run), with the
+  its bench checks the new pairs in the ``config`` run on every lane. From
+  release 1.5 the change also gives lane 0's staged discard, which a
+  counter read counts, the same-index rule.
+* The release sign-off of all six levels (``make signoff``, S14, E12,
+  M-S9, F-S8, K-S5 and L-S5 in release 1.5's run), with the
   crossings fault caught and, at 13.333 ns and at 10 ns, a stopped time
   base and a stalled readout each ended by the affected run's watchdog, and
   the project's own checks: clock report, scan
@@ -287,9 +295,11 @@ What each level and the project's checks close, with their records:
   the paths that the plan expected to need RTL work, so the RTL is the
   metal-only revision's. Its flow is the base's with the ECO revision's
   pins, signal wire figures measured on the extracted layout for the placed
-  timing, route repair on propagated clocks, and one delay stage fewer in
-  the clock trunk; the flow's final slack agrees with sign-off's within
-  2 ps. Its own checks, views and abstract comparison pass, and CI runs its
+  timing, route repair on propagated clocks, and a clock trunk with a
+  delay stage and the west hub fewer, a widely spread gate moved to its
+  registers, the taps balanced after the tree and the latest tap's
+  ``clkbuf_8`` cells sized up; the flow's final slack agrees with
+  sign-off's. Its own checks, views and abstract comparison pass, and CI runs its
   flow through placement with the floorplan check, equivalence and the
   early sign-off. It is signed off with its bench, gate-level runs,
   coverage and mutants at 10 ns (F-S4, and F-S5 in release 1.3).
@@ -324,10 +334,10 @@ What each level and the project's checks close, with their records:
   macro port (run record *Low-power revision: where the derivative's power
   goes*), 161 clock gates, each macro port held open for the cycle after
   its select, a clock trunk with gates taps and a balancing step after the
-  tree, 82.71 mW on the workload (goal 85.0 mW), its own checks, views and
+  tree, 82.57 mW on the workload (goal 85.0 mW), its own checks, views and
   abstract comparison, a planted fault without the held cycle caught by
-  the ``collisions`` run, its sign-off L-S1 with ``--record``, and L-S3 in
-  the release run. CI runs
+  the ``collisions`` run, and L-S5 in release 1.5's run. The derivative
+  balances its taps the same way from release 1.5. CI runs
   its flow through placement with the floorplan check, equivalence and the
   early sign-off. The trunk and tree scripts take the gates' taps and the
   pin heights from ``CLOCK_GATE_TAPS`` and ``CLOCK_PIN_HEIGHTS``, whose
@@ -340,67 +350,65 @@ Speed grade
 -----------
 
 ========================================  ==========  ==================================
-Figure                                    Limit       Speed grade, run FP4
+Figure                                    Limit       Speed grade, run FP5
 ========================================  ==========  ==================================
-Setup slack, ``ss_100C_1v60``             0           +0.766 ns
-Hold slack, ``ff_n40C_1v95``              0           +0.133 ns
-Clock insertion delay, ss and ff          3.5 ns      2.999 ns, 1.144 ns
-Clock skew, macro pins included           0.6 ns      0.385 ns, 0.144 ns
-Port registers from the mean arrival      0.5 ns      0.229 ns, 0.080 ns
+Setup slack, ``ss_100C_1v60``             0           +0.678 ns
+Hold slack, ``ff_n40C_1v95``              0           +0.055 ns
+Clock insertion delay, ss and ff          3.5 ns      3.497 ns, 1.315 ns
+Clock skew, macro pins included           0.6 ns      0.466 ns, 0.191 ns
+Port registers from the mean arrival      0.5 ns      0.222 ns, 0.096 ns
 Static IR drop, worse rail                3%          0.25% (``VPWR``), 8 mW per macro
-Power, workload at tt                     none        140.05 mW
+Power, workload at tt                     none        140.94 mW
 Sustained rate, ``QUEUE_DEPTH`` 16        3           3.76 increments per cycle
-Synthesized cells                         33,000      16,916
-Cell area                                             247,993 um2
-Utilization, routed                                   47.26% (47.10% without spares)
-Wire length                                           1.837 m
+Synthesized cells                         33,000      17,210
+Cell area                                             256,829 um2
+Utilization, routed                                   47.43% (47.23% without spares)
+Wire length                                           1.898 m
 Timed endpoints                                       21,248
 ========================================  ==========  ==================================
 
-The slack, drop, power, rate and size come from F-S2, and F-S4 repeated
-them, and the clock figures and utilization from the own checks. DRC, LVS,
+The slack, drop, power, rate and size come from F-S8 in release 1.5's run,
+and the clock figures and utilization from the own checks. DRC, LVS,
 antennas, IR drop, the electrical and clock checks, the crossings,
-equivalence with the synthesized netlist and with the RTL all passed in
-F-S2 and F-S4. F-S4 also passed the bench, gate-level runs, coverage (660
-of 660 lines, 291 of 291 branches) and mutants (28 of 30, and 19 of 20 in
-control logic) at 10 ns. The earlier whole
-sign-off F-S1, on the first layout of the speed grade (run F1, built
-without hook files), read +0.343 ns setup and +0.095 ns hold. It failed on
-the same ``switches`` run, whose rows were not yet pending, and on the
-record, which had no row for the speed grade yet.
+equivalence with the synthesized netlist and with the RTL, the bench,
+gate-level runs, coverage (664 of 664 lines, 295 of 295 branches) and
+mutants (28 of 30, and 19 of 20 in control logic) at 10 ns all passed in
+F-S8. The earlier whole sign-off F-S1, on the first layout of the speed
+grade (run F1, built without hook files), read +0.343 ns setup and +0.095
+ns hold. It failed on the ``switches`` run, whose rows were not yet
+pending, and on the record, which had no row for the speed grade yet.
 
 Compact derivative
 ------------------
 
 ========================================  ==============  ==================================
-Figure                                    Limit           Derivative, run C5
+Figure                                    Limit           Derivative, run C6
 ========================================  ==============  ==================================
-Setup slack, ``ss_100C_1v60``             0               +1.052 ns
-Hold slack, ``ff_n40C_1v95``              0               +0.110 ns
-Readout outputs at 6.9 ns, ss             0               +1.908 ns
-Clock insertion delay, ss and ff          3.5 ns          3.138 ns, 1.199 ns
-Clock skew, macro pins included           0.6 ns          0.479 ns, 0.182 ns
-Port registers from the mean arrival      0.5 ns          0.295 ns, 0.106 ns
+Setup slack, ``ss_100C_1v60``             0               +0.601 ns
+Hold slack, ``ff_n40C_1v95``              0               +0.056 ns
+Readout outputs at 6.9 ns, ss             0               +1.877 ns
+Clock insertion delay, ss and ff          3.5 ns          3.468 ns, 1.312 ns
+Clock skew, macro pins included           0.6 ns          0.445 ns, 0.187 ns
+Port registers from the mean arrival      0.5 ns          0.236 ns, 0.091 ns
 Static IR drop, worse rail                3%              0.19% (``VPWR``), 6 mW per macro
-Power, workload at tt                     none            105.07 mW
+Power, workload at tt                     none            105.43 mW
 Sustained rate, ``QUEUE_DEPTH`` 16        3               3.76 increments per cycle
 Die area                                  4.10 to 4.20    4,180,354 um2
                                           mm2
-Utilization, floorplan and routed         60%             60.00%, 62.29% routed (62.07%
+Utilization, floorplan and routed         60%             60.04%, 62.34% routed (62.07%
                                                           without spares)
 Global route overflow                     0               0
-Synthesized cells                         33,000          16,441
-Cell area                                                 241,562 um2
-Wire length                                               1.836 m
+Synthesized cells                         33,000          16,857
+Cell area                                                 243,597 um2
+Wire length                                               1.780 m
 ========================================  ==============  ==================================
 
-The slack, drop, power, rate and size come from sign-off K-S1, which gave
-SIGNOFF PASS with ``--record`` on run C5, and the clock figures, the
-readout slack aside, and the utilization from the own checks. DRC, LVS,
-antennas, the electrical and clock checks, the crossings, equivalence
-with the synthesized netlist and with the RTL, the bench, gate-level
-runs, coverage and mutants all passed in K-S1, and the two watchdog
-faults were caught.
+The slack, drop, power, rate and size come from sign-off K-S5 in release
+1.5's run, and the clock figures, the readout slack aside, and the
+utilization from the own checks. DRC, LVS, antennas, the electrical and
+clock checks, the crossings, equivalence with the synthesized netlist and
+with the RTL, the bench, gate-level runs, coverage and mutants all passed
+in K-S5, and the two watchdog faults were caught.
 
 Deliverables
 ------------
@@ -604,20 +612,21 @@ The derivative:
 * It is a new layout with its own outline and pin positions, so the chip
   takes it only at a new placement of the block, with the neighbor's
   port registers and wiring moved to its pins.
-* Its spare groups lie mostly in the middle channel (57 of 65). With three
-  groups for each mapper, the farthest lies 109.3 to 141.7 um from the
-  stage-2 flops of mappers 0 and 1, but 276.8 um for mapper 2 and 624.5 um
-  for mapper 3, so a metal change in those mappers needs long legs.
+* Its spare groups lie mostly in the middle channel (60 of 79). With three
+  groups for each mapper, the farthest lies 73.1 to 179.5 um from a
+  mapper's stage-2 flop (mapper 1), against 64.9 to 122.7 um in the base.
 * The clock trunk's delay stages were set from the routed arrivals of run
-  C4's placement. A new placement of the derivative must be judged again
-  on its routed clock figures.
+  C4's placement, and the taps are balanced after the tree from run C6.
+  A new placement of the derivative must be judged again on its routed
+  clock figures.
 * Its port stages are placed freely, as in every released level. No
   routed trial tree with the port stages at their pins was run.
-* Its channels were sized from the nets of the released base. On its own
-  routed layout the channel count reads up to 74% in the channel between
-  columns 0 and 1 beside set 0 and 72% in the middle channel, above the
-  70% of the plan, though global routing has no overflow and the router
-  no violation.
+* Its channels were sized from the nets of the released base. On run C6
+  the channel count reads 131% in the channel between columns 0 and 1
+  beside set 0 (144 nets, of which 25 configuration nets and 97 others
+  that serve neither the macros nor the clock) and 66% in the middle
+  channel, against 74% and 72% on run C5 and the 70% of the plan, though
+  global routing has no overflow and the router no violation.
 
 The speed grade:
 
@@ -625,15 +634,17 @@ The speed grade:
   freely, and the intakes lie 328 to 887 um on average from their pin
   slots. Three trials fenced them under their pins (runs FP1 to FP3), and
   each broke the insertion delay or skew limit of the clock tree.
-* The trunk stage that ``fast/clock_trunk.tcl`` removes was chosen from
-  the routed arrivals of one placement. Any new placement of the speed
-  grade must be judged again on its routed clock figures before the hook
-  is kept.
+* The trunk stages that ``fast/clock_trunk.tcl`` removes, the gate it
+  moves and the buffers it sizes up were chosen from the routed arrivals
+  of run FP5's placement, which meets the 3.5 ns insertion limit by 3 ps
+  at ss. Any new placement of the speed grade must be judged again on its
+  routed clock figures before the hook is kept.
 * The spare groups of the speed grade lie farther from the mappers'
-  stage-2 flops than in the base. It carries 66 groups, and mappers 1 and
-  2 have one group within 150 um of their flop. With three groups for each
-  mapper, taken in turn as for the metal-only revision, the farthest lies
-  162 to 336 um from its mapper's flop, against 76 to 142 um in the base.
+  stage-2 flops than in the base. It carries 78 groups, and mappers 0 and
+  1 have two and three groups within 150 um of their flop. With three
+  groups for each mapper, taken in turn as for the metal-only revision,
+  the farthest lies 145.7 to 232.3 um from its mapper's flop, against 64.9
+  to 122.7 um in the base.
   A metal change in the speed grade's mappers would take its reduction
   gates from the nearest group and run the legs to the far groups on met3
   or through a group's ``buf_4``, since a ``nor4_2`` drives only about
@@ -658,20 +669,20 @@ Release 1.1's limits, which still hold:
   power is the specification's 6 mW for each macro in the three revisions
   and 8 mW in the speed grade. These figures are therefore estimates.
 * The metal-only revision's clock figures differ from the ECO revision's
-  by up to 3 ps (mean port register arrival 2.817 against 2.814 ns at the
-  slow corner), although every clock net keeps its wiring exactly. The new
+  by up to 4 ps (insertion 3.091 against 3.095 ns at the slow corner),
+  although every clock net keeps its wiring exactly. The new
   and rerouted wires beside the clock wires change their coupling in the
   extraction. The project's check requires the figures equal, so it fails
   and stands in the pending list.
-* The metal-only change reroutes 83 existing nets whole, and its XOR shows
+* The metal-only change reroutes 86 existing nets whole, and its XOR shows
   every layer from ``mcon`` to ``met4`` changed. A change of eight masks
   costs more than one confined to the lower metals.
-* Near mappers 2 and 3 of the metal-only revision no complete spare group
-  is left, and the farthest spare that lane 3 uses lies 152 um from its
-  flops. A second change in those mappers would reach further.
+* After the metal-only change, five to seven complete spare groups are
+  left within 200 um of each mapper, and the farthest spare that a lane
+  uses lies 78.9 um from its flops (lane 1).
 * The spare rule covers gates, flops and clock gates. Repeaters and
   inverters that repair spread along long wires are not covered. The
-  farthest lies 930 um from a group in the base and 1,081 um in the speed
+  farthest lies 1,265 um from a group in the base and 1,151 um in the speed
   grade.
 * The placed clock report reads about 0.6 ns early against the routed and
   extracted figure, because the routed clock wires carry about twice the
@@ -718,15 +729,64 @@ with that order, and the breakdown passed in it.
 
 Known limits of the revision:
 
-* Its insertion delay meets 3.5 ns by 6 ps at ss, and its worst hold is
-  +0.038 ns at the fast corner, on a lane input into a gated skid word. A
-  change to its netlist or placement must be judged on the routed clock
-  report before anything else.
+* Its insertion delay meets 3.5 ns by 38 ps at ss on run L11, and its
+  worst hold is +0.069 ns at the fast corner, on a lane input into a skid
+  word. A change to its netlist or placement must be judged on the routed
+  clock report before anything else.
 * The testbench sees only the write port's held cycle, so the read port's
   held cycle is covered by the design review's reasoning, not by a test.
 * The gate trackers' tick, accumulator and average registers (0.63 mW)
   stay on the free clock, since the phase unit's testbench compiles the
   unit without the gate wrapper.
+
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of the RTL that show at the ports of every
+level (run record *Release 1.5 sign-off*, "The faults and their tests"):
+
+* A trigger that was high when ``rst_n`` was released counted as a rising
+  edge. Both synchronizer stages and the edge register of the triggers now
+  reset to 1, so the first edge is the first rise after the trigger has
+  been low.
+* A read of ``ACCEPTED`` or ``REJECTED`` missed the lane 0 words just
+  ahead of it. The read now returns the counter with the counts not yet
+  added, and ``REJECTED`` also this cycle's discards and lane 0's discard
+  still in the mapper's first stage.
+* A gate above a newly written ``N - 1`` stayed there. Each phase unit now
+  holds it at ``N - 1``.
+
+The bench has a test of each (``counterread``, ``triggerreset`` and
+``gatewrite``), which runs after an existing test in the same run, and
+each fails on the RTL before the mend. The low-power patch, the same-index
+patches and the single-stage trigger fault are rebased on the mended
+files, with their content unchanged. The specification and interface state
+the mended behaviour, and settle nine points they had left open or stated
+wrongly.
+
+Every level has a new layout, built from the RTL by the flow: base run
+36, ECO run 37, metal-only M2, speed grade FP5, derivative C6 and low-power
+L11. Closing them took these changes:
+
+* Two spare groups beside each bin mapper's stage flops, after the cover
+  (specification, Spare cells), so that the metal-only change finds its
+  groups within 75 um of every lane.
+* The metal-only change also gives lane 0's staged discard the same-index
+  rule, with one more ``nand4`` and ``mux2``, and may take a spare
+  ``inv_2`` on an inverted copy of an offset bit as a repeater. It uses 77
+  spare cells in 12 groups.
+* The counter read takes the staged discard only as the select between two
+  finished sums, since it arrives late through the metal-only revision's
+  spare gates.
+* The ECO's repair keeps a fifth of slew and load in hand.
+* The derivative balances its clock trunk's taps after the tree, as the
+  low-power revision does, and the speed grade moves a clock gate whose
+  registers spread widely to their median, drops its trunk's west hub,
+  balances its taps and sizes its latest tap's ``clkbuf_8`` cells up.
+
+The scripts of release 1.4's ECO and metal-only change are not kept apart:
+both are rerun on the new layouts by the same scripts, changed as above,
+so release 1.4's layouts rebuild only at its own commit, cec1a5c.
 
 Release 1.4.1
 -------------
