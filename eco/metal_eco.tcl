@@ -336,6 +336,20 @@ proc plan_connection {inst pin net} {
   lappend connections [list $inst $pin $net]
 }
 
+# A NAND4 of a signal's nearest copy, both halves of the compare and the
+# group's HI, as k and lane 0's j take it
+proc plan_same_index_nand {lane role gate signal halves output} {
+  global groups report
+  lassign [nearest_copy $signal [center $gate]] copy length
+  regexp {^spare_g(\d+)_} [$gate getName] -> group
+  plan_connection $gate A $copy
+  plan_connection $gate B [lindex $halves 0]
+  plan_connection $gate C [lindex $halves 1]
+  plan_connection $gate D [dict get $groups $group hi]
+  plan_connection $gate Y $output
+  lappend report [list $lane $role $gate [list $copy $length]]
+}
+
 foreach lane $lanes {
   set flop [dict get $lane_flop $lane]
   set sums [dict get $sum_flops $lane]
@@ -413,14 +427,7 @@ foreach lane $lanes {
     lappend k_inputs $net
   }
 
-  lassign [nearest_copy [dict get $advance $lane] [center $k_gate]] advance_copy length
-  regexp {^spare_g(\d+)_} [$k_gate getName] -> k_group
-  plan_connection $k_gate A $advance_copy
-  plan_connection $k_gate B [lindex $k_inputs 0]
-  plan_connection $k_gate C [lindex $k_inputs 1]
-  plan_connection $k_gate D [dict get $groups $k_group hi]
-  plan_connection $k_gate Y $k
-  lappend report [list $lane advance $k_gate [list $advance_copy $length]]
+  plan_same_index_nand $lane advance $k_gate [dict get $advance $lane] $k_inputs $k
 
   # A0 stays on the group's LO
   plan_connection $mux A1 $d_old
@@ -451,18 +458,11 @@ foreach lane $lanes {
     set median [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] 1] \
       [lindex [lsort -integer [lmap point $points {lindex $point 1}]] 1]]
     set staged_mux [take_cell $lane mux2 $median]
-    regexp {^spare_g(\d+)_} [$j_gate getName] -> j_group
     regexp {^spare_g(\d+)_} [$staged_mux getName] -> mux_group
 
     set j [new_net ${prefix}_j]
     set staged_old [new_net ${prefix}_staged_old]
-    lassign [nearest_copy [pin_net $valid_flop Q] [center $j_gate]] valid_copy length
-    plan_connection $j_gate A $valid_copy
-    plan_connection $j_gate B [lindex $k_inputs 0]
-    plan_connection $j_gate C [lindex $k_inputs 1]
-    plan_connection $j_gate D [dict get $groups $j_group hi]
-    plan_connection $j_gate Y $j
-    lappend report [list $lane s1_valid $j_gate [list $valid_copy $length]]
+    plan_same_index_nand $lane s1_valid $j_gate [pin_net $valid_flop Q] $k_inputs $j
 
     plan_connection [$staged_driver getInst] [[$staged_driver getMTerm] getName] $staged_old
     plan_connection $staged_mux A0 [dict get $groups $mux_group hi]
