@@ -133,10 +133,10 @@ shg_lowpower    run L11     9aa503b6dbf315dec58e15730fd48c58324948446410c69a562b
 ==============  ==========  ================================================================
 
 The pin sections of the base's, the ECO's and the metal-only revision's
-DEF equal those of release 1.4's layouts rebuilt at commit cec1a5c. Commit
-ea702e3, after the release run, folds the metal-only change's repeater
-search into one procedure, and the metal-only layout it gives is the same
-to the byte.
+DEF equal those of release 1.4's layouts rebuilt at commit cec1a5c.
+Commits ea702e3 and 8b419b7, after the release run, fold the metal-only
+change's repeater search and its two same-index NAND4 gates into
+procedures, and the metal-only layout they give is the same to the byte.
 
 Record
 ------
