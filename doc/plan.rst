@@ -283,7 +283,8 @@ Gate and frame selector
 The selector works in time-base ticks of 100 ns, which the core takes from
 the time base (see below). Both triggers are asynchronous and pass through
 two-flop synchronizers, and their rising edges are used. A trigger that is
-high when ``rst_n`` is released gives no edge until it has been low.
+high when ``rst_n`` is released, or that rises before the third rising edge
+of ``clk`` after the release, gives no edge until it has been low.
 
 The cardiac and the respiratory phase follow one rule, each with its own
 gate count ``N`` (``CARDIAC_GATES`` or ``RESP_GATES``, where 0 counts as 1,

@@ -747,8 +747,8 @@ level (run record *Release 1.5 sign-off*, "The faults and their tests"):
 
 * A trigger that was high when ``rst_n`` was released counted as a rising
   edge. Both synchronizer stages and the edge register of the triggers now
-  reset to 1, so the first edge is the first rise after the trigger has
-  been low.
+  reset to 1 (the rule at the release is in the specification, "Gate and
+  frame selector").
 * A read of ``ACCEPTED`` or ``REJECTED`` missed the lane 0 words just
   ahead of it. The read now returns the counter with the counts not yet
   added, and ``REJECTED`` also this cycle's discards and lane 0's discard
